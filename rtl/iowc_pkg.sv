@@ -9,6 +9,7 @@ package iowc_pkg;
   parameter int OUT_CREDITS = 2;
   parameter int SEQ_BITS = 8;
   parameter int ORDQ_DEPTH = 128;
+  parameter int TRACKER_ENTRIES = 8;
 
   // Cycles from a withdraw on out_wd to the first in_optr value that reflects it
   parameter int WD_LATENCY = 6;

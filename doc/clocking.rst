@@ -1,0 +1,126 @@
+Clocks, modes and resets
+========================
+
+Clocks
+------
+
+The block has three functional clocks, mutually asynchronous, and a scan clock.
+
+==============  ==========  =======  ==============================================================
+Clock           Port        Period   Domain
+==============  ==========  =======  ==============================================================
+``clk``         clk         1.25 ns  Banks, crossbars, ordering queues, fabric port, MBIST engines
+``fclk``        fclk        2.5 ns   AHB-Lite slave
+``tck``         tck         20 ns    TAP
+``scan_clk``    scan_clk    10 ns    Scan shift and capture, on the core and fabric clock trees
+==============  ==========  =======  ==============================================================
+
+Every crossing between the three functional clocks goes through a two-stage synchronizer
+(``iowc_sync``) or a handshake built from them.
+
+=================================  ===================================================
+Crossing                           Mechanism
+=================================  ===================================================
+AHB access to a core register      Four-phase request and acknowledge, data held stable
+Core in reset, to ``fclk``         Level, synchronized
+Core in reset, to ``tck``          Level, synchronized (MBIST_STATUS bit 5)
+MBIST arm, to ``clk``              Level, synchronized, sampled only while in reset
+MBIST busy and done, to ``tck``    Levels, synchronized; results stable while read
+=================================  ===================================================
+
+The bank receives ``clk`` only. Its ports are driven by and captured in flip-flops next to the
+pins on both sides, and flow control between the top and a bank is by credits, so no path crosses
+the boundary combinationally. The top's side of a bank port gets about 60% of the period.
+
+Modes
+-----
+
+Both levels have four modes.
+
+=========  ===========  =====================================================================
+Mode       test_mode    Clocks
+=========  ===========  =====================================================================
+func       0            ``clk`` 800 MHz, ``fclk`` 400 MHz, ``tck`` 50 MHz
+shift      1            ``scan_clk`` 100 MHz on the core and fabric trees, ``scan_en`` = 1
+capture    1            ``scan_clk`` 100 MHz on the core and fabric trees, ``scan_en`` = 0
+mbist      0            ``clk`` 800 MHz, ``tck`` 50 MHz
+=========  ===========  =====================================================================
+
+In ``shift`` and ``capture``, clock multiplexers (``iowc_clock_mux``) at the roots of the core and
+fabric clock trees select ``scan_clk``, so the bank's ``clk`` pin carries the clock named
+``scan_clk``. In those modes every port is held to 4.5 ns. The TAP keeps ``tck``.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a two-stage
+synchronizer (``iowc_reset_sync``) in its domain. Logic behind the synchronizers uses synchronous
+reset, so every functional flip-flop maps to a scan flip-flop without a reset pin. The bank's
+``rst_n`` comes from a flip-flop in the top.
+
+Every ready, valid and credit output of a domain is gated by that domain's asynchronously asserted
+reset. No port accepts a transfer while the logic behind it is in reset.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+===============  ============  =========================================================================
+Reset            Minimum       Derivation
+===============  ============  =========================================================================
+``rst_n``        64 clk        80 ns. The TAP's synchronizer needs two ``tck`` periods (40 ns) to show
+                               core-in-reset, and the AHB slave two ``fclk`` periods (5 ns). The core
+                               needs four cycles (two synchronizer stages, the bank reset flop, one
+                               edge). The rest is margin for the fabric to see ``fab_link_up`` low.
+``ahb_hresetn``  8 fclk        Two synchronizer stages, the two-cycle ERROR response that may be in
+                               progress, and four cycles for the core side of the handshake to see
+                               the request line fall (two ``clk`` stages and its acknowledge).
+``tap_trst_n``   4 tck         Two synchronizer stages and two edges in Test-Logic-Reset. Holding
+                               ``tap_tms`` at 1 for five ``tck`` cycles also resets the TAP.
+===============  ============  =========================================================================
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While ``rst_n`` is low, the core (banks, crossbars, queues, fabric port, MBIST engines) is reset
+and the cache is lost, dirty lines included. At the pins:
+
+* ``req0_ready`` and ``req1_ready`` fall at once, and beats offered are not accepted. A two-beat
+  write cut by the reset is lost, and after the release beats are dropped until one with
+  ``reqN_first`` at 1.
+* ``cpl0_valid`` and ``cpl1_valid`` fall at once. Completions outstanding at the reset are lost.
+* ``fab_link_up`` and ``fab_tx_valid`` fall at once and no credit pulses are sent. The fabric
+  clears its counts and sends nothing while ``fab_link_up`` is low.
+* The AHB slave answers core registers with ERROR. ``ID`` reads normally.
+* The TAP keeps working, MBIST_STATUS bit 5 reads 1 and MBIST may be armed.
+
+After the release, an armed MBIST runs first, then each bank writes its 64
+tag words invalid with correct parity (64 cycles). Only then do ``fab_link_up``, ``reqN_ready``
+and the credits rise.
+
+AHB reset alone
+~~~~~~~~~~~~~~~
+
+While ``ahb_hresetn`` is low, the slave holds ``ahb_hreadyout`` at 1 and ``ahb_hresp`` at OKAY and
+takes no transfer. The core side finishes an access it has started and lowers its acknowledge,
+which the ``fclk`` side ignores. The core, the cache and all other ports are unaffected. After the
+release the ``fclk`` side sends no request until it sees the acknowledge line low.
+
+The address phase registers of the slave have no reset and sample every cycle. Because an AHB
+master drives IDLE while in reset, they hold no transfer at the release, and a transfer in the
+first ``fclk`` cycle after ``ahb_hresetn`` rises is captured. The slave then inserts wait states
+until its synchronized reset has ended, and completes that transfer normally.
+
+TAP reset alone
+~~~~~~~~~~~~~~~
+
+``tap_trst_n`` puts the TAP in Test-Logic-Reset with IDCODE in the instruction register and clears
+MBIST_CTRL. A run that has already started completes, and its results stay in the core. The
+core, the cache and all other ports are unaffected. The TAP follows ``tap_tms`` from the third
+rising edge of ``tck`` after the release, and it stays in Test-Logic-Reset on the two edges before.
+
+Resets together
+~~~~~~~~~~~~~~~
+
+Any set of resets may be asserted together, in any order and from any state. Each domain comes out
+as described above, and the four-phase handshake starts clean because each side waits for the
+other's line to be low.

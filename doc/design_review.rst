@@ -1,0 +1,103 @@
+Design review
+=============
+
+The architecture was reviewed before design work, by working concrete cases through it, and once
+more after the protocol was settled in detail. The protocol models then added their own findings.
+Each row gives the failing case, its severity, the fix or the reason for none, and the test or run
+that covers it.
+
+======  ==================================================  ========  ==================================================  ==================================
+Item    Failing case                                        Severity  Fix                                                 Covered by
+======  ==================================================  ========  ==================================================  ==================================
+DR-1    Two lines of one set in E get write hits back to    high      B2 takes the tag word from the youngest tag write   pipeline model, bank tagword
+        back. The second write rewrites the set from a                of the set in B3 to B5
+        stale copy and marks the first line clean.
+DR-2    A snoop chained behind its own line's pending       high      Snoops are answered at once from the current        message model, bank snoop,
+        fill waits for a fill that the fabric holds until             state, and from the eviction buffer for a line in   top coherence
+        the snoop is answered.                                        it
+DR-3    Full miss entries or eviction buffer stall B2,      high      Two input classes, per-bank fabric header queues,   pipeline model, bank tables
+        and the fills that would free them cannot enter.              requests wait in the tracker
+DR-4    A flag write that hits is merged before an older    high      Owned-through pointer per port                      message model, top ordering
+        data write that misses, and a reader sees the
+        flag with old data.
+DR-5    One beat of input buffer and in-order dispatch      medium    Four-beat request buffer, sequential workload and   bank and top workload, top random
+        limit throughput below the goals.                             a random-address figure reported beside the goal
+DR-6    A core reset alone loses credits and beats, or      high      ``fab_link_up`` restarts credits, outputs gated by  top reset_core, bank reset
+        turns a second beat into a new request.                       the asynchronous reset, first-beat marking
+DR-7    The AHB slave cannot refuse an access while the     medium    ERROR while the core is in reset, four-phase        top reset_ahb
+        core is in reset, and a stale acknowledge returns             handshake that starts from both lines low
+        old data after an AHB reset.
+DR-8    MBIST on a live cache destroys lines, and tags are  high      Arm only while ``rst_n`` is low, tag                top mbist, gate-level runs
+        undefined after MBIST and power-up.                           initialization after every reset and run
+DR-9    The top's IR-drop share does not hold with a        high      Shares of 0.4% bank and 2.0% top, sources under     signoff ir at both levels, the
+        checkerboard bump array.                                      the pads, power-only M8 and M9 mesh                 project's IR sum script
+DR-10   A 35 um spine cannot carry about 1,970 north to     high      Spine about 48 um, die about 270 x 385 um           top global-route overflow in runs/
+        south wires.
+DR-11   The bank outline is off its grid and has no room    medium    110.59 x 190.08 um first, then set from the         floorplan check in CI, routed
+        for hold buffers and scan.                                    routed utilization                                  utilization
+DR-12   Eight 10N MBIST backgrounds take 20,480 cycles.     medium    March C- on one background, 6N March on seven       top mbist on RTL and final netlist
+SR-1    A posted write waiting for the pointer deadlocks    high      Withdraw: the pointer decides whether the write     message model, bank pointer,
+        two caches with a snoop, or loses the ownership               merges first or releases the line                   top coherence (MC-7, MC-8)
+        it reported if the snoop is answered at once.
+SR-2    A request held in B2 past the bypass window uses    high      Held-request refresh of the saved tag word in B1    pipeline model, bank tagword
+        a stale tag word and marks a dirty line clean.                and B2                                              (MC-2)
+SR-3    Snoop responses share credits and the out path      high      FRSP out class and its own fabric credit class,     message model, bank credits
+        with fill requests and completions and deadlock               writebacks and responses in one ordered class       (MC-12)
+        two caches.
+SR-4    MBIST accepted on a quiet cache destroys dirty      high      Arm only while ``rst_n`` is low, run at its         top mbist
+        lines.                                                        release before any ready, credit or link
+SR-5    A snooped miss asks for its line again while its    medium    One request per miss; the fill always carries       message model, bank snoop,
+        first request is outstanding, and two fills                   data and arrives after the snoop                    top coherence (MC-9)
+        arrive.
+MF-1    A snoop reaches the eviction buffer before the      high      The snoop's mark survives the data's arrival, and   pipeline model, bank snoop (MC-4)
+        victim's data, the mark is overwritten, and the               the entry frees when the response leaves
+        writeback and the response both carry the line.
+MF-2    A second snoop to a buffered line is answered       medium    The second snoop answers without data               pipeline model, bank snoop (MC-5)
+        from an entry that the first snoop freed.
+MF-3    A new request passes a replayed request to the      high      Chain behind any older tracker entry of the line    pipeline model, bank tables (MC-6)
+        same line that sits in B1, and they complete out              that is not ahead in B3 to B5
+        of order.
+MF-4    A withdraw applied before the own report it         high      Own, withdraw and done go through pipelines of      bank pointer
+        cancels lets the pointer pass a released write.               equal length and apply in that order
+MF-5    A fill request passes an earlier writeback of its   high      None in the block. The fabric must keep the order   message model (assumed), top
+        line in the fabric, and the fill returns stale                of one line's messages, and the block sends no      coherence
+        memory data.                                                  request while the line is in the buffer
+======  ==================================================  ========  ==================================================  ==================================
+
+Counterexamples as bench cases
+------------------------------
+
+Each counterexample of the protocol models, with a fix removed or before a fix, is a bench case.
+
+=====  ===========================================================================  ==============
+Case   Stimulus and expected outcome                                                Run
+=====  ===========================================================================  ==============
+MC-1   Lines A and B of one set in E. Write hits to A then B in consecutive         bank tagword
+       cycles, then evict both. Both write back with the new data.
+MC-2   Read miss to C evicts dirty A. Fill of C and then a snoop to dirty B enter   bank tagword
+       back to back while the FRSP credit is withheld for 4 cycles. Afterwards
+       C is valid, B is S and its response carried data.
+MC-3   Misses to new lines with the miss entries and eviction buffer full. The      bank tables
+       fills still enter and every request completes.
+MC-4   Read miss to C with dirty victim A, then a snoop to A while the miss is      bank snoop
+       still in B3 to B5. The response carries A's data and no writeback of A
+       follows.
+MC-5   Two snoops to A while A is in the eviction buffer. The first response        bank snoop
+       carries the data, the second has none, and no writeback follows.
+MC-6   A write to A waits for its fill. The fill arrives, and a new write to A      bank tables
+       reaches B2 just as the waiting write is replayed into B1. The writes
+       complete in arrival order.
+MC-7   Port 0 posts A=1, B=1, A=2. B is owned and waits for the pointer while A     top coherence
+       misses. A snoop to B arrives after the pointer has passed B. The
+       response carries B=1, and a reader that sees A=2 sees B=1.
+MC-8   Two caches post to A then B and to B then A. Each holds the second line      top coherence
+       and waits for the first. Both complete, and no snoop waits for a pointer.
+MC-9   Write miss to A, and a snoop to A before the fill. The response has no       top coherence
+       data, exactly one REQ_E was sent, and the fill completes the write.
+MC-10  Dirty A evicted and snooped before its writeback leaves. The response        top coherence
+       carries the data and no writeback of A is sent.
+MC-11  Port 0 posts data to a missing line, then a flag to a hitting line. The      top ordering
+       flag is not merged before the data line is owned.
+MC-12  Snoop response while fill request credits are zero and completions are       bank credits
+       held. The response still leaves.
+=====  ===========================================================================  ==============

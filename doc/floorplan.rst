@@ -1,0 +1,96 @@
+Floorplan and power
+===================
+
+The die holds two columns of banks beside a vertical spine of top logic. The west column has
+``u_bank0`` to the south and ``u_bank1`` to the north. The east column has ``u_bank2`` to the south
+and ``u_bank3`` to the north and is mirrored about the vertical axis (MY), so every bank has its
+pins on the edge that faces the spine. The request and completion ports are on the west edge of
+the die, the fabric port on the east edge, and AHB-Lite, TAP and scan on the south edge.
+
+.. code-block:: text
+
+       west ports                                      fabric port
+           |        +-----------+------+-----------+        |
+           |        |  u_bank1  |      |  u_bank3  |        |
+           +------> |        pins  spine  pins (MY)| <------+
+                    +-----------+      +-----------+
+                    |  u_bank0  |      |  u_bank2  |
+                    |        pins      pins (MY)   |
+                    +-----------+------+-----------+
+                                 AHB, TAP, scan
+
+Bank
+----
+
+The bank contains four 256x128 data macros, one 64x256 tag macro and about 24,000 cells. The
+macros take 7,174 um2 and the cells with scan about 3,700 um2. At 52% utilization, counted over
+macros and cells, the bank needs (7,174 + 3,700) / 0.52 = 20,900 um2.
+
+The first outline is 110.59 x 190.08 um (21,021 um2). The width is 64 rows of the 1.728 um grid
+and the height 22 times 8.64 um, so that rows, the M4 and M6 pin tracks and the M6 bands of the
+mirrored copy line up. Hold buffers on the 820 macro inputs and scan add 8 to 24% of cell area
+after placement, which would put the routed bank at 53 to 56%. The outline is therefore set again
+after the first routed run so that the routed bank comes to 52% within one point. With the height
+kept, this means a width of 114.05 to 119.23 um (66 to 69 grid steps). The vertical tracks of the
+mirrored copy are offset by half a pitch, which does not matter because no top wire connects to a
+bank on a vertical layer.
+
+In the bank as placed in the west column, every pin is on the east edge, on M4 and M6. The four
+data macros stand in two face-to-face columns near the west edge, with the merge, ALU and MBIST
+comparator logic in the channel between their pin edges. The tag macro and the tag pipeline sit
+between that channel and the pins, and the atomic forwarding loop is one compact group beside the
+merge.
+
+The bank has about 760 signal pins (``in_`` 372, ``out_`` 344, MBIST 20, scan and control 20, settings
+and events 6). The east edge has 3,960 M4 tracks and, outside the bands, 1,890 M6 tracks. Pins on
+every fourth track give 1,462 sites, so 52% of them are used.
+
+Banks route M1 to M6. One third of the M6 tracks over each bank is kept for the top as horizontal
+bands that the bank leaves empty and that its abstract shows free. The bands are eight rows of
+8.64 um (69.12 um, 36% of the height), which gives 1,080 M6 tracks per bank at the 64 nm
+pitch.
+
+Top
+---
+
+The spine holds the top logic and its six macros, the fabric receive buffer toward the east and
+the ordering queues toward the west. AHB, TAP, MBIST control, clock multiplexers and reset
+synchronizers are at the spine's south end, beside their pins.
+
+The west ports (about 1,350 signals) cross the west column in the M6 bands of its two banks, 2,160
+tracks in all, which is 63% of them. The fabric port (about 700 signals) uses 32% of the east
+column's bands. The top routes to M7, and M8 and M9 carry power only.
+
+The spine carries about 1,970 north to south wires at its midline, on M3, M5 and M7. These give
+64.2 tracks per um (36, 48 and 64 nm pitch), of which about 44 per um are usable after power
+straps and blockages. A 48 um spine therefore gives about 2,110 tracks, 7% above the need. A 35 um
+spine gave only 1,540 (DR-10).
+
+The die is about 270 x 385 um: two banks of 110.59 um and the 48 um spine across, and two banks
+of 190.08 um with a channel of about 4.8 um between the rows. Every channel is at most 12 um wide.
+When the bank outline grows, the die grows with it by twice the width step.
+
+Power grid
+----------
+
+The bank has M1 and M2 followpins and M5 and M6 straps, and its supply pins are its M6 straps
+outside the bands. The top adds M7 straps, which drop onto the banks' M6 straps, and a wide
+power-only mesh on M8 and M9 under a bump array at 50 um pitch. VDD and VSS bumps alternate in a
+checkerboard, so bumps of one rail are 70.7 um apart. The supply sources for analysis are the M9
+straps under each bump's pad, not single points.
+
+The static IR-drop limit is 3% per rail at 1.25 times the workload power, which is 2.4% at the
+workload power. Bank and top drops add, so the limit is shared between the levels.
+
+=====  =====================  ===========================
+Level  Share at workload      At 0.63 V
+=====  =====================  ===========================
+Bank   0.4%                   2.5 mV
+Top    2.0%                   12.6 mV
+Sum    2.4% (3% at 1.25x)     15.1 mV (18.9 mV at 1.25x)
+=====  =====================  ===========================
+
+The scenarios are full-rate line writes on all four banks and MBIST on all 26 macros. Macro power
+for the analysis is 3.0 mW per 256x128 or 64x256 macro and 1.5 mW per two-port macro at 800 MHz
+(estimates). At the top, each bank counts with the power of its own line-write run. The project's
+script adds both levels' drops at 1.25 times each scenario.

@@ -1,0 +1,12 @@
+IOWC
+====
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   clocking
+   floorplan
+   verification
+   design_review
