@@ -1,0 +1,1264 @@
+// IOWC top testbench
+
+module iowc_tb;
+  import iowc_tb_pkg::*;
+
+  // Clocks and resets
+  logic clk = 0;
+  logic fclk = 0;
+  logic tck = 0;
+  logic scan_clk = 0;
+  logic rst_n = 0;
+  logic ahb_hresetn = 0;
+  logic tap_trst_n = 0;
+
+  // Scan, held off
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+
+  // Request and completion ports
+  logic req0_valid, req0_ready, req0_first, req0_last;
+  logic [2:0] req0_op;
+  logic [1:0] req0_asize;
+  logic [47:0] req0_addr;
+  logic [7:0] req0_tag;
+  logic [255:0] req0_data;
+  logic [31:0] req0_be;
+  logic req1_valid, req1_ready, req1_first, req1_last;
+  logic [2:0] req1_op;
+  logic [1:0] req1_asize;
+  logic [47:0] req1_addr;
+  logic [7:0] req1_tag;
+  logic [255:0] req1_data;
+  logic [31:0] req1_be;
+  logic cpl0_valid, cpl0_ready, cpl0_first, cpl0_last;
+  logic [7:0] cpl0_tag;
+  logic [255:0] cpl0_data;
+  logic cpl1_valid, cpl1_ready, cpl1_first, cpl1_last;
+  logic [7:0] cpl1_tag;
+  logic [255:0] cpl1_data;
+
+  // Fabric port
+  logic fab_link_up;
+  logic fab_tx_valid, fab_tx_first, fab_tx_last, fab_tx_dirty;
+  logic [1:0] fab_tx_type;
+  logic [47:6] fab_tx_addr;
+  logic [255:0] fab_tx_data;
+  logic fab_tx_req_credit, fab_tx_rsp_credit;
+  logic fab_rx_valid, fab_rx_first, fab_rx_last;
+  logic [1:0] fab_rx_type;
+  logic [47:6] fab_rx_addr;
+  logic [255:0] fab_rx_data;
+  logic [3:0] fab_rx_hdr_credit;
+  logic fab_rx_data_credit;
+
+  // AHB-Lite and TAP
+  logic ahb_hsel, ahb_hwrite, ahb_hready, ahb_hreadyout, ahb_hresp;
+  logic [31:0] ahb_haddr, ahb_hwdata, ahb_hrdata;
+  logic [1:0] ahb_htrans;
+  logic [2:0] ahb_hsize;
+  logic tap_tms, tap_tdi, tap_tdo;
+
+  iowc dut (.*);
+
+  logic block_quiet;
+
+  iowc_tb_port #(.PORT(0)) u_port0 (
+    .clk, .rst_n, .block_quiet,
+    .req_valid(req0_valid), .req_ready(req0_ready), .req_first(req0_first), .req_last(req0_last),
+    .req_op(req0_op), .req_asize(req0_asize), .req_addr(req0_addr), .req_tag(req0_tag), .req_data(req0_data),
+    .req_be(req0_be), .cpl_valid(cpl0_valid), .cpl_ready(cpl0_ready), .cpl_tag(cpl0_tag),
+    .cpl_first(cpl0_first), .cpl_last(cpl0_last), .cpl_data(cpl0_data)
+  );
+
+  iowc_tb_port #(.PORT(1)) u_port1 (
+    .clk, .rst_n, .block_quiet,
+    .req_valid(req1_valid), .req_ready(req1_ready), .req_first(req1_first), .req_last(req1_last),
+    .req_op(req1_op), .req_asize(req1_asize), .req_addr(req1_addr), .req_tag(req1_tag), .req_data(req1_data),
+    .req_be(req1_be), .cpl_valid(cpl1_valid), .cpl_ready(cpl1_ready), .cpl_tag(cpl1_tag),
+    .cpl_first(cpl1_first), .cpl_last(cpl1_last), .cpl_data(cpl1_data)
+  );
+
+  iowc_tb_fabric u_fabric (.*);
+
+  iowc_tb_ahb u_ahb (.*);
+
+  iowc_tb_tap u_tap (.*);
+
+  localparam logic [31:0] REGISTER_COUNTERS [4] = '{REG_HIT_COUNT, REG_MISS_COUNT, REG_EVICT_COUNT, REG_SNOOP_COUNT};
+
+  // Run settings
+  string test;
+  string folder;
+  int seed = 1;
+  real clk_period = 1.25;
+  longint cycle;
+  int errors;
+  logic [63:0] random_state;
+  bit phase_checked [256];
+  int phases_cut;
+  int resets_done;
+
+  // Minimum quiet time after a core reset ends
+  int quiet_after_reset = TAG_INIT_CYCLES;
+  longint release_cycle;
+  bit waiting_first_grant;
+  bit in_core_reset;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL tb cycle %0d: %s", cycle, message);
+  endtask
+
+  function automatic int random_below(input int limit);
+    if (limit <= 1) return 0;
+    random_state = next_random(random_state);
+    return int'(random_state[31:0] % 32'(limit));
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_port0.errors + u_port1.errors + u_fabric.errors + u_ahb.errors + u_tap.errors;
+  endfunction
+
+  // Clocks, with the slower ones drifting against the core clock
+  initial begin
+    if ($value$plusargs("period_ns=%f", clk_period)) ;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.37;
+    forever #1.2539 fclk = ~fclk;
+  end
+
+  initial begin
+    #3.1;
+    forever #10.027 tck = ~tck;
+  end
+
+  initial begin
+    #1.9;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Watch outputs while the core is in reset and just after
+  always @(posedge clk) begin
+    if (scan_out !== '0) fail($sformatf("scan_out is %h outside test mode", scan_out));
+    if (!rst_n) begin
+      if (req0_ready || req1_ready) fail("request ready while the core is in reset");
+      if (cpl0_valid || cpl1_valid) fail("completion valid while the core is in reset");
+      if (fab_tx_valid) fail("fabric transmit while the core is in reset");
+      if (fab_link_up) fail("fab_link_up high while the core is in reset");
+      if (fab_rx_hdr_credit != 0 || fab_rx_data_credit) fail("receive credit while the core is in reset");
+    end else if (waiting_first_grant) begin
+      if (req0_ready || req1_ready || fab_link_up || fab_rx_hdr_credit != 0 || fab_rx_data_credit) begin
+        waiting_first_grant = 0;
+        $display("tb: first grant %0d cycles after the core reset ended", cycle - release_cycle);
+        if (cycle - release_cycle < longint'(quiet_after_reset))
+          fail($sformatf("ready or credit %0d cycles after the core reset, before %0d cycles of initialisation",
+                         cycle - release_cycle, quiet_after_reset));
+      end
+    end
+  end
+
+  // Check that the reset gates ready and valid outputs at once
+  always @(negedge rst_n) begin
+    #0.001;
+    if (req0_ready || req1_ready || cpl0_valid || cpl1_valid || fab_tx_valid || fab_link_up)
+      fail("ready, valid or fab_link_up still high just after rst_n fell");
+  end
+
+  // Block has nothing in flight
+  longint last_traffic;
+  always @(posedge clk) begin
+    if (req0_valid && req0_ready || req1_valid && req1_ready || cpl0_valid || cpl1_valid || fab_tx_valid
+        || fab_rx_valid)
+      last_traffic <= cycle;
+    block_quiet <= u_port0.outstanding_count == 0 && u_port1.outstanding_count == 0 && !u_fabric.busy()
+                   && cycle - last_traffic > 8;
+  end
+
+  // Print the state of the bench for a failure
+  task automatic dump_state();
+    $display("tb: state at cycle %0d", cycle);
+    $display("  port0 next %0d of %0d, outstanding %0d, completions %0d", u_port0.next, u_port0.record_count,
+             u_port0.outstanding_count, u_port0.completions);
+    $display("  port1 next %0d of %0d, outstanding %0d, completions %0d", u_port1.next, u_port1.record_count,
+             u_port1.outstanding_count, u_port1.completions);
+    $display("  fabric fills waiting %0d, snoops open %0d, lines held %0d, link %0d", u_fabric.fill_queue.size(),
+             u_fabric.snoop_pending.size(), u_fabric.lines_held(), fab_link_up);
+    $display("  req0_ready %0d req1_ready %0d cpl0_valid %0d cpl1_valid %0d", req0_ready, req1_ready,
+             cpl0_valid, cpl1_valid);
+    u_fabric.dump();
+    u_port0.dump();
+    u_port1.dump();
+  endtask
+
+  // End the run when the block is stuck, since nothing later can pass
+  task automatic give_up(input string message);
+    fail(message);
+    dump_state();
+    $display("BENCH FAIL: %0d errors in %s", total_errors(), test);
+    $finish;
+  endtask
+
+  // Nothing has moved on any port for a long time
+  function automatic bit stalled();
+    return !in_core_reset && cycle - last_traffic > 4000;
+  endfunction
+
+  // Wait for a condition with a limit in core cycles
+  task automatic wait_quiet(input int cycles, input int limit, input string what);
+    int count;
+    int waited;
+    count = 0;
+    waited = 0;
+    while (count < cycles) begin
+      @(posedge clk);
+      count = block_quiet ? count + 1 : 0;
+      if (stalled() && !block_quiet) give_up($sformatf("no traffic for 4000 cycles while waiting for %s", what));
+      if (++waited > limit) give_up($sformatf("block not quiet %0d cycles after %s", limit, what));
+    end
+  endtask
+
+  task automatic wait_link(input int limit);
+    int waited;
+    waited = 0;
+    while (!fab_link_up) begin
+      @(posedge clk);
+      if (++waited > limit) give_up($sformatf("fab_link_up not high %0d cycles after the core reset", limit));
+    end
+  endtask
+
+  // Wait until a port has taken every record before a barrier
+  task automatic wait_port_at(input int port, input int index, input int limit);
+    int waited;
+    waited = 0;
+    while ((port == 0 ? u_port0.next : u_port1.next) < index) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit || stalled()) give_up($sformatf("port%0d stuck before record %0d", port, index));
+    end
+  endtask
+
+  function automatic int first_with_barrier(input int port, input int barrier);
+    request_t record;
+    int count;
+    count = port == 0 ? u_port0.record_count : u_port1.record_count;
+    for (int i = 0; i < count; i++) begin
+      record = port == 0 ? u_port0.record_at(i) : u_port1.record_at(i);
+      if (int'(record.barrier) >= barrier) return i;
+    end
+    return count;
+  endfunction
+
+  task automatic release_barrier(input int barrier);
+    if (barrier > u_port0.barrier_released) u_port0.barrier_released = barrier;
+    if (barrier > u_port1.barrier_released) u_port1.barrier_released = barrier;
+  endtask
+
+  // Run both ports up to a barrier and let the block settle
+  task automatic run_until_barrier(input int barrier, input int limit);
+    wait_port_at(0, first_with_barrier(0, barrier), limit);
+    wait_port_at(1, first_with_barrier(1, barrier), limit);
+    wait_quiet(32, limit, $sformatf("the records before barrier %0d", barrier));
+  endtask
+
+  // Assert rst_n alone for its minimum length at a random point in the cycle
+  task automatic core_reset(input int restart_phase);
+    #(clk_period * (0.04 + 0.0008 * random_below(1100)));
+    rst_n = 0;
+    in_core_reset = 1;
+    resets_done++;
+    if (restart_phase >= 0) begin
+      if (restart_phase > 0) phase_checked[restart_phase-1] = 0;
+      u_port0.restart(restart_phase);
+      u_port1.restart(restart_phase);
+      release_barrier(restart_phase);
+    end
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    #(clk_period * (0.04 + 0.0008 * random_below(1100)));
+    rst_n = 1;
+    in_core_reset = 0;
+    release_cycle = cycle;
+    waiting_first_grant = 1;
+  endtask
+
+  task automatic ahb_reset();
+    @(posedge fclk);
+    #(0.05 + 0.001 * random_below(2400));
+    ahb_hresetn = 0;
+    repeat (AHB_RESET_CYCLES) @(posedge fclk);
+    #(0.05 + 0.001 * random_below(2400));
+    ahb_hresetn = 1;
+  endtask
+
+  task automatic tap_reset();
+    @(posedge tck);
+    #(0.5 + 0.1 * random_below(180));
+    tap_trst_n = 0;
+    repeat (TAP_RESET_CYCLES) @(posedge tck);
+    #(0.5 + 0.1 * random_below(180));
+    tap_trst_n = 1;
+  endtask
+
+  // Release every domain from its power-up reset
+  bit core_up;
+  bit ahb_up;
+  bit tap_up;
+
+  initial begin
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    #0.2;
+    rst_n = 1;
+    release_cycle = cycle;
+    waiting_first_grant = 1;
+    core_up = 1;
+  end
+
+  initial begin
+    repeat (AHB_RESET_CYCLES) @(posedge fclk);
+    #0.3;
+    ahb_hresetn = 1;
+    ahb_up = 1;
+  end
+
+  initial begin
+    repeat (TAP_RESET_CYCLES) @(posedge tck);
+    #1.0;
+    tap_trst_n = 1;
+    tap_up = 1;
+  end
+
+  // Check the first responses of every domain
+  task automatic power_up();
+    $display("tb: power-up reset");
+    wait (core_up && ahb_up && tap_up);
+    u_tap.assume_reset();
+    u_tap.check_idcode_after_reset();
+    u_ahb.expect_id_at_once();
+    wait_link(TAG_INIT_CYCLES + 400);
+    u_ahb.expect_read(REG_STATUS, AHB_OKAY, 32'h3, 32'hF);
+    u_ahb.expect_read(32'h0C, AHB_ERROR, 0, 0);
+    $display("tb: link up at cycle %0d", cycle);
+  endtask
+
+  // Start both ports on the loaded programs
+  task automatic start_ports(input int ready_percent);
+    u_port0.ready_percent = ready_percent;
+    u_port1.ready_percent = ready_percent;
+    u_port0.enabled = 1;
+    u_port1.enabled = 1;
+  endtask
+
+  // Bytes accepted on both ports over a window of core cycles
+  task automatic measure_window(input int skip, input int length, input string figure);
+    longint start_bytes;
+    real rate;
+    repeat (skip) @(posedge clk);
+    start_bytes = u_port0.bytes_accepted + u_port1.bytes_accepted;
+    repeat (length) @(posedge clk);
+    rate = real'(u_port0.bytes_accepted + u_port1.bytes_accepted - start_bytes) / real'(length);
+    if (u_port0.all_sent() || u_port1.all_sent()) fail($sformatf("stream ended inside the %s window", figure));
+    $display("tb: %0.2f bytes per cycle over %0d cycles", rate, length);
+    $display("FIGURE %s %0.2f", figure, rate);
+  endtask
+
+  // Wait for every request and completion, then snoop out and compare memory
+  task automatic finish_test(input int limit);
+    int waited;
+    int compared;
+    logic [RACE_BITS-1:0] wanted [$];
+    logic [RACE_BITS-1:0] seen [$];
+    int found [$];
+
+    $display("tb: draining");
+    waited = 0;
+    while (!(u_port0.finished() && u_port1.finished())) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit || stalled()) give_up("requests or completions still open at the end");
+    end
+    wait_quiet(64, limit, "the last request");
+    u_fabric.snoop_everything_out();
+    u_fabric.check_image(folder, phase_checked, compared);
+    $display("tb: %0d lines compared with the expected image", compared);
+
+    // Compare racing atomics as a set
+    read_races(wanted);
+    seen = {};
+    foreach (u_port0.race_seen[i]) if (u_port0.race_seen[i][263:256] < PAIR_GROUP) seen.push_back(u_port0.race_seen[i]);
+    foreach (u_port1.race_seen[i]) if (u_port1.race_seen[i][263:256] < PAIR_GROUP) seen.push_back(u_port1.race_seen[i]);
+    if (phases_cut == 0) begin
+      if (seen.size() != wanted.size())
+        fail($sformatf("%0d racing atomics completed, expected %0d", seen.size(), wanted.size()));
+      foreach (seen[i]) begin
+        found = wanted.find_first_index(value) with (value == seen[i]);
+        if (found.size() == 0) fail($sformatf("racing atomic returned %h, not an expected old value", seen[i]));
+        else wanted.delete(found[0]);
+      end
+    end
+    $display("tb: %0d and %0d requests, %0d and %0d completions, %0d fills, %0d snoops, %0d writebacks",
+             u_port0.requests_accepted, u_port1.requests_accepted, u_port0.completions, u_port1.completions,
+             u_fabric.fills_sent, u_fabric.snoops_sent, u_fabric.writebacks);
+  endtask
+
+  task automatic read_races(output logic [RACE_BITS-1:0] values [$]);
+    logic [RACE_BITS-1:0] words [0:MAX_RACES-1];
+    string path;
+    int handle;
+    values = {};
+    path = $sformatf("%s/race.hex", folder);
+    handle = $fopen(path, "r");
+    if (handle == 0) return;
+    $fclose(handle);
+    for (int i = 0; i < MAX_RACES; i++) words[i] = '1;
+    $readmemh(path, words);
+    for (int i = 0; i < MAX_RACES; i++) begin
+      if (words[i] == '1) break;
+      values.push_back(words[i]);
+    end
+  endtask
+
+  // TAP register helpers
+  task automatic tap_status(output logic [STATUS_BITS-1:0] status, output bit complete);
+    logic [299:0] value;
+    u_tap.read_register(IR_MBIST_STATUS, STATUS_BITS, value, complete);
+    status = value[STATUS_BITS-1:0];
+  endtask
+
+  task automatic tap_ctrl(input bit arm, input int select);
+    bit complete;
+    u_tap.write_register(IR_MBIST_CTRL, CTRL_BITS, 300'({5'(select), arm}), complete);
+    if (!complete) fail("MBIST_CTRL write cut short");
+  endtask
+
+  // Check the image of one phase now, before a later reset loses it
+  task automatic check_phase_now(input int phase);
+    bit only [256];
+    int compared;
+    foreach (only[i]) only[i] = 0;
+    only[phase] = 1;
+    wait_quiet(64, 40000, $sformatf("phase %0d", phase));
+    u_fabric.snoop_everything_out();
+    u_fabric.check_image(folder, only, compared);
+    phase_checked[phase] = 0;
+    $display("tb: phase %0d image checked, %0d lines", phase, compared);
+  endtask
+
+  // Count the requests of a port that wait for a barrier
+  function automatic int records_at_barrier(input int port, input int barrier);
+    request_t record;
+    int count;
+    int total;
+    total = 0;
+    count = port == 0 ? u_port0.record_count : u_port1.record_count;
+    for (int i = 0; i < count; i++) begin
+      record = port == 0 ? u_port0.record_at(i) : u_port1.record_at(i);
+      if (int'(record.barrier) == barrier && record.first) total++;
+    end
+    return total;
+  endfunction
+
+  function automatic int last_barrier();
+    request_t record;
+    int highest;
+    highest = 0;
+    for (int i = 0; i < u_port0.record_count; i++) begin
+      record = u_port0.record_at(i);
+      if (int'(record.barrier) > highest) highest = int'(record.barrier);
+    end
+    for (int i = 0; i < u_port1.record_count; i++) begin
+      record = u_port1.record_at(i);
+      if (int'(record.barrier) > highest) highest = int'(record.barrier);
+    end
+    return highest;
+  endfunction
+
+  // Full-line writes streaming on both ports
+  task automatic run_stream();
+    start_ports(100);
+    $display("tb: warming the lines of both regions");
+    run_until_barrier(1, 40000);
+    $display("tb: streaming from cycle %0d", cycle);
+    release_barrier(1);
+    measure_window(200, 1200, "inbound_bytes_per_cycle");
+    finish_test(40000);
+  endtask
+
+  // Release the remaining barriers one after another
+  task automatic run_barriers_from(input int first);
+    for (int barrier = first; barrier <= last_barrier(); barrier++) begin
+      run_until_barrier(barrier, 40000);
+      $display("tb: part %0d from cycle %0d", barrier, cycle);
+      release_barrier(barrier);
+    end
+  endtask
+
+  task automatic random_fabric();
+    u_fabric.snoop_rate = 15;
+    u_fabric.snoop_before_fill_percent = 25;
+    u_fabric.snoop_neighbour_percent = 30;
+    u_fabric.credit_delay_max = 6;
+    u_fabric.fill_latency_min = 6;
+    u_fabric.fill_latency_max = 40;
+    u_fabric.rx_idle_percent = 10;
+  endtask
+
+  // Random-line stream for the figure, then random operations with snoops
+  task automatic run_random();
+    start_ports(100);
+    $display("tb: warming the lines of both regions");
+    run_until_barrier(1, 40000);
+    $display("tb: random-line stream from cycle %0d", cycle);
+    release_barrier(1);
+    measure_window(200, 900, "random_bytes_per_cycle");
+    random_fabric();
+    u_port0.ready_percent = 70;
+    u_port1.ready_percent = 70;
+    run_barriers_from(2);
+    finish_test(60000);
+  endtask
+
+  // Isolated atomics on each port, then atomics back to back
+  task automatic run_atomic();
+    int latency;
+    int wanted;
+    request_t record;
+    start_ports(100);
+    $display("tb: warming the atomic lines");
+    run_until_barrier(1, 20000);
+    $display("tb: isolated atomics on port0");
+    release_barrier(1);
+    run_until_barrier(2, 20000);
+    $display("tb: isolated atomics on port1");
+    release_barrier(2);
+    run_until_barrier(3, 20000);
+    wanted = 0;
+    for (int i = 0; i < u_port0.record_count; i++) begin
+      record = u_port0.record_at(i);
+      wanted += int'(record.measure);
+    end
+    for (int i = 0; i < u_port1.record_count; i++) begin
+      record = u_port1.record_at(i);
+      wanted += int'(record.measure);
+    end
+    if (u_port0.measured_count + u_port1.measured_count != wanted)
+      fail($sformatf("%0d isolated atomics measured, expected %0d", u_port0.measured_count + u_port1.measured_count,
+                     wanted));
+    latency = u_port0.max_latency > u_port1.max_latency ? u_port0.max_latency : u_port1.max_latency;
+    $display("FIGURE atomic_latency_cycles %0d", latency);
+    $display("tb: atomics back to back with completion back-pressure");
+    u_port0.ready_percent = 60;
+    u_port1.ready_percent = 60;
+    u_fabric.snoop_rate = 10;
+    release_barrier(3);
+    finish_test(40000);
+  endtask
+
+  // MBIST through the TAP: refused while running, then run from a core reset
+  task automatic run_mbist();
+    logic [STATUS_BITS-1:0] status;
+    logic [299:0] result;
+    bit complete;
+    int select;
+    int polls;
+    longint asserted;
+    longint cycles;
+
+    start_ports(80);
+    run_until_barrier(1, 20000);
+
+    $display("tb: arming MBIST while the core runs");
+    tap_ctrl(1, 0);
+    tap_status(status, complete);
+    if (status[0] || status[1] || status[2] || !status[3] || status[5])
+      fail($sformatf("MBIST_STATUS %h after an arm with the core running, expected refused only", status));
+    u_ahb.expect_read(REG_STATUS, AHB_OKAY, 32'h3, 32'hF);
+    release_barrier(1);
+    run_until_barrier(2, 20000);
+
+    // Reset the core and arm while it is held
+    select = random_below(MACRO_COUNT);
+    $display("tb: core reset to run MBIST, result of macro %0d to be read", select);
+    quiet_after_reset = MARCH_CYCLES + TAG_INIT_CYCLES;
+    #(clk_period * 0.3);
+    rst_n = 0;
+    in_core_reset = 1;
+    resets_done++;
+    asserted = cycle;
+    phase_checked[0] = 0;
+    u_port0.restart(1);
+    u_port1.restart(1);
+    release_barrier(2);
+    repeat (16) @(posedge clk);
+    u_ahb.expect_read(REG_STATUS, AHB_ERROR, 0, 0);
+    u_ahb.expect_write(REG_CTRL, 32'h1, AHB_ERROR);
+    u_ahb.expect_read(REG_ID, AHB_OKAY, ID_VALUE, '1);
+    polls = 0;
+    do begin
+      tap_status(status, complete);
+      polls++;
+    end while (!status[5] && polls < 20);
+    if (!status[5]) fail("MBIST_STATUS never showed the core in reset");
+    tap_ctrl(1, select);
+    tap_status(status, complete);
+    if (!status[0] || status[3]) fail($sformatf("MBIST_STATUS %h after an arm in reset, expected armed", status));
+    while (cycle - asserted < CORE_RESET_CYCLES) @(posedge clk);
+    #(clk_period * 0.4);
+    rst_n = 1;
+    in_core_reset = 0;
+    release_cycle = cycle;
+    waiting_first_grant = 1;
+    $display("tb: core reset released at cycle %0d", cycle);
+
+    // Poll until the run is done
+    polls = 0;
+    do begin
+      tap_status(status, complete);
+      polls++;
+    end while (!status[2] && polls < 80);
+    cycles = longint'(status[48:32]);
+    $display("tb: MBIST done by cycle %0d, status %h, %0d cycles counted", cycle, status, cycles);
+    if (!status[2]) fail("MBIST not done after 80 polls");
+    if (status[1]) fail("MBIST busy and done together");
+    if (status[4] || status[31:6] != 0) fail($sformatf("MBIST failed on macros %b", status[31:6]));
+    if (cycles < MARCH_CYCLES) fail($sformatf("MBIST counted %0d cycles, fewer than its March elements", cycles));
+    if (cycles > cycle - release_cycle) fail($sformatf("MBIST counted %0d cycles in %0d", cycles, cycle - release_cycle));
+    $display("FIGURE mbist_cycles %0d", cycles);
+    wait_link(2000);
+    $display("tb: reading the result of every macro");
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      tap_ctrl(0, macro);
+      u_tap.read_register(IR_MBIST_RESULT, RESULT_BITS, result, complete);
+      if (!complete || result[0]) fail($sformatf("MBIST_RESULT of macro %0d reads %h", macro, result));
+    end
+    tap_status(status, complete);
+    if (!status[2] || status[48:32] != cycles[16:0]) fail($sformatf("MBIST_STATUS %h after reading the results", status));
+    u_ahb.expect_read(REG_STATUS, AHB_OKAY, 32'h7, 32'hF);
+    $display("tb: traffic after MBIST");
+    finish_test(40000);
+    quiet_after_reset = TAG_INIT_CYCLES;
+  endtask
+
+  // Posted-write order seen by a snooping observer
+  task automatic run_ordering();
+    int index;
+    int pairs;
+    request_t data_record;
+    request_t flag_record;
+
+    start_ports(80);
+    run_until_barrier(1, 20000);
+    pairs = last_barrier() - 4;
+
+    // Data write misses, flag write hits, observer polls the flag
+    u_fabric.fill_latency_min = 70;
+    u_fabric.fill_latency_max = 110;
+    for (int barrier = 1; barrier <= pairs; barrier++) begin
+      index = first_with_barrier(0, barrier);
+      data_record = u_port0.record_at(index);
+      flag_record = u_port0.record_at(index + 1);
+      release_barrier(barrier);
+      wait_port_at(0, index + 2, 4000);
+      repeat (2 + 3 * (barrier % 12)) @(posedge clk);
+      for (int look = 0; look < 24 && !(block_quiet && u_fabric.fill_queue.size() == 0); look++) begin
+        u_fabric.observe(flag_record.addr[47:6], look % 3 == 2);
+        u_fabric.observe(data_record.addr[47:6], 0);
+        repeat (6) @(posedge clk);
+      end
+      u_fabric.observe(flag_record.addr[47:6], 0);
+      u_fabric.observe(data_record.addr[47:6], 0);
+      run_until_barrier(barrier + 1, 20000);
+    end
+    $display("tb: %0d observations of data and flag pairs", u_fabric.observations);
+
+    // Versioned writes across banks with a random observer
+    $display("tb: versioned writes on both ports with a random observer");
+    u_fabric.fill_latency_min = 8;
+    u_fabric.fill_latency_max = 60;
+    u_fabric.snoop_rate = 8;
+    fork
+      u_fabric.observe_randomly(12);
+    join_none
+    release_barrier(pairs + 1);
+    run_until_barrier(pairs + 2, 40000);
+    u_fabric.observer_running = 0;
+    repeat (200) @(posedge clk);
+    $display("tb: %0d observations in all", u_fabric.observations);
+
+    // Requests held by the pointer behind a missing posted write
+    $display("tb: requests to one bank waiting for the owned-through pointer");
+    release_barrier(pairs + 2);
+    run_until_barrier(pairs + 3, 40000);
+    u_fabric.fill_latency_min = 70;
+    u_fabric.fill_latency_max = 110;
+    release_barrier(pairs + 3);
+    run_until_barrier(pairs + 4, 40000);
+
+    // Both ports on one bank
+    $display("tb: both ports on one bank");
+    u_fabric.fill_latency_min = 8;
+    u_fabric.fill_latency_max = 40;
+    release_barrier(pairs + 4);
+    finish_test(40000);
+  endtask
+
+  // Snoops against waiting fills and writebacks, then the second agent writing data then flag
+  task automatic run_coherence();
+    logic [PAIR_BITS-1:0] pairs [$];
+    int first [$];
+    request_t record;
+    int found;
+
+    random_fabric();
+    u_fabric.snoop_before_fill_percent = 40;
+    u_fabric.snoop_neighbour_percent = 60;
+    start_ports(70);
+    run_barriers_from(1);
+    read_pairs(pairs);
+
+    // Let the agent write each pair's data then flag while its port reads flag then data
+    foreach (pairs[k]) begin
+      found = -1;
+      for (int i = 0; i < ((k % 2) == 0 ? u_port0.record_count : u_port1.record_count); i++) begin
+        record = (k % 2) == 0 ? u_port0.record_at(i) : u_port1.record_at(i);
+        if (record.race && int'(record.race_group) == PAIR_GROUP + 2 * k) begin
+          found = i;
+          break;
+        end
+      end
+      first.push_back(found);
+    end
+    foreach (pairs[k]) begin
+      automatic int pair = k;
+      automatic int start = first[k] + 6 + 2 * random_below(6);
+      automatic int pause = random_below(30);
+      fork
+        begin
+          wait_port_at(pair % 2, start, 40000);
+          u_fabric.agent_write(pairs[pair][1115:1074], pairs[pair][1023:768]);
+          repeat (pause) @(posedge clk);
+          u_fabric.agent_write(pairs[pair][1073:1032], pairs[pair][511:256]);
+          $display("tb: agent wrote data then flag of pair %0d at cycle %0d", pair, cycle);
+        end
+      join_none
+    end
+    finish_test(60000);
+    check_pairs(pairs);
+  endtask
+
+  task automatic read_pairs(output logic [PAIR_BITS-1:0] values [$]);
+    logic [PAIR_BITS-1:0] words [0:MAX_PAIRS-1];
+    string path;
+    int handle;
+    values = {};
+    path = $sformatf("%s/pairs.hex", folder);
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    $fclose(handle);
+    for (int i = 0; i < MAX_PAIRS; i++) words[i] = '1;
+    $readmemh(path, words);
+    for (int i = 0; i < MAX_PAIRS; i++) begin
+      if (words[i] == '1) break;
+      values.push_back(words[i]);
+    end
+  endtask
+
+  // A port that saw a new flag must then see the new data
+  task automatic check_pairs(input logic [PAIR_BITS-1:0] pairs [$]);
+    logic [RACE_BITS-1:0] seen [$];
+    logic [255:0] flag_seen;
+    int pair;
+    int new_flags;
+    int old_flags;
+    new_flags = 0;
+    old_flags = 0;
+    for (int port = 0; port < 2; port++) begin
+      seen = port == 0 ? u_port0.race_seen : u_port1.race_seen;
+      foreach (seen[i]) begin
+        if (seen[i][263:256] < PAIR_GROUP) continue;
+        pair = (int'(seen[i][263:256]) - PAIR_GROUP) / 2;
+        if (seen[i][256] == 1'b0) begin
+          flag_seen = seen[i][255:0];
+          if (flag_seen == pairs[pair][511:256]) new_flags++;
+          else if (flag_seen == pairs[pair][255:0]) old_flags++;
+          else fail($sformatf("flag of pair %0d read %h, neither old nor new", pair, flag_seen));
+        end else begin
+          if (seen[i][255:0] != pairs[pair][1023:768] && seen[i][255:0] != pairs[pair][767:512])
+            fail($sformatf("data of pair %0d read %h, neither old nor new", pair, seen[i][255:0]));
+          else if (flag_seen == pairs[pair][511:256] && seen[i][255:0] != pairs[pair][1023:768])
+            fail($sformatf("port %0d saw the new flag of pair %0d and then the old data", port, pair));
+        end
+      end
+    end
+    $display("tb: flag reads saw %0d old and %0d new values", old_flags, new_flags);
+  endtask
+
+  // Registers, counters and read_unique
+  task automatic run_registers();
+    logic [31:0] hits;
+    logic [31:0] misses;
+    logic [31:0] evictions;
+    logic [31:0] snoops;
+    ahb_outcome_t outcome;
+    logic [31:0] unmapped [3] = '{32'h0C, 32'h20, 32'h7C};
+    logic [STATUS_BITS-1:0] status;
+    bit complete;
+    int reads;
+    longint shared_before;
+    longint unique_before;
+
+    $display("tb: registers after reset");
+    u_ahb.expect_id_at_once();
+    u_ahb.expect_read(REG_STATUS, AHB_OKAY, 32'h3, '1);
+    u_ahb.expect_read(REG_CTRL, AHB_OKAY, 32'h0, '1);
+    u_ahb.expect_read(REG_HIT_COUNT, AHB_OKAY, 0, '1);
+    u_ahb.expect_read(REG_MISS_COUNT, AHB_OKAY, 0, '1);
+    u_ahb.expect_read(REG_EVICT_COUNT, AHB_OKAY, 0, '1);
+    u_ahb.expect_read(REG_SNOOP_COUNT, AHB_OKAY, 0, '1);
+    u_ahb.expect_write(REG_CTRL, 32'h1, AHB_OKAY);
+    u_ahb.expect_read(REG_CTRL, AHB_OKAY, 32'h1, 32'h1);
+    u_ahb.expect_write(REG_CTRL, 32'h0, AHB_OKAY);
+    u_ahb.expect_read(REG_CTRL, AHB_OKAY, 32'h0, 32'h1);
+    foreach (unmapped[i]) begin
+      u_ahb.expect_read(unmapped[i], AHB_ERROR, 0, 0);
+      u_ahb.expect_write(unmapped[i], 32'h5A5A_5A5A, AHB_ERROR);
+    end
+    u_ahb.expect_sized_error(REG_ID, 3'd0);
+    u_ahb.expect_sized_error(REG_STATUS, 3'd1);
+    u_ahb.expect_sized_error(REG_CTRL, 3'd3);
+    u_tap.check_identity();
+    tap_status(status, complete);
+    if (status[5:0] != 0) fail($sformatf("MBIST_STATUS %h with the core running and nothing armed", status));
+
+    // Counters after random traffic with snoops
+    $display("tb: counters over random traffic");
+    random_fabric();
+    start_ports(70);
+
+    // Stop the random snoops before the block settles, so that the counters stand still
+    wait_port_at(0, first_with_barrier(0, 1), 40000);
+    wait_port_at(1, first_with_barrier(1, 1), 40000);
+    u_fabric.snoop_rate = 0;
+    u_fabric.snoop_before_fill_percent = 0;
+    u_fabric.snoop_neighbour_percent = 0;
+    wait_quiet(64, 40000, "the counted traffic");
+    u_ahb.read(REG_HIT_COUNT, hits, outcome);
+    u_ahb.read(REG_MISS_COUNT, misses, outcome);
+    u_ahb.read(REG_EVICT_COUNT, evictions, outcome);
+    u_ahb.read(REG_SNOOP_COUNT, snoops, outcome);
+    $display("tb: %0d hits, %0d misses, %0d evictions, %0d snoops", hits, misses, evictions, snoops);
+    if (longint'(hits) + longint'(misses) != u_port0.requests_accepted + u_port1.requests_accepted)
+      fail($sformatf("HIT_COUNT + MISS_COUNT is %0d for %0d requests", longint'(hits) + longint'(misses),
+                     u_port0.requests_accepted + u_port1.requests_accepted));
+    if (longint'(snoops) != u_fabric.snoops_sent)
+      fail($sformatf("SNOOP_COUNT is %0d for %0d snoops", snoops, u_fabric.snoops_sent));
+    if (longint'(evictions) < u_fabric.writebacks || longint'(evictions) > u_fabric.writebacks + u_fabric.dirty_responses)
+      fail($sformatf("EVICT_COUNT is %0d with %0d writebacks and %0d dirty responses", evictions,
+                     u_fabric.writebacks, u_fabric.dirty_responses));
+    foreach (REGISTER_COUNTERS[i]) begin
+      u_ahb.expect_write(REGISTER_COUNTERS[i], 32'hFFFF_FFFF, AHB_OKAY);
+      u_ahb.expect_read(REGISTER_COUNTERS[i], AHB_OKAY, 0, '1);
+    end
+
+    // Read misses with read_unique set, then clear
+    for (int barrier = 1; barrier <= 2; barrier++) begin
+      u_ahb.expect_write(REG_CTRL, barrier == 1 ? 32'h1 : 32'h0, AHB_OKAY);
+      shared_before = u_fabric.shared_requests;
+      unique_before = u_fabric.unique_requests;
+      reads = records_at_barrier(0, barrier) + records_at_barrier(1, barrier);
+      $display("tb: %0d read misses with read_unique %0d", reads, barrier == 1);
+      release_barrier(barrier);
+      wait_port_at(0, first_with_barrier(0, barrier + 1), 40000);
+      wait_port_at(1, first_with_barrier(1, barrier + 1), 40000);
+      wait_quiet(64, 40000, "the read misses");
+      if (barrier == 1 && (u_fabric.shared_requests != shared_before || u_fabric.unique_requests - unique_before != reads))
+        fail($sformatf("read misses with read_unique asked %0d REQ_S and %0d REQ_E, expected 0 and %0d",
+                       u_fabric.shared_requests - shared_before, u_fabric.unique_requests - unique_before, reads));
+      if (barrier == 2 && u_fabric.shared_requests - shared_before != reads)
+        fail($sformatf("read misses with read_unique clear asked %0d REQ_S, expected %0d",
+                       u_fabric.shared_requests - shared_before, reads));
+      u_ahb.expect_read(REG_MISS_COUNT, AHB_OKAY, 32'(reads), '1);
+      u_ahb.expect_read(REG_HIT_COUNT, AHB_OKAY, 0, '1);
+      u_ahb.expect_write(REG_MISS_COUNT, 0, AHB_OKAY);
+    end
+    finish_test(40000);
+  endtask
+
+  // Wait for a port state that a reset case needs
+  task automatic wait_for_case(input int kind, input int limit, output bit reached);
+    request_t record;
+    int waited;
+    reached = 0;
+    waited = 0;
+    while (waited < limit) begin
+      @(posedge clk);
+      #(clk_period * 0.02);
+      waited++;
+      record = u_port0.record_at(u_port0.next);
+      case (kind)
+        1: reached = u_port0.presenting && record.first && !record.last && record.op == OP_WRITE;
+        2: reached = u_port0.presenting && !record.first && !record.orphan;
+        3: reached = u_fabric.rx_second;
+        4: reached = u_fabric.tx_open;
+        default: reached = 1;
+      endcase
+      if (reached) return;
+    end
+  endtask
+
+  // Core reset alone, at random points and in chosen cases
+  task automatic run_reset_core();
+    int phases;
+    bit reached;
+    int kind;
+    string names [5] = '{"mid-traffic", "beat 0 of a write", "beat 1 of a write", "a fill between its beats",
+                         "a writeback between its beats"};
+    phases = last_barrier() + 1;
+    u_fabric.snoop_rate = 10;
+    u_fabric.credit_delay_max = 24;
+    u_fabric.fill_latency_min = 8;
+    u_fabric.fill_latency_max = 40;
+    start_ports(75);
+    for (int phase = 0; phase < phases - 1; phase++) begin
+      kind = phase % 5;
+      if (kind == 0) begin
+        repeat (20 + 37 * (phase % 7)) @(posedge clk);
+        #(clk_period * 0.02);
+        reached = 1;
+      end else begin
+        wait_for_case(kind, 3000, reached);
+      end
+      if (!reached) fail($sformatf("phase %0d never reached %s for its reset", phase, names[kind]));
+      $display("tb: rst_n in %s at cycle %0d, phase %0d", names[kind], cycle, phase);
+      core_reset(phase + 1);
+      void'(u_fabric.queue_snoop(u_fabric.pool[random_below(u_fabric.pool.size())], 1));
+      wait_link(2000);
+    end
+    phases_cut = phases - 1;
+    finish_test(40000);
+  endtask
+
+  // AHB reset in every cycle of an access, then rst_n in every cycle of one
+  task automatic run_reset_ahb();
+    logic [31:0] data;
+    ahb_outcome_t outcome;
+    logic [31:0] ctrl_now;
+    logic [31:0] ctrl_next;
+    bit ctrl_open;
+    int phases;
+    longint started;
+
+    phases = last_barrier() + 1;
+    u_fabric.snoop_rate = 8;
+    start_ports(80);
+    u_ahb.expect_write(REG_CTRL, 32'h1, AHB_OKAY);
+    ctrl_now = 1;
+    for (int offset = 0; offset < 12; offset++) begin
+      ctrl_open = 0;
+      fork
+        begin
+          case (offset % 3)
+            0: u_ahb.read(REG_STATUS, data, outcome);
+            1: begin
+              ctrl_next = ctrl_now ^ 1;
+              ctrl_open = 1;
+              u_ahb.access(1, REG_CTRL, ctrl_next, data, outcome);
+            end
+            default: u_ahb.read(REG_HIT_COUNT, data, outcome);
+          endcase
+        end
+        begin
+          repeat (offset) @(posedge fclk);
+          ahb_reset();
+        end
+      join
+      if (outcome == AHB_OKAY && offset % 3 == 0 && data[3:0] != 4'h3)
+        fail($sformatf("STATUS read %h before the AHB reset", data));
+      if (outcome == AHB_ERROR) fail($sformatf("access cut by the AHB reset at offset %0d ended in ERROR", offset));
+
+      // Access in the first cycle after the reset, then the other register
+      if (offset % 2 == 0) u_ahb.expect_read(REG_ID, AHB_OKAY, ID_VALUE, '1);
+      u_ahb.read(REG_CTRL, data, outcome);
+      if (outcome != AHB_OKAY) fail($sformatf("CTRL read after the AHB reset gave %s", outcome.name()));
+      else if (data != ctrl_now && !(ctrl_open && data == ctrl_next))
+        fail($sformatf("CTRL read %h after the AHB reset, expected %h", data, ctrl_now));
+      else ctrl_now = data;
+      if (offset % 2 == 1) u_ahb.expect_read(REG_ID, AHB_OKAY, ID_VALUE, '1);
+      $display("tb: AHB reset %0d fclk cycles into an access, CTRL reads %h", offset, data);
+    end
+    run_until_barrier(1, 40000);
+    check_phase_now(0);
+
+    // Core reset in every cycle of an AHB read of STATUS
+    for (int offset = 0; offset < phases - 2; offset++) begin
+      release_barrier(offset + 1);
+      repeat (40 + 13 * offset) @(posedge clk);
+      started = u_ahb.cycle;
+      fork
+        begin
+          u_ahb.read(REG_STATUS, data, outcome);
+          if (outcome == AHB_OKAY && data[3:0] != 4'h3) fail($sformatf("STATUS read %h at a core reset", data));
+          if (outcome == AHB_ABORTED) fail("STATUS read aborted without an AHB reset");
+          $display("tb: STATUS read %0d fclk cycles before rst_n gave %s", offset, outcome.name());
+
+          // Accesses while the core is held in reset
+          while (u_ahb.cycle < started + offset + 16) @(posedge fclk);
+          if (!in_core_reset) fail("STATUS read outlasted the core reset");
+          u_ahb.expect_read(REG_STATUS, AHB_ERROR, 0, 0);
+          u_ahb.expect_write(REG_CTRL, 32'h1, AHB_ERROR);
+          u_ahb.expect_read(REG_ID, AHB_OKAY, ID_VALUE, '1);
+        end
+        begin
+          repeat (offset) @(posedge fclk);
+          core_reset(offset + 2);
+        end
+      join
+      u_ahb.read(REG_STATUS, data, outcome);
+      if (outcome == AHB_ABORTED || outcome == AHB_OKAY && data[31:4] != 0)
+        fail($sformatf("STATUS read in the first cycle after rst_n gave %s %h", outcome.name(), data));
+      wait_link(2000);
+      repeat (8) @(posedge fclk);
+      u_ahb.expect_read(REG_STATUS, AHB_OKAY, 32'h3, 32'hF);
+    end
+    phases_cut = phases - 1;
+    finish_test(40000);
+  endtask
+
+  // Arm MBIST in a core reset and release it; the ports move on to a new phase
+  task automatic start_mbist(input int phase);
+    logic [STATUS_BITS-1:0] status;
+    bit complete;
+    int polls;
+    longint asserted;
+    quiet_after_reset = MARCH_CYCLES + TAG_INIT_CYCLES;
+    #(clk_period * 0.3);
+    rst_n = 0;
+    in_core_reset = 1;
+    resets_done++;
+    asserted = cycle;
+    phase_checked[phase - 1] = 0;
+    u_port0.restart(phase);
+    u_port1.restart(phase);
+    release_barrier(phase);
+    polls = 0;
+    do begin
+      tap_status(status, complete);
+      polls++;
+    end while (!status[5] && polls < 20);
+    tap_ctrl(1, 0);
+    while (cycle - asserted < CORE_RESET_CYCLES) @(posedge clk);
+    #(clk_period * 0.4);
+    rst_n = 1;
+    in_core_reset = 0;
+    release_cycle = cycle;
+    waiting_first_grant = 1;
+  endtask
+
+  // Poll until a run is done and check it
+  task automatic finish_mbist(input string when);
+    logic [STATUS_BITS-1:0] status;
+    bit complete;
+    int polls;
+    polls = 0;
+    do begin
+      tap_status(status, complete);
+      polls++;
+    end while (!(complete && status[2]) && polls < 80);
+    $display("tb: MBIST with TRST %s done, status %h", when, status);
+    if (!status[2] || status[1]) fail($sformatf("MBIST with TRST %s not done, status %h", when, status));
+    if (status[4] || status[31:6] != 0) fail($sformatf("MBIST with TRST %s failed on macros %b", when, status[31:6]));
+    if (status[48:32] < 17'(MARCH_CYCLES)) fail($sformatf("MBIST with TRST %s counted %0d cycles", when, status[48:32]));
+    wait_link(2000);
+    quiet_after_reset = TAG_INIT_CYCLES;
+  endtask
+
+  // TAP reset in every cycle of a status read and during MBIST runs while the core runs
+  task automatic run_reset_tap();
+    logic [299:0] value;
+    bit complete;
+    logic [STATUS_BITS-1:0] status;
+    bit ahb_running;
+    logic [31:0] data;
+    ahb_outcome_t outcome;
+    int resets_before;
+    bit running_before;
+
+    start_ports(80);
+    ahb_running = 1;
+    fork
+      while (ahb_running) begin
+        u_ahb.expect_id_at_once();
+        resets_before = resets_done;
+        running_before = !in_core_reset && fab_link_up;
+        u_ahb.read(REG_STATUS, data, outcome);
+        if (running_before && resets_done == resets_before && !in_core_reset && fab_link_up
+            && (outcome != AHB_OKAY || data[1:0] != 2'b11))
+          fail($sformatf("STATUS read gave %s %h while the core runs", outcome.name(), data));
+      end
+    join_none
+    for (int offset = 0; offset < 64; offset += 4) begin
+      fork
+        u_tap.read_register(IR_MBIST_STATUS, STATUS_BITS, value, complete);
+        begin
+          repeat (offset) @(posedge tck);
+          tap_reset();
+        end
+      join
+      if (complete && value[5:0] != 0) fail($sformatf("MBIST_STATUS read %h before TRST", value[STATUS_BITS-1:0]));
+      u_tap.assume_reset();
+      u_tap.check_idcode_after_reset();
+      $display("tb: TRST %0d tck cycles into a status read", offset);
+    end
+    u_tap.load_instruction(IR_BYPASS, complete);
+    u_tap.reset_by_tms();
+    u_tap.check_idcode_after_reset();
+    u_tap.check_identity();
+    tap_status(status, complete);
+    if (status[5] || status[2] || status[1]) fail($sformatf("MBIST_STATUS %h while the core runs", status));
+    run_until_barrier(1, 40000);
+
+    // TRST while a run is busy
+    $display("tb: TRST during an MBIST run");
+    start_mbist(1);
+    do tap_status(status, complete); while (!status[1] && !status[2]);
+    repeat (2000) @(posedge clk);
+    tap_reset();
+    u_tap.assume_reset();
+    finish_mbist("while busy");
+
+    // TRST around the done flag
+    for (int late = 0; late < 2; late++) begin
+      run_until_barrier(2 + late, 40000);
+      $display("tb: TRST as an MBIST run ends");
+      start_mbist(2 + late);
+      while (cycle - release_cycle < longint'(MARCH_CYCLES) - 40 + 60 * late) @(posedge clk);
+      tap_reset();
+      u_tap.assume_reset();
+      finish_mbist(late == 0 ? "just before done" : "just after done");
+    end
+    ahb_running = 0;
+    phases_cut = 3;
+    finish_test(40000);
+  endtask
+
+  // All resets together from random states
+  task automatic run_reset_all();
+    int phases;
+    logic [31:0] data;
+    ahb_outcome_t outcome;
+    logic [299:0] value;
+    bit complete;
+
+    phases = last_barrier() + 1;
+    u_fabric.snoop_rate = 10;
+    u_fabric.credit_delay_max = 16;
+    start_ports(75);
+    for (int phase = 0; phase < phases - 1; phase++) begin
+      fork
+        u_ahb.read(REG_STATUS, data, outcome);
+        u_tap.read_register(IR_IDCODE, 32, value, complete);
+        begin
+          repeat (30 + random_below(300)) @(posedge clk);
+          $display("tb: all resets at cycle %0d, phase %0d", cycle, phase);
+          fork
+            core_reset(phase + 1);
+            begin
+              #(random_below(8));
+              ahb_reset();
+              u_ahb.expect_read(REG_ID, AHB_OKAY, ID_VALUE, '1);
+              u_ahb.expect_read(REG_STATUS, AHB_ERROR, 0, 0);
+            end
+            begin
+              #(random_below(8));
+              tap_reset();
+            end
+          join
+        end
+      join
+      u_tap.assume_reset();
+      u_tap.check_idcode_after_reset();
+      wait_link(2000);
+      repeat (8) @(posedge fclk);
+      u_ahb.expect_read(REG_STATUS, AHB_OKAY, 32'h3, 32'hF);
+    end
+    phases_cut = phases - 1;
+    finish_test(40000);
+  endtask
+
+  // Main sequence
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if ($value$plusargs("seed=%d", seed)) ;
+    random_state = seed_state(seed, 1);
+    folder = {"tests/cases/top/", test};
+    foreach (phase_checked[i]) phase_checked[i] = 1;
+    $display("tb: test %s, seed %0d, clk period %0.3f ns", test, seed, clk_period);
+    u_port0.load(folder, seed);
+    u_port1.load(folder, seed);
+    u_fabric.load(folder, seed);
+    u_fabric.load_versions(folder);
+    if (total_errors() != 0) begin
+      $display("BENCH FAIL: stimulus for %s could not be read", test);
+      $finish;
+    end
+    power_up();
+
+    case (test)
+      "workload": run_stream();
+      "random": run_random();
+      "atomic": run_atomic();
+      "mbist": run_mbist();
+      "ordering": run_ordering();
+      "coherence": run_coherence();
+      "registers": run_registers();
+      "reset_core": run_reset_core();
+      "reset_ahb": run_reset_ahb();
+      "reset_tap": run_reset_tap();
+      "reset_all": run_reset_all();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    if (total_errors() == 0) begin
+      $display("tb: %s finished at cycle %0d after %0d core resets", test, cycle, resets_done);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in %s", total_errors(), test);
+    end
+    $finish;
+  end
+
+  // Stop on errors
+  always @(posedge clk) begin
+    if (total_errors() >= 8) begin
+      dump_state();
+      $display("BENCH FAIL: stopped after %0d errors", total_errors());
+      $finish;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    case (test)
+      "workload", "atomic", "registers", "reset_all": limit_us = 40.0;
+      "mbist", "reset_tap": limit_us = 300.0;
+      default: limit_us = 90.0;
+    endcase
+    if ($value$plusargs("limit_us=%f", limit_us)) ;
+    #(limit_us * 1000.0);
+    dump_state();
+    $display("BENCH FAIL: watchdog after %0.0f us", limit_us);
+    $finish;
+  end
+
+endmodule
