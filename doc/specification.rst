@@ -240,6 +240,14 @@ to 127. A bank merges a posted write only when the pointer equals or has passed 
 returns data for a read or atomic only when the pointer has reached its seq. Hits keep the full
 rate, and only a miss holds the younger requests of its port.
 
+The pointer that a bank receives is six cycles old, so a stream of hits would wait for its round
+trip. Each bank therefore extends the received pointer over the sequence numbers that follow it
+and that the bank handles itself without blocking: reads, atomics, and posted writes that it has
+reported owned. The bank applies the rules above to this extended pointer. An owned write that the
+extended pointer has passed is never withdrawn. A snoop or eviction of its line waits until the
+write has merged, which needs nothing from outside the bank, because every older posted write of
+the port is then owned.
+
 A write that is reported owned and waits for the pointer keeps its line. When a snoop or an
 eviction needs that line, the bank withdraws.
 

@@ -3,7 +3,7 @@
 package iowc_pkg;
 
   // Sizing
-  parameter int EVICT_DEPTH = 2;
+  parameter int EVICT_DEPTH = 1;
   parameter int MISS_ENTRIES = 4;
   parameter int IN_BUFFER_BEATS = 4;
   parameter int OUT_CREDITS = 2;

@@ -537,7 +537,7 @@ module iowc_bank_tb;
     report_latency = WD_LATENCY;
     void'($value$plusargs("report_latency=%d", report_latency));
     force_read_unique = 1'b0;
-    strict_pointer = !$test$plusargs("loose_pointer");
+    strict_pointer = $test$plusargs("strict_pointer");
     if ($test$plusargs("read_unique")) force_read_unique = 1'b1;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'h0, seed};
     if (report_latency < 1 || report_latency > WD_LATENCY) begin
