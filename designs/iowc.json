@@ -140,6 +140,9 @@
       "model": [
         "tb/macros/fakeregfile_128x64.sv"
       ]
+    },
+    {
+      "name": "iowc_bank"
     }
   ],
   "platform": "asap7",

@@ -1,0 +1,54 @@
+// Two-entry beat buffer
+
+module iowc_beat_buffer #(
+  parameter int WIDTH = 8
+) (
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  test_enable,
+
+  input  logic                  push,
+  input  logic [WIDTH-1:0]      push_data,
+  input  logic                  pop,
+
+  output logic [1:0]            count,
+  output logic                  read_pointer,
+  output logic [1:0][WIDTH-1:0] entry
+);
+
+  logic write_pointer;
+
+  // Entries on gated clocks, written straight from the source. Readers select an entry with
+  // read_pointer, so wide fields can join the reader's own one-hot multiplexer.
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic             entry_clock;
+    logic [WIDTH-1:0] value;
+
+    iowc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & (write_pointer == 1'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      value <= push_data;
+    end
+
+    assign entry[i] = value;
+  end
+
+  // Pointers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      count <= 2'd0;
+    end else begin
+      write_pointer <= write_pointer ^ push;
+      read_pointer <= read_pointer ^ pop;
+      count <= count + 2'(push) - 2'(pop);
+    end
+  end
+
+endmodule
