@@ -24,3 +24,85 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
+
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iowc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iowc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/iowc/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/iowc/mbist.sdc"]
+
+# Drivers and loads of the top's ports; the budgets stand in the limits
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Scan pins in functional and MBIST modes, timed as bank ports
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+# Flags between the core, fabric and TAP clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.core_request", "u_core_registers.acknowledge", "u_mbist_control.done", "u_mbist_control.select_acknowledge", "u_mbist_control.state", "u_tap.arm", "u_tap.select_toggle"]
+reason = "AHB request and acknowledge of the four-phase handshake, and the MBIST arm, select, busy and done flags, each through a two-stage synchronizer"
+
+# Words that those flags qualify
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.core_write_data*", "u_ahb_slave.core_index", "u_ahb_slave.core_write"]
+to = ["u_core_registers.counter", "u_core_registers.read_data", "u_core_registers.read_unique"]
+reason = "the AHB slave holds the access until the core acknowledges it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_registers.read_data"]
+to = ["u_ahb_slave.hrdata"]
+reason = "read data is held until the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.select"]
+to = ["u_mbist_control.macro"]
+reason = "the result select is taken on the synchronized select toggle"
+
+# MBIST results are only flagged valid, so the check takes them on their reason
+[[crossing]]
+scheme = "other"
+from = ["g_bank[*].u_interface.mbist_fail_seen", "u_fab_rxd*.u_collar.mbist_fail", "u_ordq0.u_collar.mbist_fail", "u_ordq1.u_collar.mbist_fail", "u_mbist_control.cycles", "u_mbist_control.result"]
+to = ["u_tap.data_shift"]
+reason = "MBIST results stand still once done is set, and the TAP reads them after it sees done"
+
+# Resets in functional and MBIST modes
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ahb_hresetn", "tap_trst_n", "u_core_reset_sync.stage2"]
+modes = ["func", "mbist"]
+reason = "each reset asserts asynchronously and is released through its two-stage synchronizer; the core's reset state is also synchronized into the fabric and TAP clocks"
+
+# Resets in scan modes
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ahb_hresetn", "tap_trst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode passes each reset pin straight to its registers, so that the tester controls it"
+
+# Bank views at the top, written by make iowc_bank-abstract (from the placed bank until it is routed)
+[[macro]]
+name = "iowc_bank"
+lef = "build/iowc_bank/abstract/iowc_bank.lef"
+lib = { slow = "build/iowc_bank/abstract/iowc_bank_slow.lib", typical = "build/iowc_bank/abstract/iowc_bank_typical.lib", fast = "build/iowc_bank/abstract/iowc_bank_fast.lib" }

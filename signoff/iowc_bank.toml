@@ -15,3 +15,46 @@ model = ["tb/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
+
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iowc_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iowc_bank/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/iowc_bank/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/iowc_bank/mbist.sdc"]
+
+# Bank ports: the top's side takes 60% of the period, the bank keeps 40%
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Kit cells behind the clock wrappers
+[[mutants.keep]]
+module = "iowc_clock_gate"
+reason = "a kit clock gate cell, whose model holds its latch by delays"
+
+[[mutants.keep]]
+module = "iowc_clock_mux"
+reason = "kit cells that carry the clock, simulated as the kit models them"

@@ -1,0 +1,42 @@
+# Bank, functional mode
+
+# Define the core clock
+set period 1250
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Fix the scan controls
+# Hold scan off, so that only functional paths are timed.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Drive and load the ports
+# Every port is driven and captured by a flop of the top beside the pin.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Limit slew and fanout
+set_max_transition 250 [current_design]
+set_max_fanout 24 [current_design]
+
+# Derate cells and nets
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the typical-only memories
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+
+# Budget the ports
+# The top's side of every port path takes 60% of the period and the bank keeps 40%.
+# Both ends are flops beside the pins, so the bank's share covers clock-to-output or setup plus the pin wire.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set outside [expr {0.6 * $period}]
+set_input_delay {*}$core -max $outside [all_inputs -no_clocks]
+set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$core -max $outside [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]

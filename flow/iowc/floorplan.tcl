@@ -1,0 +1,75 @@
+# Top floorplan
+
+source flow/common/settings.tcl
+source flow/common/procs.tcl
+source flow/iowc/setup.tcl
+
+# Load the netlist with the bank's abstract
+read_lefs [list $bank_lef]
+read_libraries $bank_libs
+read_verilog $out_dir/synth/$design.v
+link_design $design
+read_sdc $sdc_file
+
+# Set the outline
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list 0 $row_margin $die_width [expr {$die_height - $row_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set block [ord::get_db_block]
+
+# Place the banks beside the spine
+# Banks 0 and 1 form the west column, 2 and 3 the east column, mirrored so that every bank's pins face the spine.
+set banks [instances_of iowc_bank]
+if {[llength $banks] != 4} {
+  error "expected four banks, found $banks"
+}
+foreach name $banks {
+  regexp {u_bank(\d)} $name -> index
+  set y [expr {$south_channel + ($index % 2) * $bank_height}]
+  if {$index < 2} {
+    place_macro -macro_name $name -location [list $edge_channel $y] -orientation R0
+  } else {
+    place_macro -macro_name $name -location [list $spine_east $y] -orientation MY
+  }
+}
+
+# Place the ordering queues on the spine's west side, facing east, each beside the middle of a bank row
+# Port 0's queue serves the south half of the west pins and port 1's the north half.
+foreach name [instances_of fakeregfile_128x64] {
+  regexp {u_ordq(\d)} $name -> port
+  set height [expr {[[[$block findInst $name] getMaster] getHeight] / double([$block getDbUnitsPerMicron])}]
+  set y [snap_down [expr {$south_channel + ($port + 0.5) * $bank_height - $height / 2}] 2.16]
+  place_macro -macro_name $name -location [list [snap_up [expr {$spine_west + $memory_halo}] 1.728] $y] -orientation MY
+}
+
+# Stack the fabric receive buffer on the spine's east side, facing west, in the middle of the die
+set slices [instances_of fakeregfile_64x64]
+set slice_height [expr {[[[$block findInst [lindex $slices 0]] getMaster] getHeight] / double([$block getDbUnitsPerMicron])}]
+set slice_width [expr {[[[$block findInst [lindex $slices 0]] getMaster] getWidth] / double([$block getDbUnitsPerMicron])}]
+set stack_height [expr {[llength $slices] * $slice_height + ([llength $slices] - 1) * $memory_halo}]
+set slice_y [snap_down [expr {$south_channel + $bank_height - $stack_height / 2}] 2.16]
+set slice_x [snap_down [expr {$spine_east - $memory_halo - $slice_width}] 1.728]
+foreach name $slices {
+  place_macro -macro_name $name -location [list $slice_x $slice_y] -orientation R0
+  set slice_y [snap_up [expr {$slice_y + $slice_height + $memory_halo}] 2.16]
+}
+
+# Place the pins: requests and completions west, fabric east, AHB, TAP, clocks and scan south within the spine
+place_edge_pins [expand_ports $west_pins] west {M4 M6} 1.0 [expr {$die_height - 1.0}]
+place_edge_pins [expand_ports $east_pins] east {M4 M6} 1.0 [expr {$die_height - 1.0}]
+place_edge_pins [expand_ports $south_pins] south {M5 M7} [expr {$spine_west + 1.0}] [expr {$spine_east - 1.0}]
+set placed [llength [concat [expand_ports $west_pins] [expand_ports $east_pins] [expand_ports $south_pins]]]
+if {$placed != [llength [$block getBTerms]]} {
+  error "pin lists name $placed of [llength [$block getBTerms]] ports"
+}
+
+# Insert taps, with rows cut around the banks and memories
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+
+# Build the power grid
+source flow/iowc/pdn.tcl
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out_dir/floorplan.odb
+report_design_area

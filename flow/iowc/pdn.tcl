@@ -1,0 +1,69 @@
+# Top power grid
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Find the bump array: one rail per bump in a checkerboard, centred on the die
+set columns [expr {int($die_width / $bump_pitch)}]
+set rows [expr {int($die_height / $bump_pitch)}]
+set bump_x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+
+# Feed the spine and channel cells from followpins and M5 and M6 straps as in the bank
+# The M6 straps keep the banks' phase, so that the top's wires enter the bands between straps.
+# M7 straps cross the whole die and drop onto the banks' M6 supply pins. M8 and M9 carry a pair of straps under every
+# bump row and column and another pair midway, so that each pad sits over straps of its own rail.
+set mesh_pitch [expr {$bump_pitch / 2}]
+set mesh_spacing [expr {2 * $mesh_pair_offset - $mesh_width}]
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 5.184 -pitch 17.28 -offset [expr {fmod($south_channel + 14.4, 17.28)}] -starts_with POWER
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset 2.7 -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [expr {fmod($bump_y0 - $mesh_pair_offset, $mesh_pitch)}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [expr {fmod($bump_x0 - $mesh_pair_offset, $mesh_pitch)}] -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Drop M7 onto the banks' M6 supply pins
+# The default via arrays between M6 and M7 stand too close for the deck, hence the cut pitch.
+define_pdn_grid -name banks -macro -cells iowc_bank
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Connect the memory rails
+define_pdn_grid -name memories -macro -cells {fakeregfile_64x64 fakeregfile_128x64} -halo [lrepeat 4 $memory_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# Write the supply sources for analysis: points on the M9 straps of each bump's rail under its pad
+file mkdir $out_dir/reports
+set sources [dict create VDD {} VSS {}]
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x [expr {$bump_x0 + $column * $bump_pitch}]
+    set y [expr {$bump_y0 + $row * $bump_pitch}]
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set strap_x [expr {$net eq "VDD" ? $x - $mesh_pair_offset : $x + $mesh_pair_offset}]
+    foreach along {-6.0 -2.0 2.0 6.0} {
+      dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $along}]]
+    }
+  }
+}
+set stream [open $out_dir/reports/bump_sources.toml w]
+puts $stream "\[power\]"
+foreach net {VDD VSS} {
+  puts $stream "sources.$net = \[\n  [join [dict get $sources $net] ",\n  "]\n\]"
+}
+close $stream
+puts "pdn: [expr {$columns * $rows}] bumps, sources in bump_sources.toml"

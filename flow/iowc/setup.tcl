@@ -1,0 +1,55 @@
+# Top setup
+
+set design iowc
+set out_dir $::env(OUT_DIR)
+set sdc_file constraints/iowc/func.sdc
+set max_routing_layer M7
+
+# Find the bank's views
+set bank_dir [file join [file dirname $out_dir] iowc_bank abstract]
+set bank_lef $bank_dir/iowc_bank.lef
+set bank_libs [dict create slow $bank_dir/iowc_bank_slow.lib fast $bank_dir/iowc_bank_fast.lib]
+
+# Size the die: two bank columns beside the spine, with narrow channels at the west, east and south edges
+# Bank origins sit on the 8.64 um grid, so that the banks' rows, pin tracks and bands line up with the top's.
+set bank_width 169.344
+set bank_height 190.08
+set edge_channel 5.184
+set spine_width 48.384
+set south_channel 8.64
+set die_width [expr {2 * $edge_channel + 2 * $bank_width + $spine_width}]
+set die_height [expr {$south_channel + 2 * $bank_height + $row_margin}]
+set spine_west [expr {$edge_channel + $bank_width}]
+set spine_east [expr {$spine_west + $spine_width}]
+set memory_halo 2.16
+
+# Size the power mesh under the bumps
+set bump_pitch 50.0
+set pad_size 16.0
+set mesh_width 1.6
+set mesh_pair_offset 3.0
+set m7_width 0.544
+set m7_pitch 10.8
+
+# Order the pins by side and function
+set west_pins {
+  {req0_valid} {req0_first} {req0_last} {req0_op} {req0_asize} {req0_tag} {req0_addr} {req0_be} {req0_data} {req0_ready}
+  {cpl0_valid} {cpl0_ready} {cpl0_first} {cpl0_last} {cpl0_tag} {cpl0_data}
+  {req1_valid} {req1_first} {req1_last} {req1_op} {req1_asize} {req1_tag} {req1_addr} {req1_be} {req1_data} {req1_ready}
+  {cpl1_valid} {cpl1_ready} {cpl1_first} {cpl1_last} {cpl1_tag} {cpl1_data}
+}
+set east_pins {
+  {fab_link_up}
+  {fab_tx_valid} {fab_tx_type} {fab_tx_first} {fab_tx_last} {fab_tx_dirty} {fab_tx_addr} {fab_tx_data}
+  {fab_tx_req_credit} {fab_tx_rsp_credit}
+  {fab_rx_valid} {fab_rx_type} {fab_rx_first} {fab_rx_last} {fab_rx_addr} {fab_rx_data}
+  {fab_rx_hdr_credit} {fab_rx_data_credit}
+}
+set south_pins {
+  {scan_in} {scan_en} {test_mode} {scan_clk}
+  {ahb_hresetn} {ahb_hsel} {ahb_htrans} {ahb_hwrite} {ahb_hsize} {ahb_haddr} {ahb_hwdata} {ahb_hready}
+  {ahb_hrdata} {ahb_hreadyout} {ahb_hresp} {fclk}
+  {clk} {rst_n}
+  {tck} {tap_trst_n} {tap_tms} {tap_tdi} {tap_tdo}
+  {scan_out}
+}

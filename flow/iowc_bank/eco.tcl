@@ -1,0 +1,45 @@
+# Bank timing ECO
+
+source flow/common/settings.tcl
+source flow/common/procs.tcl
+source flow/iowc_bank/setup.tcl
+
+# Open the routed bank with sign-off's parasitics
+set start $::env(ECO_START)
+set parasitics $::env(ECO_PARASITICS)
+read_libraries
+read_db $start
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $parasitics/$corner.spef
+}
+apply_dont_use
+
+# Freeze the cells in place, so that only new and resized cells move
+set frozen {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend frozen $inst
+  }
+}
+
+# Repair setup, then hold, on the routed wires
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+foreach inst $frozen {
+  $inst setPlacementStatus PLACED
+}
+
+# Route the changes and fill
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L]
+global_connect
+
+write_db $out_dir/eco.odb
+report_stage eco
