@@ -22,13 +22,15 @@ test-mem:
 	MEM_BUILD_DIR=$(abspath $(BUILD))/tests/mem tests/mem/run.sh
 
 # Sign-off groups that need only the sources
-FUNCTION_CHECKS ?= lock,design,bench
+# Mutants join a level's checks once its bench passes
+BANK_FUNCTION_CHECKS ?= lock,design,bench,mutants
+TOP_FUNCTION_CHECKS ?= lock,design,bench
 
 function-bank:
-	$(SIGNOFF) run signoff/iowc_bank.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/iowc_bank-function
+	$(SIGNOFF) run signoff/iowc_bank.toml -j $(JOBS) --only $(BANK_FUNCTION_CHECKS) --out $(BUILD)/signoff/iowc_bank-function
 
 function-top:
-	$(SIGNOFF) run signoff/iowc.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/iowc-function
+	$(SIGNOFF) run signoff/iowc.toml -j $(JOBS) --only $(TOP_FUNCTION_CHECKS) --out $(BUILD)/signoff/iowc-function
 
 # Constraints and taps before routing
 early-bank: iowc_bank-place

@@ -101,3 +101,36 @@ MC-11  Port 0 posts data to a missing line, then a flag to a hitting line. The  
 MC-12  Snoop response while fill request credits are zero and completions are       bank credits
        held. The response still leaves.
 =====  ===========================================================================  ==============
+
+Findings of trial synthesis, placement and the benches
+------------------------------------------------------
+
+These came after the architecture was fixed, from the first synthesis, the first placements and
+the first bench runs. Rows marked open are listed in ``signoff/pending``.
+
+=====  ===========================================================================  ========  ===========================================================  ===========================
+Item   Failing case                                                                 Severity  Fix or reason for none                                       Covered by
+=====  ===========================================================================  ========  ===========================================================  ===========================
+TS-1   The bank synthesizes to about 2.4 times the planned 24,000 cells at every    high      ``EVICT_DEPTH`` 1, and the outline widened to 169.344 x      runs/first_synthesis,
+       eviction depth and places at 73% on the first outline.                                 190.08 um, so the die grows to about 397 um wide. The         runs/bank_outline,
+                                                                                              storage that the plan left out (input buffers, tracker        floorplan check
+                                                                                              beats, line stages) is open for reduction.
+TS-2   The top's own logic is about 38,000 to 50,000 cells against 16,000. Its      medium    Open. The response buffers that two out\_ credits per class  synthesis cell count
+       response buffers alone hold about 7,200 flops.                                         per bank need are the main term.
+TS-3   Sustained line writes reach 0.80 beats per cycle in the bank against 0.95,   medium    Open. A fifth request beat, or issue of the first beat        bank workload
+       because the first beat waits in the input buffer for the second, which                 before the second arrives.
+       makes the credit loop five cycles for four beats.
+TS-4   ``cplN_ready`` feeds the ordering queue's done flags through 9 levels and    medium    Open. Register ``cplN_ready`` at the pin.                     top placement
+       misses setup by 45 ps at placement.
+TS-5   The MBIST busy flag is decoded from state bits and then synchronized into    medium    Open. Register the flag in the MBIST controller.              top crossings
+       the TAP clock, so it can glitch.
+TS-6   With 128 requests outstanding, the pointer can stand exactly 128 ahead of    high      A port holds at most 127 requests outstanding.               top ordering
+       an entry, which the modulo 256 rule reads as not passed, and the port
+       stops.
+TS-7   A bank that waits for the six-cycle-old pointer stalls a stream of hits.     medium    Each bank extends the pointer over its own reads, atomics    bank pointer, bank random
+                                                                                              and owned writes, and never withdraws a write that the
+                                                                                              extended pointer has passed.
+TS-8   The bank's workload run livelocks (every request misses, no fill is taken)   high      The tag word update selects its way by constant positions.  mutants (bank)
+       on the netlist that Yosys writes, because Verilator reads its variable                 Yosys's reading was right, and Icarus agrees with it.
+       part-select of the 256-bit tag word as zero for ways 1 to 3.
+=====  ===========================================================================  ========  ===========================================================  ===========================

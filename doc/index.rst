@@ -10,3 +10,4 @@ IOWC
    floorplan
    verification
    design_review
+   integration

@@ -61,7 +61,7 @@ Code   Op        Request and completion
 
 Atomics are naturally aligned and complete with one beat holding the old memory value low-aligned
 and all other bits 0. On the second beat of a write, ``reqN_first`` must be 0 and all fields other
-than data, enables and ``reqN_last`` are ignored. A port accepts at most 128 outstanding requests.
+than data, enables and ``reqN_last`` are ignored. A port accepts at most 127 outstanding requests.
 
 Completion ports (N = 0, 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -207,8 +207,10 @@ Request ports and ordering queues
 Each request port has an input register and a two-beat skid buffer, since ``reqN_ready`` is a
 registered output. An accepted request gets the next 8-bit sequence number of its port (seq),
 and its completion context (tag, op, half, size) is written into the port's ordering queue
-(``u_ordq0``, ``u_ordq1``, 128x64 two-port macros) at ``seq[6:0]``. A port holds at most 128
-requests outstanding and drops ``reqN_ready`` at that count. After a reset, beats are dropped
+(``u_ordq0``, ``u_ordq1``, 128x64 two-port macros) at ``seq[6:0]``. A port holds at most 127
+requests outstanding and drops ``reqN_ready`` at that count. With 128, a pointer exactly 128
+ahead of an entry would read as not having passed it under the modulo 256 rule, and the port
+would stop. After a reset, beats are dropped
 until one with ``reqN_first`` arrives.
 
 Crossbars

@@ -58,7 +58,7 @@ output_ns = [0.0, 0.75]
 # Flags between the core, fabric and TAP clocks
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.core_request", "u_core_registers.acknowledge", "u_mbist_control.done", "u_mbist_control.select_acknowledge", "u_mbist_control.state", "u_tap.arm", "u_tap.select_toggle"]
+from = ["u_ahb_slave.core_request", "u_core_registers.acknowledge", "u_mbist_control.done", "u_mbist_control.select_acknowledge", "u_mbist_control.busy", "u_tap.arm", "u_tap.select_toggle"]
 reason = "AHB request and acknowledge of the four-phase handshake, and the MBIST arm, select, busy and done flags, each through a two-stage synchronizer"
 
 # Words that those flags qualify

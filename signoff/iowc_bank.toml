@@ -54,7 +54,3 @@ load_ff = 4
 [[mutants.keep]]
 module = "iowc_clock_gate"
 reason = "a kit clock gate cell, whose model holds its latch by delays"
-
-[[mutants.keep]]
-module = "iowc_clock_mux"
-reason = "kit cells that carry the clock, simulated as the kit models them"

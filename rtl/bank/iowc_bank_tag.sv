@@ -105,9 +105,15 @@ module iowc_bank_tag
     fresh3 <= {27'd0, ^{update_state, update_tag}, update_state, update_tag};
   end
 
+  // Select the way by constant positions. A variable part-select here is written by Yosys as an
+  // out-of-range select that Verilator reads as zero, which breaks simulation of the netlist.
   always_comb begin
     word3 = base3;
-    word3[64 * way3 +: 64] = fresh3;
+    for (int way = 0; way < 4; way++) begin
+      if (way3 == 2'(way)) begin
+        word3[64 * way +: 64] = fresh3;
+      end
+    end
   end
 
   assign write3 = update3;

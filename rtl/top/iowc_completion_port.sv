@@ -45,13 +45,17 @@ module iowc_completion_port (
     assign second_last[b] = second_beat[256];
   end
 
-  // The beat whose context read was issued last cycle moves to the port register if that is
-  // free, otherwise its read is issued again
+  // The beat whose context read was issued last cycle is taken while the skid register is
+  // empty, otherwise its read is issued again. Port ready reaches only the output registers,
+  // so it stays out of the bank pops and the ordering queue.
   logic       pending;
   logic [1:0] pending_bank;
   logic       accept;
+  logic       skid_valid;
+  logic       port_free;
 
-  assign accept = pending & (~valid | ready);
+  assign accept = pending & ~skid_valid;
+  assign port_free = ~valid | ready;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -96,8 +100,8 @@ module iowc_completion_port (
   assign pick_idle = rotate_pick(startable, last_bank);
   assign pick_after = rotate_pick(startable_after, last_bank);
 
-  // Choose the next read for both outcomes of the port handshake, so that cpl ready only
-  // drives the final selection
+  // Choose the next read for both outcomes of the accept, so that accept only drives the final
+  // selection
   logic       hold_valid;
   logic [1:0] hold_bank;
   logic       move_valid;
@@ -133,7 +137,7 @@ module iowc_completion_port (
     end
   end
 
-  // Port register, loaded from the pending beat through a one-hot multiplexer
+  // Pending beat through a one-hot multiplexer
   logic [265:0] pending_beat;
 
   logic [7:0][265:0] selected_beat;
@@ -151,18 +155,61 @@ module iowc_completion_port (
     end
   end
 
+  // Skid register, loaded when a beat is taken while the port stalls
+  logic         skid_load;
+  logic         skid_clock;
+  logic [7:0]   skid_tag;
+  logic         skid_first;
+  logic         skid_last;
+  logic [255:0] skid_data;
+
+  assign skid_load = accept & ~port_free;
+
+  iowc_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_tag <= context_read_tag;
+    skid_first <= pending_beat[257];
+    skid_last <= pending_beat[256];
+    skid_data <= pending_beat[255:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      skid_valid <= 1'b0;
+    end else if (port_free) begin
+      skid_valid <= 1'b0;
+    end else if (accept) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // Port register, fed from the skid register first
+  logic port_load;
   logic port_clock;
+
+  assign port_load = port_free & (skid_valid | accept);
 
   iowc_clock_gate u_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (port_load),
     .test_enable (test_enable),
     .gated_clk   (port_clock)
   );
 
   always_ff @(posedge port_clock) begin
-    tag <= context_read_tag;
-    data <= pending_beat[255:0];
+    if (skid_valid) begin
+      tag <= skid_tag;
+      data <= skid_data;
+    end else begin
+      tag <= context_read_tag;
+      data <= pending_beat[255:0];
+    end
   end
 
   // Valid and the beat flags carry a reset, so no control output is unknown after reset
@@ -171,17 +218,19 @@ module iowc_completion_port (
       valid <= 1'b0;
       first <= 1'b0;
       last <= 1'b0;
-    end else if (accept) begin
-      valid <= 1'b1;
-      first <= pending_beat[257];
-      last <= pending_beat[256];
-    end else if (ready) begin
-      valid <= 1'b0;
+    end else if (port_free) begin
+      valid <= skid_valid | accept;
+      if (skid_valid) begin
+        first <= skid_first;
+        last <= skid_last;
+      end else if (accept) begin
+        first <= pending_beat[257];
+        last <= pending_beat[256];
+      end
     end
   end
 
-  // Mark a read or atomic finished once its last beat has taken its context. The mark is
-  // registered to keep cpl ready out of the ordering queue's state.
+  // Mark a read or atomic finished once its last beat has taken its context
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       complete_valid <= 1'b0;

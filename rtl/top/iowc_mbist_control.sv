@@ -68,7 +68,6 @@ module iowc_mbist_control
   assign launch = (state == START) & arm_seen;
   assign bank_start = launch;
   assign quiet = (state == GATHER) | (state == IDLE);
-  assign busy = (state == RUN) | (state == GATHER);
 
   // Engine for the top's macros
   logic unused_engine_busy;
@@ -114,9 +113,12 @@ module iowc_mbist_control
   assign bank_select = gather_issue ? ((macro < 5'd16) ? {1'b0, macro[1:0]} : 3'd4) : 3'd0;
   assign bank_bit = gather_issue ? bit_count : 9'd0;
 
+  // Busy is set beside the state, not decoded from it, because the TAP synchronizes it and a
+  // decode could glitch
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= START;
+      busy <= 1'b0;
       done <= 1'b0;
       cycles <= 17'd0;
       select_acknowledge <= 1'b0;
@@ -128,6 +130,7 @@ module iowc_mbist_control
       case (state)
         START: begin
           state <= launch ? RUN : IDLE;
+          busy <= launch;
         end
 
         // Wait for every engine; the banks' done flags go low within two cycles of the start
@@ -148,21 +151,27 @@ module iowc_mbist_control
           end
           if (gather_end) begin
             state <= IDLE;
+            busy <= 1'b0;
             done <= 1'b1;
             select_acknowledge <= toggle_seen;
           end
         end
 
+        // Gather a new selection only after a run, so done never rises without one
         IDLE: begin
-          if (toggle_seen != select_acknowledge) begin
+          if ((toggle_seen != select_acknowledge) & done) begin
             state <= GATHER;
+            busy <= 1'b1;
             macro <= select;
             bit_count <= 9'd0;
+          end else begin
+            select_acknowledge <= toggle_seen;
           end
         end
 
         default: begin
           state <= IDLE;
+          busy <= 1'b0;
         end
       endcase
     end

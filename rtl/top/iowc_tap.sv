@@ -167,13 +167,20 @@ module iowc_tap
 
   assign control_update = (state == UPDATE_DR) & (instruction == IR_MBIST_CTRL);
 
+  logic control_refused;
+
+  assign control_refused = data_shift[0] & ~core_in_reset_seen;
+
+  // A refused arm keeps the toggle still, so the core starts no result gather
   always_ff @(posedge tck) begin
     if (!reset_n) begin
       select <= 5'd0;
       select_toggle <= 1'b0;
     end else if (control_update) begin
       select <= data_shift[5:1];
-      select_toggle <= ~select_toggle;
+      if (!control_refused) begin
+        select_toggle <= ~select_toggle;
+      end
     end
   end
 
@@ -184,7 +191,7 @@ module iowc_tap
       refused <= 1'b0;
     end else if (control_update) begin
       arm <= data_shift[0] & core_in_reset_seen;
-      refused <= data_shift[0] & ~core_in_reset_seen;
+      refused <= control_refused;
     end else if (busy_seen) begin
       arm <= 1'b0;
     end
