@@ -130,7 +130,9 @@ TS-6   With 128 requests outstanding, the pointer can stand exactly 128 ahead of
 TS-7   A bank that waits for the six-cycle-old pointer stalls a stream of hits.     medium    Each bank extends the pointer over its own reads, atomics    bank pointer, bank random
                                                                                               and owned writes, and never withdraws a write that the
                                                                                               extended pointer has passed.
-TS-8   The bank's workload run livelocks (every request misses, no fill is taken)   high      The tag word update selects its way by constant positions.  mutants (bank)
-       on the netlist that Yosys writes, because Verilator reads its variable                 Yosys's reading was right, and Icarus agrees with it.
-       part-select of the 256-bit tag word as zero for ways 1 to 3.
+TS-8   The bank's workload run livelocks (every request                             high      The tag word update selects its way by constant              mutants (bank)
+       misses, no fill is taken) on the netlist that Yosys                                    positions. Yosys's reading was right, and Icarus
+       writes, because Verilator reads its variable                                           agrees with it.
+       part-select of the 256-bit tag word as zero for ways
+       1 to 3.
 =====  ===========================================================================  ========  ===========================================================  ===========================

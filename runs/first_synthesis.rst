@@ -5,13 +5,13 @@ The bank was synthesized with the project's Yosys script (ASAP7, LVT, RVT and SL
 at each eviction buffer depth, from copies of the package that differ only in ``EVICT_DEPTH``.
 The RTL was the first complete bank, before its first commit.
 
-==============  =======  =======  ==========================
+===============  =======  =======  ===========================
 ``EVICT_DEPTH``  Cells    Flops    Cell area with macros (um2)
-==============  =======  =======  ==========================
-1               57,234   12,300   14,620
-2               59,774   12,907   14,973
-4               63,145   14,118   15,521
-==============  =======  =======  ==========================
+===============  =======  =======  ===========================
+1                57,234   12,300   14,620
+2                59,774   12,907   14,973
+4                63,145   14,118   15,521
+===============  =======  =======  ===========================
 
 Depth 1 comes nearest the planned 24,000 cells, so the package now sets ``EVICT_DEPTH = 1``. Every
 depth is about 2.4 times the plan. The flops at depth 2 were found in the tracker (2,678), the
