@@ -14,10 +14,13 @@ R2   bank, outline 110.592 x 190.08  placement  +61.5 ps   0            -5.6 ps 
 R3   bank, outline 169.344 x 190.08  placement  -3.0 ps    small        not measured  not run   not run  47.8%
 R4   top, die 279.936 x 389.34       placement  -44.8 ps   -2,882.6 ps  not measured  not run   not run  48,106 cells
 R5   bank at commit 9710481          placement  -1.9 ps    -3.9 ps      -5.6 ps       not run   not run  51.5%, 66,164 cells
+R6   bank at commit eb9e3e7          placement  -58.5 ps   -522.5 ps    -6.1 ps       not run   not run  51.6%, 66,086 cells
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
-R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, with the bank RTL before its
-last change to the tag word update, which changes no function. Records:
+R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481. R6 is the CI
+run of commit eb9e3e7, whose tag word update selects the way by constant positions. That change
+keeps the function but lost 57 ps, and its worst path now starts at the fabric input queue's
+read pointer. It is the next timing work. Records:
 
 .. toctree::
 

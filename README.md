@@ -13,19 +13,19 @@ TAP and MBIST control.
 The design is not signed off. The table gives each target against its present figure, and the
 run that measured it.
 
-Figures marked R5 come from run R5 on commit 9710481 (runs/index.rst), the others from the bench
-runs of the commit that carries this README. Timing is at SS with OCV and uncertainty, with ideal
+Figures marked R6 come from run R6, the CI run of commit eb9e3e7 (runs/index.rst), as do the
+bench figures. Timing is at SS with OCV and uncertainty, with ideal
 clocks, since no level has a clock tree yet.
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| Core clock, bank | 800 MHz, placed WNS no worse than -62 ps | WNS -1.9 ps, TNS -3.9 ps | R5, placement |
+| Core clock, bank | 800 MHz, placed WNS no worse than -62 ps | WNS -58.5 ps, TNS -522.5 ps | R6, placement |
 | Core clock, top | 800 MHz, placed WNS no worse than -62 ps | -44.8 ps on the first, narrower die; not placed on the present die | R4 |
-| Hold at FF | 0 ps | -5.6 ps in the bank before the tree and hold repair | R5 |
-| Uncertainty, derates, port budgets | as the limits state | `sdc`, `constrained`, `exceptions` pass in every mode | R5, `signoff --early` at both levels |
+| Hold at FF | 0 ps | -6.1 ps in the bank before the tree and hold repair | R6 |
+| Uncertainty, derates, port budgets | as the limits state | `sdc`, `constrained`, `exceptions` pass in every mode | R6, `signoff --early` at both levels |
 | Clock skew | 80 ps in a bank, 100 ps across levels | not measured, no clock tree | |
-| SLVT share | at most 28% of cells | bank 10.6%, top 16.1% | R5, synthesis |
-| Bank utilization | 52% routed | 51.5% placed, on 169.344 x 190.08 um | R5, floorplan check 25 passed |
+| SLVT share | at most 28% of cells | bank 9.7%, top 12.8% | R6, synthesis |
+| Bank utilization | 52% routed | 51.6% placed, on 169.344 x 190.08 um | R6, floorplan check 25 passed |
 | Top channels | at most 12 um | 5.184 um by construction, not placed on the present die | flow/iowc/setup.tcl |
 | Static IR drop | 3% per rail at 1.25 times workload | not measured | |
 | Scan | 32 chains within 5% | not inserted | |
@@ -33,8 +33,8 @@ clocks, since no level has a clock tree yet.
 | Bank line-write rate | at least 0.95 beats per cycle | 0.799 | bank bench `workload` |
 | Inbound write rate | at least 60 of 64 bytes per cycle | 56.88 (random lines 43.41, plan about 56) | top bench `workload`, `random` |
 | Atomic latency | at most 14 cycles | 11 | top bench `atomic` |
-| Bank cells | about 24,000 planned | 66,164 at EVICT_DEPTH 1 | R5, synthesis |
-| Top cells | about 16,000 planned, 32,000 locked | 50,253 | R5, synthesis |
+| Bank cells | about 24,000 planned | 66,086 at EVICT_DEPTH 1 | R6, synthesis |
+| Top cells | about 16,000 planned, 32,000 locked | 51,980 | R6, synthesis |
 
 ## Status
 
@@ -64,7 +64,7 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   IR drop, the hand-off views beyond the placed bank's abstract, gate-level MBIST, coverage and
   RTL freeze. The design is therefore not signed off.
 
-CI takes about 35 minutes, against the aim of 20, mostly for the top bench's Verilator build and
+CI took 36 minutes in R6, against the aim of 20, mostly for the top bench's Verilator build and
 the bank's placement.
 
 ## Layout of the repository
