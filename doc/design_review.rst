@@ -117,10 +117,10 @@ TS-1   The bank synthesizes to about 2.4 times the planned 24,000 cells at every
                                                                                               beats, line stages) is open for reduction.
 TS-2   The top's own logic is about 38,000 to 50,000 cells against 16,000. Its      medium    Open. The response buffers that two out\_ credits per class  synthesis cell count
        response buffers alone hold about 7,200 flops.                                         per bank need are the main term.
-TS-3   Sustained line writes reach 0.80 beats per cycle in the bank against 0.95,   medium    Open. A fifth request beat, or issue of the first beat        bank workload
-       because the first beat waits in the input buffer for the second, which                 before the second arrives.
+TS-3   Sustained line writes reach 0.80 beats per cycle in the bank against 0.95,   medium    Fixed. Each input buffer has a spare fifth beat and lends     bank workload
+       because the first beat waits in the input buffer for the second, which                 its credit while a beat waits; 1.00 beats per cycle.
        makes the credit loop five cycles for four beats.
-TS-4   ``cplN_ready`` feeds the ordering queue's done flags through 9 levels and    medium    Open. Register ``cplN_ready`` at the pin.                     top placement
+TS-4   ``cplN_ready`` feeds the ordering queue's done flags through 9 levels and    medium    Fixed. ``cplN_ready`` is registered at the pin.               top placement
        misses setup by 45 ps at placement.
 TS-5   The MBIST busy flag is decoded from state bits and then synchronized into    medium    Open. Register the flag in the MBIST controller.              top crossings
        the TAP clock, so it can glitch.
@@ -135,4 +135,10 @@ TS-8   The bank's workload run livelocks (every request                         
        writes, because Verilator reads its variable                                           agrees with it.
        part-select of the 256-bit tag word as zero for ways
        1 to 3.
+TS-9   Eight posted writes of one port to one set fill the tracker. Four younger    high      Fixed. The request at the pointer withdraws one owned        top reset_core, reset_tap,
+       ones own their lines and wait for the pointer, and the write at the                    write of the set and evicts its line, then replays.          reset_all
+       pointer finds no victim, since owned ways are not victims. Nothing moves.
+TS-10  The bank frees an eviction entry when the writeback leaves, and the top      high      Fixed. A bank's fill request waits while that bank has a     top reset_core
+       sends fill requests and writebacks on separate credits, so a new fill                  response or writeback buffered in the top.
+       request for the line could pass its own writeback and read old data.
 =====  ===========================================================================  ========  ===========================================================  ===========================

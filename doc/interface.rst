@@ -176,14 +176,16 @@ Offset  Name          Domain  Access        Content
 0x04    CTRL          core    RW            Bit 0 read_unique, read misses ask REQ_E. Reset 0.
 0x08    STATUS        core    RO            Bit 0 ready (tags initialized), bit 1 link_up,
                                             bit 2 mbist_done, bit 3 mbist_fail
-0x10    HIT_COUNT     core    RO, W clears  Requests that hit, 32 bits, saturating
-0x14    MISS_COUNT    core    RO, W clears  Requests that missed, as above
+0x10    HIT_COUNT     core    RO, W clears  Requests that sent no fill request, 32 bits, saturating
+0x14    MISS_COUNT    core    RO, W clears  Fill requests (REQ_S and REQ_E), as above
 0x18    EVICT_COUNT   core    RO, W clears  Dirty evictions, as above
 0x1C    SNOOP_COUNT   core    RO, W clears  Snoops received, as above
 ======  ============  ======  ============  =========================================================
 
 A write of any value clears a counter. Counters add the bank events (``evt_hit``, ``evt_miss``,
-``evt_evict``, ``evt_snoop``) of all four banks and are zero after ``rst_n``.
+``evt_evict``, ``evt_snoop``) of all four banks and are zero after ``rst_n``. A request whose line
+is snooped or withdrawn before it is performed asks again, so MISS_COUNT can count one request
+more than once, and HIT_COUNT plus MISS_COUNT can exceed the requests.
 
 TAP registers
 ~~~~~~~~~~~~~
@@ -210,7 +212,9 @@ of bank b, 20 to 23 for ``u_fab_rxd0`` to ``u_fab_rxd3``, and 24 and 25 for ``u_
 To run MBIST, assert ``rst_n``, wait until MBIST_STATUS bit 5 reads 1, set MBIST_CTRL bit 0 and
 release ``rst_n``. The run starts after the release, sets busy, and ends with done. The cycle count
 is from the first cycle of the run to done. Setting arm while bit 5 reads 0 sets refused and runs
-nothing. Armed clears when a run starts. Results stay until the next run.
+nothing. Armed clears when a run starts. The first failing address and data stay until the next
+run, and a core reset without a run clears the fail flags. Before the first run after power-up the
+results are undefined.
 
 Bank ports
 ----------

@@ -134,8 +134,16 @@ Miss entries and fills
 A miss takes one of the four miss entries (``MISS_ENTRIES``) in B2, with the way that the fill
 will use, and sends one ``REQ_S`` or ``REQ_E`` in B5. A write to a line in S keeps its way and
 sends ``REQ_E``. Otherwise the victim is an invalid way not held by a miss entry, else the
-pseudo-LRU way among those whose line has no operation in B3 to B5. The victim's way is written
+pseudo-LRU way among those whose line has no operation in B3 to B5 and is not held by a posted
+write that owns its line and waits for the owned-through pointer. The victim's way is written
 invalid in B5.
+
+Every way of a set can be held by such owned writes while the request at the pointer needs a way
+of that set. Neither side could then move, so that request withdraws one owned write instead. One
+cycle after its B2 decision, it parks an internal eviction for one held way through the withdraw
+unit, which evicts the line like an invalidating snoop (a dirty line leaves as a writeback, with no
+snoop response), and the withdrawn write asks for its line again. The waiting request replays once
+the withdraw has finished.
 
 There is exactly one request per miss. A fill always carries data, and a fill for ``REQ_E`` is
 ``FILL_E``. The fill passes the pipeline, writes the line and its tag word in B5 and frees the
@@ -174,11 +182,19 @@ order.
 Input and output credit classes
 -------------------------------
 
-Each bank has two input buffers of four beats each, with their own credits
-(``in_credit_req``, ``in_credit_fab``). Fills and snoops use one, requests the other, so a full
-request buffer never stops a fill. The credit loop is four cycles (top output flop, bank input
-flop, buffer read, bank credit flop and top counter), so four beats let a bank take one beat per
-cycle.
+Each bank has two input buffers with their own credits (``in_credit_req``, ``in_credit_fab``).
+Fills and snoops use one, requests the other, so a full request buffer never stops a fill. Each
+buffer holds four credited beats in a ring and one spare beat. The credit loop is four cycles (top
+output flop, bank input flop, buffer read, bank credit flop and top counter), so four credits let
+a bank take one beat per cycle as long as every beat leaves in the cycle in which it arrives.
+
+The first beat of a line write or a fill cannot leave before its second beat is in the buffer,
+which makes its loop five cycles. To cover that cycle, a buffer lends the spare's credit to the
+top as soon as a beat has to wait, and takes it back by withholding the credit of the beat that
+leaves it empty. The lent credit always stands for a beat that is still buffered, so the top never
+holds more than four credits, and the spare takes the fifth beat while the head is blocked. The
+spare is written only while the ring is full and moves into the entry that the head frees, so the
+head and the beat behind it are always read from the ring.
 
 The bank sends to the top in four classes, each with two credits per bank (``OUT_CREDITS``) that
 the top grants by pulses after reset.

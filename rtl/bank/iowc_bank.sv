@@ -380,6 +380,11 @@ module iowc_bank
   logic [TRACK_ENTRIES-1:0] track_owned;
   logic [TRACK_ENTRIES-1:0] track_in_flight;
   logic [3:0]               track_held;
+  logic [ENTRY_BITS-1:0]    track_held_index;
+  logic [ENTRY_BITS-1:0]    track_evict_index;
+  logic                     track_evict_port;
+  logic [7:0]               track_evict_seq;
+  logic [39:0]              track_evict_line;
   logic                     track_update;
   logic [ENTRY_BITS-1:0]    track_update_index;
   logic                     track_update_wait;
@@ -500,6 +505,11 @@ module iowc_bank
     .track_take              (track_take),
     .track_take_index        (candidate_index),
     .track_held              (track_held),
+    .track_held_index        (track_held_index),
+    .track_evict_index       (track_evict_index),
+    .track_evict_port        (track_evict_port),
+    .track_evict_seq         (track_evict_seq),
+    .track_evict_line        (track_evict_line),
     .track_update            (track_update),
     .track_update_index      (track_update_index),
     .track_update_wait       (track_update_wait),
@@ -516,6 +526,7 @@ module iowc_bank
     .track_store_slot        (track_store_slot),
     .fill_done               (fill_done),
     .fill_miss               (fill_miss),
+    .withdraw_active         (withdraw_active),
     .park                    (park),
     .park_in_flight          (park_in_flight),
     .park_op                 (park_op),
@@ -755,7 +766,7 @@ module iowc_bank
     .store_be           (stage2_be),
     .fill_done          (fill_done),
     .fill_miss          (fill_miss),
-    .release_event      (fill_done | evict_freed | (track_update & ~track_update_wait)),
+    .release_event      (fill_done | evict_freed | (track_update & ~track_update_wait) | withdraw_finish),
     .withdraw_active    (withdraw_active),
     .withdraw_allow     (withdraw_allow),
     .withdraw_entry     (withdraw_allow_entry),
@@ -772,7 +783,12 @@ module iowc_bank
     .owned_mask         (track_owned),
     .in_flight          (track_in_flight),
     .held_set           (set2),
-    .held_ways          (track_held)
+    .held_ways          (track_held),
+    .held_index         (track_held_index),
+    .evict_index        (track_evict_index),
+    .evict_port         (track_evict_port),
+    .evict_seq          (track_evict_seq),
+    .evict_line         (track_evict_line)
   );
 
   // Withdraw

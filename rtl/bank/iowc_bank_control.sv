@@ -87,6 +87,11 @@ module iowc_bank_control
   input  logic                     track_take,
   input  logic [ENTRY_BITS-1:0]    track_take_index,
   input  logic [3:0]               track_held,
+  input  logic [ENTRY_BITS-1:0]    track_held_index,
+  output logic [ENTRY_BITS-1:0]    track_evict_index,
+  input  logic                     track_evict_port,
+  input  logic [7:0]               track_evict_seq,
+  input  logic [39:0]              track_evict_line,
   output logic                     track_update,
   output logic [ENTRY_BITS-1:0]    track_update_index,
   output logic                     track_update_wait,
@@ -105,6 +110,7 @@ module iowc_bank_control
   output logic [MISS_BITS-1:0]     fill_miss,
 
   // Withdraw
+  input  logic                     withdraw_active,
   output logic                     park,
   output logic                     park_in_flight,
   output logic [3:0]               park_op,
@@ -157,6 +163,9 @@ module iowc_bank_control
   output logic                     event_evict,
   output logic                     event_snoop
 );
+
+  // Internal op of a parked eviction, answered like SNP_INV but with a writeback and no response
+  localparam logic [3:0] OP_EVICT = 4'd12;
 
   // Stage registers; the beat in the pin register or input buffer reads the tag macro as it issues
   logic  valid1;
@@ -391,6 +400,14 @@ module iowc_bank_control
   logic       victim_move;
   logic [2:0] reason;
   logic       own_new;
+  logic       evict_park;
+  logic       evict_park3;
+  logic [ENTRY_BITS-1:0] evict_entry3;
+  logic       evict2;
+  logic       invalidate2;
+
+  assign evict2 = beat2.op == OP_EVICT;
+  assign invalidate2 = (beat2.op == OP_SNP_INV) | evict2;
 
   always_comb begin
     work = '0;
@@ -400,6 +417,7 @@ module iowc_bank_control
     victim_move = 1'b0;
     reason = WAIT_CHAIN;
     own_new = 1'b0;
+    evict_park = 1'b0;
 
     tag_update = 1'b0;
     tag_update_way = hit_way;
@@ -469,7 +487,7 @@ module iowc_bank_control
             end else begin
               waits = 1'b0;
               touch = 1'b1;
-              event_hit_next = 1'b1;
+              event_hit_next = ~beat2.missed;
               if (write2) begin
                 tag_update = hit_state == STATE_E;
                 if (beat2.two_beat) begin
@@ -528,9 +546,9 @@ module iowc_bank_control
               tag_update_way = victim_way;
               tag_update_tag = 34'd0;
               tag_update_state = STATE_I;
-              event_evict_next = 1'b1;
             end
             if (victim_dirty) begin
+              event_evict_next = 1'b1;
               evict_allocate = 1'b1;
               victim_move = 1'b1;
               if (victim_second) begin
@@ -549,6 +567,11 @@ module iowc_bank_control
           end else begin
             reason = WAIT_RESOURCE;
             track_update_need_read = victim_dirty & ~victim_grant;
+
+            // Withdraw one owned write when owned writes hold every way that a request at the pointer
+            // could take. Waiting would deadlock, because those writes wait for the pointer.
+            evict_park = miss_free_valid & ~victim_found & (|track_held) & reached2 & ~withdraw_active
+                         & ~evict_park3 & ~snoop_busy;
           end
           cpl_release = waits & ~write2 & beat2.credit;
         end
@@ -583,26 +606,27 @@ module iowc_bank_control
               park_seq = beat3.seq;
             end
           end else begin
-            event_snoop_next = 1'b1;
+            event_snoop_next = ~evict2;
             withdraw_finish = beat2.from_withdraw;
             if (in_evict) begin
-              evict_snoop = 1'b1;
+              evict_snoop = ~evict2;
             end else if (hit) begin
               if (hit_state == STATE_M) begin
                 evict_allocate = 1'b1;
-                evict_allocate_response = 1'b1;
+                evict_allocate_response = ~evict2;
                 victim_move = 1'b1;
                 evict_allocate_line = line2;
                 work.evict_write = 1'b1;
                 work.evict_index = evict_free_index;
+                event_evict_next = evict2;
               end else begin
-                evict_respond = 1'b1;
+                evict_respond = ~evict2;
               end
-              tag_update = (beat2.op == OP_SNP_INV) | hit_state[1];
-              tag_update_tag = (beat2.op == OP_SNP_INV) ? 34'd0 : beat2.tag;
-              tag_update_state = (beat2.op == OP_SNP_INV) ? STATE_I : STATE_S;
+              tag_update = invalidate2 | hit_state[1];
+              tag_update_tag = invalidate2 ? 34'd0 : beat2.tag;
+              tag_update_state = invalidate2 ? STATE_I : STATE_S;
             end else begin
-              evict_respond = 1'b1;
+              evict_respond = ~evict2;
             end
           end
         end
@@ -612,6 +636,15 @@ module iowc_bank_control
     // The second beat does what its first beat planned
     if (follower2 && valid3 && plan3.active) begin
       work = plan3.work;
+    end
+
+    // Park the eviction one cycle late, from flops, to keep the hit decision off the withdraw's
+    // enables. The beat in B2 is then no snoop, because none was in B1 when the request decided.
+    if (evict_park3) begin
+      park = 1'b1;
+      park_entry = evict_entry3;
+      park_port = track_evict_port;
+      park_seq = track_evict_seq;
     end
   end
 
@@ -636,8 +669,9 @@ module iowc_bank_control
 
   // A write taken for replay in this very cycle counts as on its way to merge
   assign park_in_flight = track_in_flight[park_entry] | (track_take & (track_take_index == park_entry));
-  assign park_op = beat2.op;
-  assign park_line = line2;
+  assign park_op = evict_park3 ? OP_EVICT : beat2.op;
+  assign park_line = evict_park3 ? track_evict_line : line2;
+  assign track_evict_index = evict_entry3;
 
   // Hold the response order still while a snoop is in B1 or B2, so a writeback that it found in the
   // buffer cannot start to leave before the snoop takes it over
@@ -665,11 +699,20 @@ module iowc_bank_control
     plan3 <= plan;
     work4 <= work3;
     work5 <= work4;
+    evict_entry3 <= track_held_index;
     waits3 <= leader2 & (beat2.kind == KIND_REQUEST) & waits;
     owned_wait3 <= leader2 & owned_wait;
     victim_move3 <= leader2 & victim_move;
     victim_line3 <= evict_allocate_line;
     victim_index3 <= evict_free_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      evict_park3 <= 1'b0;
+    end else begin
+      evict_park3 <= leader2 & (beat2.kind == KIND_REQUEST) & evict_park;
+    end
   end
 
   // Forward the line written in B5 into B3 and B4

@@ -213,7 +213,21 @@ module iowc_bank_issue
   beat_t      follower_beat;
   logic [1:0] follower_source;
 
+  // Conditions of each source before the priority
+  logic withdraw_eligible;
+  logic fabric_eligible;
+  logic tracker_eligible;
+  logic request_eligible;
+
+  assign withdraw_eligible = withdraw_valid & slots_free(withdraw_beat, withdraw_slots) & evict_room & respond_room;
+  assign fabric_eligible = fabric_complete & slots_free(fabric_beat, fabric_slots)
+                         & (fabric_fill | (~snoop_busy & ~withdraw_active & ((evict_room & respond_room) | fabric_take_over)));
+  assign tracker_eligible = candidate_valid & slots_free(candidate_beat, candidate_slots) & cpl_free(candidate_beat);
+  assign request_eligible = request_complete & request_go & slots_free(request_beat, request_slots) & tracker_free_valid
+                          & ~withdraw_active;
+
   // Choose the second beat first, then the parked snoop, fabric, replays and new requests
+  logic       slot_open;
   logic       choose_withdraw;
   logic       choose_fabric;
   logic       choose_tracker;
@@ -221,26 +235,11 @@ module iowc_bank_issue
   beat_t      chosen;
   logic [3:0] chosen_slots;
 
-  always_comb begin
-    choose_withdraw = 1'b0;
-    choose_fabric = 1'b0;
-    choose_tracker = 1'b0;
-    choose_request = 1'b0;
-    if (ready && !follower_pending) begin
-      if (withdraw_valid && slots_free(withdraw_beat, withdraw_slots) && evict_room && respond_room) begin
-        choose_withdraw = 1'b1;
-      end else if (fabric_complete && slots_free(fabric_beat, fabric_slots)
-                   && (fabric_fill || (!snoop_busy && !withdraw_active
-                                       && ((evict_room && respond_room) || fabric_take_over)))) begin
-        choose_fabric = 1'b1;
-      end else if (candidate_valid && slots_free(candidate_beat, candidate_slots) && cpl_free(candidate_beat)) begin
-        choose_tracker = 1'b1;
-      end else if (request_complete && request_go && slots_free(request_beat, request_slots) && tracker_free_valid
-                   && !withdraw_active) begin
-        choose_request = 1'b1;
-      end
-    end
-  end
+  assign slot_open = ready & ~follower_pending;
+  assign choose_withdraw = slot_open & withdraw_eligible;
+  assign choose_fabric = slot_open & ~withdraw_eligible & fabric_eligible;
+  assign choose_tracker = slot_open & ~withdraw_eligible & ~fabric_eligible & tracker_eligible;
+  assign choose_request = slot_open & ~withdraw_eligible & ~fabric_eligible & ~tracker_eligible & request_eligible;
 
   always_comb begin
     chosen = request_beat;
@@ -270,8 +269,21 @@ module iowc_bank_issue
   // Drive B1 and read the tag macro for every first beat
   assign issue_valid = follower_pending | choose_withdraw | choose_fabric | choose_tracker | choose_request;
   assign issue_beat = follower_pending ? follower_beat : chosen;
-  assign tag_read = choose_withdraw | choose_fabric | choose_tracker | choose_request;
-  assign tag_read_set = chosen.set;
+  assign tag_read = slot_open & (withdraw_eligible | fabric_eligible | tracker_eligible | request_eligible);
+
+  // Select the set from the source conditions rather than the chosen header, so the eviction buffer
+  // probe behind fabric_take_over passes a single multiplexer on its way to the macro address
+  always_comb begin
+    if (withdraw_eligible) begin
+      tag_read_set = withdraw_beat.set;
+    end else if (fabric_eligible) begin
+      tag_read_set = fabric_beat.set;
+    end else if (tracker_eligible) begin
+      tag_read_set = candidate_beat.set;
+    end else begin
+      tag_read_set = request_beat.set;
+    end
+  end
 
   // Take the beat from its source
   logic follower_data;
@@ -285,10 +297,15 @@ module iowc_bank_issue
   assign tracker_read_index = follower_pending ? follower_beat.entry : candidate_index;
   assign tracker_read_slot = follower_pending;
 
-  // Reserve completion slots
-  assign cpl_reserve = (choose_request | choose_tracker) & (chosen.op != OP_WRITE) & chosen.credit;
-  assign cpl_reserve_port = chosen.port;
-  assign cpl_reserve_two = chosen.op == OP_READ64;
+  // Reserve completion slots, from each source's own header to keep the chosen multiplexer off the path
+  logic request_books;
+  logic tracker_books;
+
+  assign request_books = (request_beat.op != OP_WRITE) & request_credit;
+  assign tracker_books = (candidate_beat.op != OP_WRITE) & cpl_free(candidate_beat);
+  assign cpl_reserve = (choose_request & request_books) | (choose_tracker & tracker_books);
+  assign cpl_reserve_port = choose_tracker ? candidate_beat.port : request_beat.port;
+  assign cpl_reserve_two = choose_tracker ? (candidate_beat.op == OP_READ64) : (request_beat.op == OP_READ64);
 
   // Schedule the second beat right behind the first
   always_ff @(posedge clk) begin

@@ -2,7 +2,8 @@
 
 module iowc_bank_queue #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit SPARE = 1'b1
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -26,15 +27,18 @@ module iowc_bank_queue #(
   logic [POINTER_BITS-1:0] write_pointer;
   logic [COUNT_BITS-1:0]   count;
   logic [COUNT_BITS-1:0]   grants_left;
+  logic                    spare_valid;
+  logic [WIDTH-1:0]        spare_data;
+  logic                    lent;
 
   // Present the captured beat as the tail, so an empty buffer adds no cycle
   logic bypass;
-  logic store;
   logic remove;
+  logic full;
 
   assign bypass = pop & (count == '0);
-  assign store = push & ~bypass;
   assign remove = pop & (count != '0);
+  assign full = count == COUNT_BITS'(DEPTH);
 
   always_comb begin
     head_valid = (count != '0) | push;
@@ -42,6 +46,16 @@ module iowc_bank_queue #(
     next_valid = (count > COUNT_BITS'(1)) | ((count == COUNT_BITS'(1)) & push);
     next_data = (count > COUNT_BITS'(1)) ? entries[POINTER_BITS'(read_pointer + 1'b1)] : push_data;
   end
+
+  // Fill the ring from the spare first. The spare is written only while the ring is full and moves
+  // into the entry that the head frees, so the head and next beats never come from it.
+  logic             store;
+  logic [WIDTH-1:0] store_data;
+  logic             spare_load;
+
+  assign store = remove ? (spare_valid | push) : (push & ~bypass & ~full);
+  assign store_data = spare_valid ? spare_data : push_data;
+  assign spare_load = SPARE & push & (remove ? spare_valid : (~bypass & full));
 
   // Store beats, each entry on its own gated clock
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -57,10 +71,28 @@ module iowc_bank_queue #(
     logic [WIDTH-1:0] value;
 
     always_ff @(posedge entry_clk) begin
-      value <= push_data;
+      value <= store_data;
     end
 
     assign entries[i] = value;
+  end
+
+  // Hold a fifth beat on its own gated clock
+  if (SPARE) begin : g_spare
+    logic spare_clk;
+
+    iowc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (spare_load),
+      .test_enable (scan_enable),
+      .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_data <= push_data;
+    end
+  end else begin : g_no_spare
+    assign spare_data = '0;
   end
 
   // Move the pointers
@@ -69,6 +101,7 @@ module iowc_bank_queue #(
       read_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
+      spare_valid <= 1'b0;
     end else begin
       if (store) begin
         write_pointer <= POINTER_BITS'(write_pointer + 1'b1);
@@ -77,19 +110,46 @@ module iowc_bank_queue #(
         read_pointer <= POINTER_BITS'(read_pointer + 1'b1);
       end
       count <= count + COUNT_BITS'(store) - COUNT_BITS'(remove);
+      if (spare_load) begin
+        spare_valid <= 1'b1;
+      end else if (remove) begin
+        spare_valid <= 1'b0;
+      end
     end
   end
 
-  // Return one credit per freed beat, after the initial grant of the whole buffer
+  // Lend the spare's credit to a waiting beat and take it back when the buffer empties. A first
+  // beat waits a cycle for its second, which makes its credit loop one cycle longer than DEPTH
+  // credits cover. The lent credit always stands for a stored beat, so the top never holds more
+  // than DEPTH.
+  logic lend;
+  logic repay;
+  logic returned;
+
+  assign lend = SPARE & ~lent & ~pop & head_valid;
+  assign repay = lent & remove & (count == COUNT_BITS'(1)) & ~push;
+  assign returned = (pop & ~repay) | lend;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lent <= 1'b0;
+    end else if (lend) begin
+      lent <= 1'b1;
+    end else if (repay) begin
+      lent <= 1'b0;
+    end
+  end
+
+  // Return one credit per freed or lent beat, after the initial grant of the whole buffer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       grants_left <= '0;
       credit <= 1'b0;
     end else begin
-      credit <= pop | (grants_left != '0);
+      credit <= returned | (grants_left != '0);
       if (grant) begin
         grants_left <= COUNT_BITS'(DEPTH);
-      end else if (!pop && (grants_left != '0)) begin
+      end else if (!returned && (grants_left != '0)) begin
         grants_left <= grants_left - 1'b1;
       end
     end

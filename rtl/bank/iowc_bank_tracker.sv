@@ -77,7 +77,14 @@ module iowc_bank_tracker
   output logic [TRACK_ENTRIES-1:0] owned_mask,
   output logic [TRACK_ENTRIES-1:0] in_flight,
   input  logic [5:0]               held_set,
-  output logic [3:0]               held_ways
+  output logic [3:0]               held_ways,
+  output logic [ENTRY_BITS-1:0]    held_index,
+
+  // Owned write named for an eviction withdraw
+  input  logic [ENTRY_BITS-1:0]    evict_index,
+  output logic                     evict_port,
+  output logic [7:0]               evict_seq,
+  output logic [39:0]              evict_line
 );
 
   // Entry state
@@ -150,17 +157,26 @@ module iowc_bank_tracker
   assign lookup_owned_port = owned_beat.port;
   assign lookup_owned_seq = owned_beat.seq;
 
-  // Collect ways that owned writes hold
+  // Collect ways that owned writes hold, and name one of those writes for an eviction withdraw
   always_comb begin
     held_ways = 4'd0;
-    for (int e = 0; e < TRACK_ENTRIES; e++) begin
+    held_index = '0;
+    for (int e = TRACK_ENTRIES - 1; e >= 0; e--) begin
       beat_t entry_beat;
       entry_beat = beat[e];
       if (waiting[e] && owned[e] && (entry_beat.set == held_set)) begin
         held_ways[way[e]] = 1'b1;
+        held_index = ENTRY_BITS'(e);
       end
     end
   end
+
+  beat_t evict_beat;
+
+  assign evict_beat = beat[evict_index];
+  assign evict_port = evict_beat.port;
+  assign evict_seq = evict_beat.seq;
+  assign evict_line = line_of(evict_beat);
 
   // Compare the pointers one cycle early; B2 checks again before anything is performed
   logic [TRACK_ENTRIES-1:0] reached;
@@ -179,6 +195,9 @@ module iowc_bank_tracker
   always_comb begin
     for (int e = 0; e < TRACK_ENTRIES; e++) begin
       logic ready;
+      beat_t entry_beat;
+      // Copy the entry first, since Icarus fails on a member select of an unpacked array element
+      entry_beat = beat[e];
       case (reason[e])
         WAIT_CHAIN: ready = 1'b1;
         WAIT_FILL: ready = filled[e];
@@ -187,10 +206,10 @@ module iowc_bank_tracker
         default: ready = kicked[e];
       endcase
       // Keep a read or atomic back until its completion slots are free, so others may replay
-      if (beat[e].op == OP_READ64) begin
-        ready = ready & cpl_room_two[beat[e].port] & ~cpl_hold;
-      end else if (beat[e].op != OP_WRITE) begin
-        ready = ready & cpl_room_one[beat[e].port] & ~cpl_hold;
+      if (entry_beat.op == OP_READ64) begin
+        ready = ready & cpl_room_two[entry_beat.port] & ~cpl_hold;
+      end else if (entry_beat.op != OP_WRITE) begin
+        ready = ready & cpl_room_one[entry_beat.port] & ~cpl_hold;
       end
       eligible[e] = waiting[e] & ~in_flight[e] & ~pred_valid[e] & ready;
       if (withdraw_active && !(withdraw_allow && (withdraw_entry == ENTRY_BITS'(e)))) begin

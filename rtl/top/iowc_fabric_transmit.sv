@@ -64,7 +64,9 @@ module iowc_fabric_transmit
   end
 
   // Messages that can start. A two-beat message starts only when both beats are buffered,
-  // so its beats leave back to back.
+  // so its beats leave back to back. A fill request waits for the buffered responses of its
+  // bank, because the bank frees a writeback's line as the writeback leaves it and may then ask
+  // for the line again.
   logic [7:0] request_credits;
   logic [7:0] response_credits;
   logic [3:0] request_ready;
@@ -72,7 +74,7 @@ module iowc_fabric_transmit
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      request_ready[b] = (request_count[b] != 2'd0) & (request_credits != 8'd0);
+      request_ready[b] = (request_count[b] != 2'd0) & (response_count[b] == 2'd0) & (request_credits != 8'd0);
       response_ready[b] = (response_count[b] != 2'd0) & (response_last[b] | (response_count[b] == 2'd2))
                         & (response_credits != 8'd0);
     end

@@ -856,8 +856,13 @@ module iowc_tb;
     u_ahb.read(REG_EVICT_COUNT, evictions, outcome);
     u_ahb.read(REG_SNOOP_COUNT, snoops, outcome);
     $display("tb: %0d hits, %0d misses, %0d evictions, %0d snoops", hits, misses, evictions, snoops);
-    if (longint'(hits) + longint'(misses) != u_port0.requests_accepted + u_port1.requests_accepted)
-      fail($sformatf("HIT_COUNT + MISS_COUNT is %0d for %0d requests", longint'(hits) + longint'(misses),
+    // Check misses against fill requests, since a request whose line is snooped away asks again
+    if (longint'(misses) != u_fabric.shared_requests + u_fabric.unique_requests)
+      fail($sformatf("MISS_COUNT is %0d for %0d fill requests", misses,
+                     u_fabric.shared_requests + u_fabric.unique_requests));
+    if (longint'(hits) + longint'(misses) < u_port0.requests_accepted + u_port1.requests_accepted
+        || longint'(hits) > u_port0.requests_accepted + u_port1.requests_accepted)
+      fail($sformatf("HIT_COUNT %0d and MISS_COUNT %0d do not cover %0d requests", hits, misses,
                      u_port0.requests_accepted + u_port1.requests_accepted));
     if (longint'(snoops) != u_fabric.snoops_sent)
       fail($sformatf("SNOOP_COUNT is %0d for %0d snoops", snoops, u_fabric.snoops_sent));
