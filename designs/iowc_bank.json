@@ -62,8 +62,9 @@
       "+test=pointer",
       "+test=atomic",
       "+test=credits",
-      "+test=mbist",
-      "+test=reset"
+      "+test=mbist +macro_fault=u_data0.u_macro,180,5,u_data2.u_macro,182,100,u_tag.u_macro,45,230",
+      "+test=reset +macro_fault=u_data1.u_macro,181,64,u_data3.u_macro,183,127",
+      "+test=replacement"
     ]
   },
   "spec": "doc/specification.rst",

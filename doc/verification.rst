@@ -56,24 +56,74 @@ test=tagword           Back-to-back writes, fills and snoop downgrades to two li
                        (second review, case 2).
 test=tables            More misses than miss entries to one bank with dirty victims, beyond
                        EVICT_DEPTH, with fills and snoops to other lines meanwhile (DR-3). A
-                       request replayed into B1 with a new request to its line behind it.
+                       request replayed into B1 with a new request to its line behind it. New
+                       requests to a line that waits for its fill, and chains whose younger
+                       requests take lower tracker entries, after all eight entries were taken.
 test=snoop             Snoops against a waiting fill (line I, and S for an upgrade), against a
                        line in the eviction buffer before and after its writeback left, before the
                        victim's data reached the buffer, and two snoops to one buffered line (DR-2,
                        second review, case 5).
 test=pointer           Owned writes held by the pointer, then a snoop and an eviction of their
                        line, with the pointer passed and not passed at ``WD_LATENCY`` (second
-                       review, case 1). Own and withdraw of one write in consecutive cycles.
+                       review, case 1). Own and withdraw of one write in consecutive cycles. The
+                       pointer passes a withdrawn write in the last cycle before the top applies
+                       the withdraw (the write must merge) and one cycle later (it must release
+                       its line). A younger owned write or read behind a released write, and two
+                       reads of one port 63 sequence numbers apart behind an older posted write
+                       held in another bank.
 test=atomic            Back-to-back atomics of every kind and size to one address, CAS equal and
                        not equal, partial writes between them.
 test=credits           CPL credits withheld for 1,000 cycles while snoops are answered and fills
                        enter (second review, case 3). FRSP order of writeback and response.
-test=mbist             Bank engine through ``mbist_``, result bits, fail latching on a forced
-                       miscompare, then tag initialization and traffic.
-test=reset             ``rst_n`` in mid-traffic, in every cycle of a two-beat write and of a fill,
+test=mbist             Bank engine through ``mbist_`` with read faults in columns 0 and 2 and in
+                       the tag store, then tag initialization and traffic. All 264 result bits of
+                       the five macros are read, one select per cycle. Exactly the faulty macros
+                       must fail, each with its own address and read data as listed below. Data
+                       columns must read zero above bit 135. Every result must be unchanged after
+                       traffic and after a reset without MBIST, and the fail flags after traffic.
+test=reset             MBIST with read faults in columns 1 and 3, checked as in test=mbist. Then
+                       ``rst_n`` in mid-traffic, in every cycle of a two-beat write and of a fill,
                        an access in the first cycle after initialization.
+test=replacement       Accesses one at a time to eight fresh sets, with six lines per set, and
+                       line writes that mix full, partial and untouched columns. Each access is
+                       checked for its fill request, its writeback and its ``evt_hit``,
+                       ``evt_miss`` and ``evt_evict`` pulses against the pseudo-LRU order. Then
+                       writes of single columns, line writes, reads and atomics back to back to
+                       three lines.
 test=random,seed=2     As test=random with another seed.
 =====================  ===========================================================================
+
+Every run also counts the bank events since the last reset and checks them when it ends.
+``evt_snoop`` must pulse once per snoop and ``evt_miss`` once per fill request. ``evt_hit`` must
+pulse once per request that sent no fill request, where a fill request belongs to the oldest open
+request of its line. ``evt_evict`` counts dirty evictions only, so it must pulse at least once per
+writeback and at most once per writeback or snoop response with data.
+
+The pseudo-LRU model of test=replacement is the usual tree of three bits. One bit points to the
+older pair of ways, one bit per pair points to the older way of that pair, and every hit and fill
+points the bits away from its way. Ways are not seen at the ports, so the bench keeps the lines of
+a set in the order in which they filled it and runs one model for each of the three ways to pair
+them. A model drops out when the bank acts otherwise, and an access that no model explains fails.
+
+Every macro model takes read faults from ``+macro_fault=PATH,ADDRESS,BIT``, and further
+PATH,ADDRESS,BIT groups may follow, separated by commas. The model whose instance path ends in
+PATH, by whole instance names, flips bit BIT of every read of word ADDRESS. Without the plusarg
+the models are unchanged. A read fault first fails in the up r0 w1 element of March C- on
+background 0, so the result of a faulty macro must hold the planted address and read data with
+only the planted bit set. Each macro is faulty in one of the two runs and fault-free in the other,
+so every comparator is seen both to fail and to pass.
+
+============  ===============  =======  ===  ====================================
+Run           PATH             ADDRESS  BIT  Word
+============  ===============  =======  ===  ====================================
+test=mbist    u_data0.u_macro  180      5    Column 0, set 45, way 0
+test=mbist    u_data2.u_macro  182      100  Column 2, set 45, way 2
+test=mbist    u_tag.u_macro    45       230  Tag word of set 45
+test=reset    u_data1.u_macro  181      64   Column 1, set 45, way 1
+test=reset    u_data3.u_macro  183      127  Column 3, set 45, way 3
+============  ===============  =======  ===  ====================================
+
+The faults also reach functional reads, so the traffic of both runs keeps off set 45.
 
 Top bench
 ---------

@@ -53,11 +53,30 @@ module iowc_bank_tb;
   localparam int EXPECT_RESPONSE = 23;
   localparam int EXPECT_NEXT_FRSP = 24;
   localparam int CREDIT_HOLD = 25;
+  localparam int MBIST_COMPARE = 26;
+  localparam int WATCH = 27;
+  localparam int EXPECT_OUTCOME = 28;
 
   // Phantom release modes
   localparam int AFTER_DELAY = 0;
   localparam int HELD = 1;
   localparam int ON_WITHDRAW = 2;
+  localparam int AFTER_WITHDRAW = 3;
+
+  // Withdraw outcomes
+  localparam int OUTCOME_NONE = 0;
+  localparam int OUTCOME_MERGED = 1;
+  localparam int OUTCOME_RELEASED = 2;
+
+  // MBIST result of each bank macro, {read data, address}
+  localparam int MBIST_MACROS = 5;
+  localparam int MBIST_RESULT_BITS = 264;
+  localparam int MBIST_DATA_RESULT_BITS = 136;
+  localparam int MBIST_RESULT_LATENCY = 3;
+
+  // Ways and pairings of the pseudo-LRU tree
+  localparam int WAYS = 4;
+  localparam int PAIRINGS = 3;
 
   // Output credit classes
   localparam int CLASS_CPL0 = 0;
@@ -299,6 +318,7 @@ module iowc_bank_tb;
   int   entry_reach [2][256];
   int   entry_pass [2][256];
   int   entry_beats [2][256];
+  logic entry_missed [2][256];
   int   next_seq [2];
   int   oldest_seq [2];
   int   pointer [2];
@@ -328,6 +348,7 @@ module iowc_bank_tb;
   logic         slot_used [SLOT_LIMIT];
   logic [63:0]  history_fold [SLOT_LIMIT][$];
   int           history_event [SLOT_LIMIT][$];
+  int           line_requests [SLOT_LIMIT][$];
   int           last_observed [SLOT_LIMIT];
   int           required [SLOT_LIMIT];
   int           slot_by_line [logic [39:0]];
@@ -380,9 +401,21 @@ module iowc_bank_tb;
   int   init_credits;
   int   first_credit_cycle;
   logic ready_seen;
-  int   mbist_read_index;
-  int   mbist_read_wait;
-  logic [7:0] mbist_address;
+  int   mbist_drive_index;
+  int   mbist_sample_index;
+  int   mbist_sample_due [$];
+  logic mbist_comparing;
+  logic mbist_captured;
+  logic [MBIST_RESULT_BITS-1:0] mbist_result [MBIST_MACROS];
+  logic [MBIST_RESULT_BITS-1:0] mbist_reading [MBIST_MACROS];
+  logic [MBIST_MACROS-1:0]      mbist_fail_result;
+  int                           mbist_result_epoch;
+
+  // Read faults planted in the macro models by +macro_fault
+  int                      fault_address [MBIST_MACROS];
+  int                      fault_bit [MBIST_MACROS];
+  logic [MBIST_MACROS-1:0] fault_expected;
+  logic                    fault_checked;
 
   // Counters and figures
   int beats_in;
@@ -404,6 +437,33 @@ module iowc_bank_tb;
   int evict_events;
   int snoop_events;
   int epoch_snoop_events;
+  int epoch_hit_events;
+  int epoch_miss_events;
+  int epoch_evict_events;
+  int epoch_fill_requests;
+  int epoch_writebacks;
+  int epoch_dirty_responses;
+  int epoch_requests;
+  int epoch_missed_requests;
+  int withdraw_outcome [EVENT_LIMIT];
+
+  // Watched set: one model of the set for each way pairing that the bank may use
+  int   watch_set;
+  logic watch_viable [PAIRINGS];
+  int   watch_slot [PAIRINGS][WAYS];
+  int   watch_stamp [PAIRINGS][WAYS];
+  logic watch_dirty [PAIRINGS][WAYS];
+  int   watch_clock;
+  logic access_open;
+  int   access_slot;
+  int   access_op;
+  int   access_event;
+  int   access_hits;
+  int   access_misses;
+  int   access_evicts;
+  int   access_fills;
+  int   access_writebacks;
+  int   access_victim;
 
   // Helpers
   function automatic event_t event_at(int index);
@@ -473,6 +533,70 @@ module iowc_bank_tb;
   // Print the history of one line when asked by +trace=LINE
   function automatic void trace(logic [39:0] line, string message);
     if (line == trace_line) $display("trace cycle %0d line %h: %s", cycle, line, message);
+  endfunction
+
+  // Macro instances as +macro_fault names them: data columns 0 to 3, then the tag store
+  function automatic string macro_path(int macro);
+    return (macro < MBIST_MACROS - 1) ? $sformatf("iowc_bank_tb.dut.u_data%0d.u_macro", macro)
+                                      : "iowc_bank_tb.dut.u_tag.u_macro";
+  endfunction
+
+  // Note one PATH,ADDRESS,BIT of +macro_fault against the bank macro whose path ends in PATH
+  function automatic void note_fault(string suffix, string address_text, string bit_text);
+    int named;
+    int address;
+    int position;
+    if ($sscanf(address_text, "%d", address) != 1 || $sscanf(bit_text, "%d", position) != 1) begin
+      fail($sformatf("+macro_fault entry %s,%s,%s is not PATH,ADDRESS,BIT", suffix, address_text, bit_text));
+      return;
+    end
+    named = 0;
+    for (int macro = 0; macro < MBIST_MACROS; macro++) begin
+      string path;
+      path = macro_path(macro);
+      if (path == suffix || (path.len() > suffix.len() &&
+                             path.substr(path.len() - suffix.len() - 1, path.len() - 1) == {".", suffix})) begin
+        if (fault_expected[macro]) fail($sformatf("+macro_fault names macro %0d twice", macro));
+        fault_expected[macro] = 1'b1;
+        fault_address[macro] = address;
+        fault_bit[macro] = position;
+        named++;
+        $display("read fault planted in macro %0d at address %0d, bit %0d", macro, address, position);
+      end
+    end
+    if (named != 1) fail($sformatf("+macro_fault entry %s names %0d bank macros, not one", suffix, named));
+  endfunction
+
+  // Take the faults of +macro_fault as the macro models split it, three fields to a fault
+  function automatic void read_faults();
+    string text;
+    string field;
+    string suffix;
+    string address_text;
+    int    start;
+    int    count;
+    fault_expected = '0;
+    fault_checked = 1'b0;
+    for (int macro = 0; macro < MBIST_MACROS; macro++) begin
+      fault_address[macro] = -1;
+      fault_bit[macro] = -1;
+    end
+    if (!$value$plusargs("macro_fault=%s", text)) return;
+    start = 0;
+    count = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text.substr(index, index) == ",") begin
+        field = text.substr(start, index - 1);
+        start = index + 1;
+        case (count % 3)
+          0: suffix = field;
+          1: address_text = field;
+          default: note_fault(suffix, address_text, field);
+        endcase
+        count++;
+      end
+    end
+    if (count % 3 != 0) fail($sformatf("+macro_fault=%s is not a list of PATH,ADDRESS,BIT", text));
   endfunction
 
   // Report an error; stop after too many
@@ -585,6 +709,7 @@ module iowc_bank_tb;
     trace_line = '1;
     void'($value$plusargs("trace=%h", trace_line));
     errors = 0;
+    read_faults();
     event_index = 1;
     event_state = 0;
     wait_until = 0;
@@ -606,6 +731,7 @@ module iowc_bank_tb;
       event_position[index] = 0;
       event_epoch[index] = 0;
       phantom_released[index] = 1'b0;
+      withdraw_outcome[index] = OUTCOME_NONE;
     end
     for (int slot = 0; slot < SLOT_LIMIT; slot++) begin
       grant[slot] = GRANT_NONE;
@@ -636,9 +762,16 @@ module iowc_bank_tb;
     init_credits = 0;
     first_credit_cycle = -1;
     ready_seen = 1'b0;
-    mbist_read_index = -1;
-    mbist_read_wait = 0;
-    mbist_address = '0;
+    mbist_drive_index = -1;
+    mbist_sample_index = -1;
+    mbist_sample_due.delete();
+    mbist_comparing = 1'b0;
+    mbist_captured = 1'b0;
+    mbist_fail_result = '0;
+    mbist_result_epoch = 0;
+    watch_set = -1;
+    watch_clock = 0;
+    access_open = 1'b0;
     beats_in = 0;
     beats_out = 0;
     last_progress = 0;
@@ -701,6 +834,7 @@ module iowc_bank_tb;
         entry_reach[port][seq] = -1;
         entry_pass[port][seq] = -1;
         entry_beats[port][seq] = 0;
+        entry_missed[port][seq] = 1'b0;
       end
       next_seq[port] = 0;
       oldest_seq[port] = 0;
@@ -722,6 +856,14 @@ module iowc_bank_tb;
     second_port = 1'b0;
     second_seq = '0;
     epoch_snoop_events = 0;
+    epoch_hit_events = 0;
+    epoch_miss_events = 0;
+    epoch_evict_events = 0;
+    epoch_fill_requests = 0;
+    epoch_writebacks = 0;
+    epoch_dirty_responses = 0;
+    epoch_requests = 0;
+    epoch_missed_requests = 0;
     snoops_delivered = 0;
     fabric_queue.delete();
     fills.delete();
@@ -735,6 +877,7 @@ module iowc_bank_tb;
       snoop_delivered[slot] = -1;
       required[slot] = 0;
       expect_response[slot] = 0;
+      line_requests[slot].delete();
     end
     request_credit = 0;
     fabric_credit = 0;
@@ -762,6 +905,11 @@ module iowc_bank_tb;
     reset_mbist = with_mbist;
     request_ready = 1'b0;
     first_request_seen = 1'b0;
+    if (mbist_drive_index >= 0) begin
+      mbist_drive_index = 0;
+      mbist_sample_index = 0;
+      mbist_sample_due.delete();
+    end
     epoch++;
     for (int index = 0; index < EVENT_LIMIT; index++) begin
       if (event_status[index] == 1) event_status[index] = 3;
@@ -804,6 +952,7 @@ module iowc_bank_tb;
       mbist_start_cycle = cycle;
       $display("cycle %0d: reset released, MBIST started", cycle);
     end else begin
+      mbist_ran = 1'b0;
       $display("cycle %0d: reset released", cycle);
     end
   endtask
@@ -819,9 +968,10 @@ module iowc_bank_tb;
         mbist_done_cycle = cycle;
         $display("cycle %0d: MBIST done after %0d cycles, fail flags %b", cycle, cycle - mbist_start_cycle,
                  mbist_fail);
-        if (mbist_fail != 5'b0) fail($sformatf("MBIST reports failing macros %b", mbist_fail));
-        mbist_read_index = 0;
-        mbist_read_wait = 0;
+        if (mbist_fail != fault_expected) begin
+          fail($sformatf("MBIST reports failing macros %b, expected %b", mbist_fail, fault_expected));
+        end
+        mbist_read_start(1'b0);
       end else if (cycle - mbist_start_cycle > MBIST_CYCLE_LIMIT) begin
         fail($sformatf("MBIST not done within %0d cycles", MBIST_CYCLE_LIMIT));
         mbist_waiting = 1'b0;
@@ -856,26 +1006,228 @@ module iowc_bank_tb;
     end
   endtask
 
-  // Read the MBIST result address of each bank macro, two edges per bit
+  // Read every result bit of every bank macro, one select per cycle
+  task automatic mbist_read_start(input logic compare);
+    mbist_comparing = compare;
+    mbist_drive_index = 0;
+    mbist_sample_index = 0;
+    mbist_sample_due.delete();
+    $display("cycle %0d: reading the MBIST results%s", cycle, pick(compare, " to compare them with the run's", ""));
+  endtask
+
+  // The select passes the bank's input register, so its bit is on mbist_res two cycles after it is driven
   task automatic mbist_read_step();
-    if (mbist_read_index < 0) return;
-    if (mbist_read_wait > 0) begin
-      mbist_read_wait--;
-      if (mbist_read_wait > 0) return;
-      mbist_address[mbist_read_index % 8] = mbist_res;
-      if (mbist_read_index % 8 == 7) begin
-        $display("cycle %0d: MBIST macro %0d fail %0d, result address %0d", cycle, mbist_read_index / 8,
-                 mbist_fail[mbist_read_index / 8], mbist_address);
-      end
-      mbist_read_index++;
-      if (mbist_read_index == 40) begin
-        mbist_read_index = -1;
+    int macro;
+    if (mbist_drive_index < 0) return;
+    if (mbist_sample_due.size() > 0 && mbist_sample_due[0] <= cycle) begin
+      void'(mbist_sample_due.pop_front());
+      macro = mbist_sample_index / MBIST_RESULT_BITS;
+      mbist_reading[macro][mbist_sample_index % MBIST_RESULT_BITS] = mbist_res;
+      mbist_sample_index++;
+      if (mbist_sample_index == MBIST_MACROS * MBIST_RESULT_BITS) begin
+        mbist_read_end();
         return;
       end
     end
-    mbist_sel <= 3'(mbist_read_index / 8);
-    mbist_bit <= 9'(mbist_read_index % 8);
-    mbist_read_wait = 2;
+    if (mbist_drive_index < MBIST_MACROS * MBIST_RESULT_BITS) begin
+      mbist_sel <= 3'(mbist_drive_index / MBIST_RESULT_BITS);
+      mbist_bit <= 9'(mbist_drive_index % MBIST_RESULT_BITS);
+      mbist_sample_due.push_back(cycle + MBIST_RESULT_LATENCY);
+      mbist_drive_index++;
+    end
+  endtask
+
+  task automatic mbist_read_end();
+    mbist_drive_index = -1;
+    for (int macro = 0; macro < MBIST_MACROS; macro++) begin
+      $display("cycle %0d: MBIST macro %0d fail %0d, result address %0d", cycle, macro, mbist_fail[macro],
+               mbist_reading[macro][7:0]);
+    end
+
+    // Data columns are 128 bits wide, so their result is zero-extended above bit 135
+    if (!mbist_comparing) begin
+      for (int macro = 0; macro < MBIST_MACROS - 1; macro++) begin
+        if (mbist_reading[macro][MBIST_RESULT_BITS-1:MBIST_DATA_RESULT_BITS] != '0) begin
+          fail($sformatf("MBIST result of data column %0d has bits set above bit %0d: %h", macro,
+                         MBIST_DATA_RESULT_BITS - 1, mbist_reading[macro][MBIST_RESULT_BITS-1:MBIST_DATA_RESULT_BITS]));
+        end
+      end
+      if (fault_expected != '0) check_fault_results();
+      mbist_result = mbist_reading;
+      mbist_fail_result = mbist_fail;
+      mbist_result_epoch = epoch;
+      mbist_captured = 1'b1;
+      return;
+    end
+
+    // Results stay until the next run
+    for (int macro = 0; macro < MBIST_MACROS; macro++) begin
+      if (mbist_reading[macro] !== mbist_result[macro]) begin
+        fail($sformatf("MBIST result of macro %0d changed since its run: %h, was %h", macro, mbist_reading[macro],
+                       mbist_result[macro]));
+      end
+    end
+
+    // Check the fail flags only until the next reset, which clears them in the bank
+    if (epoch != mbist_result_epoch) begin
+      $display("cycle %0d: MBIST fail flags %b after a reset, %b after the run", cycle, mbist_fail, mbist_fail_result);
+    end else if (mbist_fail !== mbist_fail_result) begin
+      fail($sformatf("MBIST fail flags changed since the run: %b, were %b", mbist_fail, mbist_fail_result));
+    end
+    $display("cycle %0d: MBIST results unchanged since the run", cycle);
+  endtask
+
+  // A read fault fails first in the up r0 w1 element of March C- on background 0, so the result must hold
+  // the planted address and a read of zero with only the planted bit set
+  task automatic check_fault_results();
+    fault_checked = 1'b1;
+    for (int macro = 0; macro < MBIST_MACROS; macro++) begin
+      logic [MBIST_RESULT_BITS-1:0] expected;
+      if (!fault_expected[macro]) continue;
+      expected = MBIST_RESULT_BITS'(fault_address[macro]) | (MBIST_RESULT_BITS'(1) << (8 + fault_bit[macro]));
+      if (mbist_reading[macro] !== expected) begin
+        fail($sformatf("MBIST result of macro %0d: address %0d, data %h; expected address %0d, data %h", macro,
+                       mbist_reading[macro][7:0], mbist_reading[macro][MBIST_RESULT_BITS-1:8], fault_address[macro],
+                       expected[MBIST_RESULT_BITS-1:8]));
+      end else begin
+        $display("cycle %0d: MBIST macro %0d first failed at address %0d with bit %0d flipped", cycle, macro,
+                 fault_address[macro], fault_bit[macro]);
+      end
+    end
+  endtask
+
+  // Pseudo-LRU model of the watched set, one for each pairing of its ways, since ways are not seen at the
+  // ports. Ways are numbered in the order in which lines filled them.
+  function automatic int partner(int pairing, int way);
+    case (pairing)
+      0: return way ^ 1;
+      1: return way ^ 2;
+      default: return 3 - way;
+    endcase
+  endfunction
+
+  task automatic watch_start(int set);
+    watch_set = set;
+    watch_clock = 0;
+    access_open = 1'b0;
+    for (int pairing = 0; pairing < PAIRINGS; pairing++) begin
+      watch_viable[pairing] = 1'b1;
+      for (int way = 0; way < WAYS; way++) begin
+        watch_slot[pairing][way] = -1;
+        watch_stamp[pairing][way] = 0;
+        watch_dirty[pairing][way] = 1'b0;
+      end
+    end
+    $display("cycle %0d: watching set %0d", cycle, set);
+  endtask
+
+  task automatic watch_open(int slot, int op);
+    if (access_open) fail($sformatf("access to line %h starts before the access to line %h was judged", slot_line[slot],
+                                    slot_line[access_slot]));
+    access_open = 1'b1;
+    access_slot = slot;
+    access_op = op;
+    access_event = event_index;
+    access_hits = hit_events;
+    access_misses = miss_events;
+    access_evicts = evict_events;
+    access_fills = 0;
+    access_writebacks = 0;
+    access_victim = -1;
+  endtask
+
+  // Way that a model gives the line of an access, and the victim that it writes back
+  task automatic watch_predict(int pairing, int slot, output int way, output logic hit, output int victim);
+    int newest;
+    hit = 1'b0;
+    way = -1;
+    victim = -1;
+    for (int index = 0; index < WAYS; index++) begin
+      if (watch_slot[pairing][index] == slot) begin
+        way = index;
+        hit = 1'b1;
+      end
+    end
+    if (hit) return;
+    for (int index = WAYS - 1; index >= 0; index--) begin
+      if (watch_slot[pairing][index] < 0) way = index;
+    end
+    if (way >= 0) return;
+
+    // Older way of the pair that does not hold the newest line
+    newest = 0;
+    for (int index = 1; index < WAYS; index++) begin
+      if (watch_stamp[pairing][index] > watch_stamp[pairing][newest]) newest = index;
+    end
+    way = -1;
+    for (int index = 0; index < WAYS; index++) begin
+      if (index == newest || index == partner(pairing, newest)) continue;
+      if (way < 0 || watch_stamp[pairing][index] < watch_stamp[pairing][way]) way = index;
+    end
+    victim = watch_dirty[pairing][way] ? watch_slot[pairing][way] : -2;
+  endtask
+
+  // Judge the access once the bank is quiet
+  task automatic watch_judge();
+    int hits;
+    int misses;
+    int evicts;
+    int viable;
+    logic observed_hit;
+    logic evicted;
+    string predictions;
+    if (!access_open) return;
+    access_open = 1'b0;
+    hits = hit_events - access_hits;
+    misses = miss_events - access_misses;
+    evicts = evict_events - access_evicts;
+    observed_hit = access_fills == 0;
+    evicted = 1'b0;
+    viable = 0;
+    predictions = "";
+    for (int pairing = 0; pairing < PAIRINGS; pairing++) begin
+      int way;
+      logic hit;
+      int victim;
+      if (!watch_viable[pairing]) continue;
+      watch_predict(pairing, access_slot, way, hit, victim);
+      if (hit) begin
+        predictions = {predictions, " hit"};
+      end else if (victim >= 0) begin
+        predictions = $sformatf("%s writeback of %h", predictions, slot_line[victim]);
+      end else begin
+        predictions = {predictions, pick(victim == -2, " clean victim", " free way")};
+      end
+      if (hit != observed_hit || access_fills > 1 || access_writebacks > 1 ||
+          (!hit && (victim >= 0) != (access_writebacks == 1)) || (victim >= 0 && victim != access_victim)) begin
+        watch_viable[pairing] = 1'b0;
+        continue;
+      end
+      viable++;
+      if (victim != -1 && !hit) evicted = 1'b1;
+      watch_clock++;
+      watch_slot[pairing][way] = access_slot;
+      watch_stamp[pairing][way] = watch_clock;
+      watch_dirty[pairing][way] = (hit && watch_dirty[pairing][way]) || modifies(access_op);
+    end
+    if (viable == 0) begin
+      fail($sformatf("event %0d to line %h of set %0d: %0d fill requests and %0d writebacks (last of line %h), which no pseudo-LRU order gives (models gave:%s)",
+                     access_event, slot_line[access_slot], watch_set, access_fills, access_writebacks,
+                     access_victim >= 0 ? slot_line[access_victim] : '0, predictions));
+      watch_set = -1;
+      return;
+    end
+
+    // One pulse for the request, and one more for a dirty victim
+    if (observed_hit && (hits != 1 || misses != 0 || evicts != 0)) begin
+      fail($sformatf("event %0d hits line %h, but evt_hit, evt_miss and evt_evict pulsed %0d, %0d and %0d times",
+                     access_event, slot_line[access_slot], hits, misses, evicts));
+    end
+    if (!observed_hit && (hits != 0 || misses != 1 || evicts != access_writebacks)) begin
+      fail($sformatf("event %0d misses line %h%s, but evt_hit, evt_miss and evt_evict pulsed %0d, %0d and %0d times",
+                     access_event, slot_line[access_slot], pick(access_writebacks != 0, " with a dirty victim",
+                     pick(evicted, " with a clean victim", "")), hits, misses, evicts));
+    end
   endtask
 
   // Ordering queue
@@ -898,6 +1250,7 @@ module iowc_bank_tb;
     entry_reach[port][seq] = seq_reached(pointer[port], seq) ? pointer_since[port] : -1;
     entry_pass[port][seq] = -1;
     entry_beats[port][seq] = 0;
+    entry_missed[port][seq] = 1'b0;
     event_seq[index] = seq;
     event_status[index] = 1;
     event_position[index] = posted_events[port].size();
@@ -907,8 +1260,17 @@ module iowc_bank_tb;
   endtask
 
   task automatic close_entry(int port, int seq);
+    int slot;
     entry_active[port][seq] = 1'b0;
     event_status[entry_event[port][seq]] = 2;
+    slot = int'(event_at(entry_event[port][seq]).arg0);
+    if (entry_phantom[port][seq] || slot >= SLOT_LIMIT) return;
+    foreach (line_requests[slot][index]) begin
+      if (line_requests[slot][index] == 256 * port + seq) begin
+        line_requests[slot].delete(index);
+        break;
+      end
+    end
   endtask
 
   // Dispatch a request when its first beat goes
@@ -918,9 +1280,11 @@ module iowc_bank_tb;
     port = int'(entry.port[0]);
     slot = int'(entry.arg0);
     open_entry(port, event_index, entry.op[3:0] == OP_WRITE, 1'b0);
+    line_requests[slot].push_back(256 * port + request_seq);
     bank_count[port]++;
     dispatch_cycle[slot] = cycle;
     trace(slot_line[slot], $sformatf("request event %0d opcode %0d %s", event_index, entry.op, request_name(port, request_seq)));
+    if (watch_set >= 0 && int'(slot_line[slot][5:0]) == watch_set) watch_open(slot, int'(entry.op));
     if (!slot_used[slot]) begin
       slot_used[slot] = 1'b1;
       used_slots.push_back(slot);
@@ -1078,6 +1442,7 @@ module iowc_bank_tb;
     if (entry_withdraw_open[port][seq]) begin
       entry_withdraw_open[port][seq] = 1'b0;
       released_outcomes++;
+      withdraw_outcome[entry_event[port][seq]] = OUTCOME_RELEASED;
       $display("cycle %0d: %s owned again after its withdraw", cycle, request_name(port, seq));
     end
     entry_bank_owned[port][seq] = 1'b1;
@@ -1103,7 +1468,14 @@ module iowc_bank_tb;
         event_t phantom;
         if (!entry_active[other][index] || !entry_phantom[other][index]) continue;
         phantom = event_at(entry_event[other][index]);
-        if (int'(phantom.op) == ON_WITHDRAW && int'(phantom.arg1) == entry_event[port][seq]) release_phantom(other, index);
+        if (int'(phantom.arg1) != entry_event[port][seq]) continue;
+        if (int'(phantom.op) == ON_WITHDRAW) release_phantom(other, index);
+
+        // The top honours a release that reaches the pointer one cycle before it applies the withdraw
+        if (int'(phantom.op) == AFTER_WITHDRAW) begin
+          releases.push_back('{port: other, seq: index,
+                               due: cycle + (report_latency >= 2 ? report_latency - 2 : 0) + int'(phantom.arg0)});
+        end
       end
     end
   endtask
@@ -1122,10 +1494,12 @@ module iowc_bank_tb;
     if (entry_withdraw_open[port][seq]) begin
       entry_withdraw_open[port][seq] = 1'b0;
       merged_outcomes++;
+      withdraw_outcome[entry_event[port][seq]] = OUTCOME_MERGED;
       $display("cycle %0d: %s merged after its withdraw", cycle, request_name(port, seq));
     end
     entry_bank_done[port][seq] = 1'b1;
     bank_release[port]++;
+    epoch_requests++;
     trace(slot_line[entry.arg0], $sformatf("done %s", request_name(port, seq)));
     reports.push_back('{due: cycle + report_latency - 1, kind: 2, port: port, seq: seq});
   endtask
@@ -1249,6 +1623,7 @@ module iowc_bank_tb;
     end else begin
       close_entry(port, seq);
       bank_release[port]++;
+      epoch_requests++;
     end
   endtask
 
@@ -1264,13 +1639,25 @@ module iowc_bank_tb;
     int slot;
     logic exclusive;
     take_credit(CLASS_FREQ, "fill request");
+    epoch_fill_requests++;
     slot = line_slot(out_addr, "fill request");
     if (slot < 0) return;
+    if (access_open && int'(out_addr[5:0]) == watch_set) begin
+      access_fills++;
+      if (slot != access_slot) fail($sformatf("fill request for line %h while an access to line %h is watched", out_addr,
+                                              slot_line[access_slot]));
+    end
     if (!out_first || !out_last) fail("fill request is not one beat");
     if (out_op == OUT_REQ_S && cfg_read_unique) fail($sformatf("REQ_S for line %h with read_unique set", out_addr));
     if (request_pending[slot]) fail($sformatf("second fill request for line %h before its fill", out_addr));
     request_pending[slot] = 1'b1;
     request_cycle[slot] = cycle;
+    if (line_requests[slot].size() > 0) begin
+      int key;
+      key = line_requests[slot][0];
+      if (!entry_missed[key / 256][key % 256]) epoch_missed_requests++;
+      entry_missed[key / 256][key % 256] = 1'b1;
+    end
     trace(out_addr, pick(out_op == OUT_REQ_E, "REQ_E", "REQ_S"));
     case (fill_policy)
       FILL_SHARED: exclusive = 1'b0;
@@ -1341,6 +1728,11 @@ module iowc_bank_tb;
   task automatic finish_frsp(int slot, logic [2:0] op, logic with_data, logic [511:0] line);
     trace(slot_line[slot], $sformatf("%s, data %0d, grant %0d", pick(op == OUT_WB, "WB", "RSP"), with_data, grant[slot]));
     if (op == OUT_WB) begin
+      epoch_writebacks++;
+      if (access_open && int'(slot_line[slot][5:0]) == watch_set) begin
+        access_writebacks++;
+        access_victim = slot;
+      end
       check_give_up(slot, "writeback");
       memory[slot] = line;
       grant[slot] = GRANT_NONE;
@@ -1356,6 +1748,7 @@ module iowc_bank_tb;
       expect_response[slot] = 0;
     end
     if (with_data) begin
+      epoch_dirty_responses++;
       if (snoop_grant[slot] != GRANT_UNIQUE) fail($sformatf("snoop response with data for line %h, not granted unique",
                                                              slot_line[slot]));
       memory[slot] = line;
@@ -1412,6 +1805,9 @@ module iowc_bank_tb;
     miss_events += int'(evt_miss);
     evict_events += int'(evt_evict);
     snoop_events += int'(evt_snoop);
+    epoch_hit_events += int'(evt_hit);
+    epoch_miss_events += int'(evt_miss);
+    epoch_evict_events += int'(evt_evict);
     epoch_snoop_events += int'(evt_snoop);
   endtask
 
@@ -1541,6 +1937,45 @@ module iowc_bank_tb;
         end
         QUIET: begin
           if (!quiet()) return;
+          watch_judge();
+          next_event();
+        end
+        WATCH: begin
+          if (entry.op == 0) begin
+            if (!quiet()) return;
+            watch_judge();
+            if (watch_set >= 0) begin
+              $display("cycle %0d: set %0d judged, way pairings %0d%0d%0d still fit", cycle, watch_set, watch_viable[0],
+                       watch_viable[1], watch_viable[2]);
+            end
+            watch_set = -1;
+          end else begin
+            watch_start(int'(entry.arg1));
+          end
+          next_event();
+        end
+        MBIST_COMPARE: begin
+          if (event_state == 0) begin
+            if (mbist_drive_index >= 0) return;
+            if (!mbist_captured) begin
+              fail("no MBIST result was read to compare with");
+              next_event();
+              return;
+            end
+            mbist_read_start(1'b1);
+            event_state = 1;
+            return;
+          end
+          if (mbist_drive_index >= 0) return;
+          next_event();
+        end
+        EXPECT_OUTCOME: begin
+          if (withdraw_outcome[slot] != int'(entry.op)) begin
+            fail($sformatf("withdraw of event %0d %s, expected %s", slot,
+                           pick(withdraw_outcome[slot] == OUTCOME_MERGED, "merged",
+                                pick(withdraw_outcome[slot] == OUTCOME_RELEASED, "released its line", "never ended")),
+                           pick(int'(entry.op) == OUTCOME_MERGED, "a merge", "a release")));
+          end
           next_event();
         end
         HOLD_FILL: begin
@@ -1829,6 +2264,8 @@ module iowc_bank_tb;
     case (final_state)
       FINAL_QUIET: begin
         if (!quiet()) return;
+        watch_judge();
+        watch_set = -1;
         $display("cycle %0d: snooping out %0d lines", cycle, slot_count);
         final_slot = 0;
         final_state = FINAL_SNOOP;
@@ -1847,6 +2284,8 @@ module iowc_bank_tb;
           fail($sformatf("evt_snoop pulsed %0d times for %0d snoops since the last reset", epoch_snoop_events,
                          snoops_delivered));
         end
+        check_event_counts();
+        if (fault_expected != '0 && !fault_checked) fail("the planted read faults never met an MBIST run");
         if (merged_outcomes < required_merged || released_outcomes < required_released) begin
           fail($sformatf("withdraw outcomes: %0d merged and %0d released, %0d and %0d required", merged_outcomes,
                          released_outcomes, required_merged, required_released));
@@ -1855,6 +2294,31 @@ module iowc_bank_tb;
       end
       default: ;
     endcase
+  endtask
+
+  // Every request that never missed counts as a hit, every miss sends one fill request, and every dirty
+  // eviction leaves as a writeback or as the data of a snoop response
+  task automatic check_event_counts();
+    $display("cycle %0d: since the last reset %0d requests, %0d of them missed, evt_hit %0d, evt_miss %0d, %0d fill requests",
+             cycle, epoch_requests, epoch_missed_requests, epoch_hit_events, epoch_miss_events, epoch_fill_requests);
+    $display("cycle %0d: since the last reset evt_evict %0d, %0d writebacks, %0d snoop responses with data", cycle,
+             epoch_evict_events, epoch_writebacks, epoch_dirty_responses);
+    if (epoch_miss_events != epoch_fill_requests) begin
+      fail($sformatf("evt_miss pulsed %0d times for %0d fill requests since the last reset", epoch_miss_events,
+                     epoch_fill_requests));
+    end
+    if (epoch_hit_events != epoch_requests - epoch_missed_requests) begin
+      fail($sformatf("evt_hit pulsed %0d times for %0d requests since the last reset, %0d of which missed",
+                     epoch_hit_events, epoch_requests, epoch_missed_requests));
+    end
+    if (epoch_evict_events < epoch_writebacks) begin
+      fail($sformatf("evt_evict pulsed %0d times for %0d writebacks since the last reset", epoch_evict_events,
+                     epoch_writebacks));
+    end
+    if (epoch_evict_events > epoch_writebacks + epoch_dirty_responses) begin
+      fail($sformatf("evt_evict pulsed %0d times, more than %0d writebacks and %0d snoop responses with data",
+                     epoch_evict_events, epoch_writebacks, epoch_dirty_responses));
+    end
   endtask
 
   task automatic compare_image();

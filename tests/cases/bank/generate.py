@@ -40,11 +40,19 @@ CUT_FILL = 22
 EXPECT_RESPONSE = 23
 EXPECT_NEXT_FRSP = 24
 CREDIT_HOLD = 25
+MBIST_COMPARE = 26
+WATCH = 27
+EXPECT_OUTCOME = 28
 
 # Phantom release modes
 AFTER_DELAY = 0
 HELD = 1
 ON_WITHDRAW = 2
+AFTER_WITHDRAW = 3
+
+# Withdraw outcomes
+MERGED = 1
+RELEASED = 2
 
 # Output credit classes
 CPL0 = 0
@@ -82,6 +90,7 @@ class Case:
         self.slot_lines = []
         self.phantom_lines = 0
         self.current_lines = []
+        self.next_seq = [0, 0]
 
     # Initial memory, random per line
     def initial_line(self, line):
@@ -98,6 +107,8 @@ class Case:
 
     def add(self, kind, port=0, op=0, asize=0, flags=0, arg0=0, arg1=0, address=0,
             data_index=0, expect_index=0, fold=0):
+        if kind in (REQUEST, PHANTOM, PARTIAL_WRITE):
+            self.next_seq[port] = (self.next_seq[port] + 1) % 256
         self.events.append((kind, port, op, asize, flags, arg0, arg1, address, data_index, expect_index, fold))
         return len(self.events) - 1
 
@@ -244,6 +255,7 @@ class Case:
             index = self.add(CUT_FILL, arg1=cut_fill)
         else:
             index = self.add(RESET, flags=(1 if uncertain else 0) | (2 if mbist else 0))
+        self.next_seq = [0, 0]
         for local, slot in self.slots.items():
             global_line = m.global_line(local, BANK)
             history = self.model.versions(global_line)
@@ -251,6 +263,19 @@ class Case:
                 self.add(RESET_VERSION, flags=1 if uncertain else 0, arg0=slot, arg1=len(history) - 1,
                          fold=m.fold(history[-1].data))
         return index
+
+    def mbist_compare(self):
+        return self.add(MBIST_COMPARE)
+
+    # Judge every access to one set against the pseudo-LRU order, one access at a time
+    def watch(self, set_index):
+        return self.add(WATCH, op=1, arg1=set_index)
+
+    def unwatch(self):
+        return self.add(WATCH, op=0)
+
+    def expect_outcome(self, event, outcome):
+        return self.add(EXPECT_OUTCOME, op=outcome, arg0=event)
 
     def expect_response(self, line, with_data):
         return self.add(EXPECT_RESPONSE, op=1 if with_data else 0, arg0=self.slot(line))
@@ -636,7 +661,91 @@ def make_tables():
     case.quiet()
     case.credit_limit(FRSP, UNLIMITED, 0)
     case.config(snoop_rate=0, fill=FILL_EITHER, credit_delay=2)
+    tracker_rounds(case)
     return case
+
+
+# Chains in a full tracker, whose entries are taken lowest first
+def tracker_rounds(case):
+    case.config(fill=FILL_UNIQUE, fill_latency=(4, 10), credit_delay=2)
+    resident = [line_address(33 + index, 0x140 + index) for index in range(6)]
+    case.phase("warm lines for the tracker")
+    for index, line in enumerate(resident):
+        case.write(index % 2, byte_address(line), enables=0xF)
+    case.quiet()
+
+    # A miss in the first entry, a request of another line in the last, then a new request to the missed line
+    line = line_address(30, 0x150)
+    other = line_address(31, 0x151)
+    case.phase("request behind a full tracker")
+    case.hold_fill(line)
+    case.hold_fill(other)
+    case.write(0, byte_address(line), enables=0xFF)
+    case.wait_miss(line)
+    for index in range(3):
+        case.read32(0, byte_address(resident[index]))
+    held = case.phantom(1, True, HELD)
+    for index in range(3):
+        case.read32(1, byte_address(resident[3 + index]))
+    case.read32(1, byte_address(other))
+    case.wait_miss(other)
+    case.wait(10)
+    case.release(held)
+    case.wait(40)
+    case.write(1, byte_address(line, 8), enables=0xFF00)
+    case.wait(30)
+    case.release_fill(line)
+    case.release_fill(other)
+    case.quiet()
+
+    # A chain whose younger request takes a lower entry than the older one
+    line = line_address(32, 0x152)
+    case.phase("chain across tracker entries")
+    case.hold_fill(line)
+    case.write(0, byte_address(line), enables=0xFF)
+    case.wait_miss(line)
+    held = case.phantom(1, True, HELD)
+    for index in range(4):
+        case.read32(1, byte_address(resident[index]))
+    case.write(0, byte_address(line), enables=0xFF)
+    case.wait(10)
+    case.release(held)
+    case.wait(40)
+    case.write(1, byte_address(line), enables=0xFF)
+    case.wait(10)
+    case.release_fill(line)
+    case.quiet()
+
+    # A chain head in the last entry waits for the pointer after its fill, with its follower in a lower entry
+    for lower in (3, 4, 5):
+        line = line_address(34 + lower, 0x160 + lower)
+        misses = [line_address(40 + index, 0x170 + 8 * lower + index) for index in range(lower - 3)]
+        case.phase("chain tail in entry %d" % lower)
+        for miss in misses:
+            case.hold_fill(miss)
+        case.hold_fill(line)
+        held = case.phantom(0, True, HELD)
+        for index in range(3):
+            case.read32(0, byte_address(resident[index]))
+        for miss in misses:
+            case.read32(1, byte_address(miss))
+        other_held = case.phantom(1, True, HELD)
+        for index in range(7 - lower):
+            case.read32(1, byte_address(resident[3 + index % 3], 32))
+        case.write(0, byte_address(line), enables=0xFF)
+        case.wait_miss(line)
+        case.release(other_held)
+        case.wait(40)
+        case.read32(1, byte_address(line))
+        case.wait(10)
+        case.release_fill(line)
+        case.wait(30)
+        case.write(1, byte_address(line), enables=0xFF)
+        case.wait(30)
+        for miss in misses:
+            case.release_fill(miss)
+        case.release(held)
+        case.quiet()
 
 
 def make_snoop():
@@ -915,8 +1024,81 @@ def make_pointer():
     case.wait(20)
     case.release(held)
     case.quiet()
+    withdraw_timing(case)
+    withdraw_with_younger(case)
+    pointer_run(case)
     case.expect_withdraw(1, 1)
     return case
+
+
+# The pointer passes a withdrawn write in the last cycle that the top honours, or one cycle later
+def withdraw_timing(case):
+    for index in range(4):
+        line = line_address(44 + index, 0x580 + index)
+        port = index % 2
+        late = index >= 2
+        case.phase("pointer passes %s withdraw" % ("after" if late else "before"))
+        case.write(port, byte_address(line), enables=0x1)
+        case.quiet()
+        held = case.phantom(port, True, AFTER_WITHDRAW, 1 if late else 0)
+        write = case.write(port, byte_address(line, 32), enables=case.random.getrandbits(32))
+        case.events[held] = case.events[held][:6] + (write,) + case.events[held][7:]
+        case.wait(25)
+        case.snoop(line, invalidate=index % 2 == 0)
+        case.wait_snoops()
+        case.wait(20)
+        case.quiet()
+        case.expect_outcome(write, RELEASED if late else MERGED)
+
+
+# Writes and reads behind a withdrawn and released write must wait until it owns its line again
+def withdraw_with_younger(case):
+    for index in range(4):
+        line = line_address(48 + index % 2, 0x5C0 + index)
+        other = line_address(50 + index % 2, 0x5C8 + index)
+        port = index % 2
+        case.phase("younger %s behind a release" % ("write" if index < 2 else "read"))
+        case.write(port, byte_address(line), enables=0x1)
+        case.write(port, byte_address(other), enables=0x1)
+        case.quiet()
+        held = case.phantom(port, True, HELD)
+        write = case.write(port, byte_address(line, 32), enables=case.random.getrandbits(32))
+        if index < 2:
+            case.write(port, byte_address(other, 16), enables=0xF0)
+        else:
+            case.read32(port, byte_address(other))
+        case.wait(25)
+        case.hold_fill(line)
+        case.snoop(line, invalidate=index % 2 == 0)
+        case.wait_snoops()
+        case.wait(20)
+        case.release(held)
+        case.wait_miss(line)
+        case.wait(30)
+        case.release_fill(line)
+        case.quiet()
+        case.expect_outcome(write, RELEASED)
+
+
+# Two reads of one port 63 sequence numbers apart, behind an older posted write held in another bank
+def pointer_run(case):
+    lines = [line_address(20 + index, 0x5A0 + index) for index in range(2)]
+    case.phase("reads 63 apart behind a write")
+    for line in lines:
+        case.write(0, byte_address(line), enables=0x1)
+    case.quiet()
+    while case.next_seq[0] % 128 >= 64:
+        case.phantom(0, False)
+    held = case.phantom(0, True, HELD)
+    first = case.read32(0, byte_address(lines[0]))
+    for _ in range(62):
+        case.phantom(0, False)
+    second = case.read32(0, byte_address(lines[1]))
+    case.wait(40)
+    case.expect_pending(first)
+    case.expect_pending(second)
+    case.release(held)
+    case.quiet()
 
 
 def make_credits():
@@ -967,10 +1149,12 @@ def make_credits():
 def make_mbist():
     case = Case("mbist", 1010)
     case.config(fill=FILL_UNIQUE, fill_latency=(4, 10), credit_delay=2)
-    lines = [line_address(set_index, tag) for tag in (0x3A, 0x5C) for set_index in range(64)]
+
+    # Keep traffic off set 45, so a read fault in its tag word or in data entries 180 to 183 is seen by MBIST alone
+    lines = [line_address(set_index, tag) for tag in (0x3A, 0x5C) for set_index in range(64) if set_index != 45]
 
     # Dirty lines in the cache when the reset comes
-    case.phase("dirty 128 lines")
+    case.phase(f"dirty {len(lines)} lines")
     for index, line in enumerate(lines):
         case.write_line(index % 2, line)
     case.quiet()
@@ -994,6 +1178,14 @@ def make_mbist():
             case.read32(index % 2, byte_address(line, 32))
         else:
             case.atomic(index % 2, m.FADD, byte_address(line, 8), 1)
+    case.quiet()
+
+    # Results stay until the next run
+    case.phase("MBIST results after traffic")
+    case.mbist_compare()
+    case.phase("MBIST results after a reset")
+    case.reset()
+    case.mbist_compare()
     return case
 
 
@@ -1004,6 +1196,10 @@ def make_reset():
     for part in range(6):
         parts.append(crowded_lines(case, [2 + part, 10 + part, 33 + part], [0x10 + part, 0x20 + part, 0x30 + part,
                                                                              0x40 + part, 0x50 + part]))
+
+    # MBIST before any traffic. Set 45 never carries traffic, as in the MBIST case, for the read faults of this run.
+    case.phase("reset with MBIST")
+    case.reset(mbist=True)
 
     # Reset in mid-traffic
     case.phase("traffic before reset 1")
@@ -1036,8 +1232,70 @@ def make_reset():
     return case
 
 
+# Line writes that mix full, partial and untouched columns
+WRITE_PATTERNS = [(FULL_BEAT, FULL_BEAT), (FULL_BEAT, 0x0000FFFF), (FULL_BEAT, 0xFFFF0000), (FULL_BEAT, 0x00FF00FF),
+                  (FULL_BEAT, 0x000000FF), (0xFFFF0000, FULL_BEAT), (0x0000FFFF, FULL_BEAT), (FULL_BEAT, None)]
+
+
+def single_access(case, port, line):
+    choice = case.random.randrange(100)
+    if choice < 20:
+        enables = case.random.choice([FULL_BEAT, 0x0000FFFF, 0xFFFF0000, case.random.getrandbits(32)])
+        case.write(port, byte_address(line, 32 * case.random.randrange(2)), enables=enables)
+    elif choice < 48:
+        first, second = case.random.choice(WRITE_PATTERNS)
+        second = case.random.getrandbits(32) if second is None else second
+        case.write_line(port, line, (first, second))
+    elif choice < 62:
+        case.read32(port, byte_address(line, 32 * case.random.randrange(2)))
+    elif choice < 72:
+        case.read64(port, byte_address(line))
+    else:
+        op = case.random.choice([m.FADD, m.SWAP, m.CAS])
+        asize = case.random.choice([0, 1, 2]) if op == m.CAS else case.random.choice([0, 1])
+        size = m.ASIZE_BYTES[asize]
+        case.atomic(port, op, byte_address(line, size * case.random.randrange(64 // size)), asize,
+                    match=case.random.randrange(2) == 0)
+    case.quiet()
+
+
+def make_replacement():
+    case = Case("replacement", 909)
+    case.config(fill=FILL_UNIQUE, fill_latency=(4, 12), credit_delay=2)
+    for round_index, set_index in enumerate(range(1, 9)):
+        lines = [line_address(set_index, 0x30 + 8 * round_index + way) for way in range(6)]
+        case.phase("set %d: accesses one at a time" % set_index)
+        case.watch(set_index)
+        for index, line in enumerate(case.random.sample(lines, 4)):
+            single_access(case, index % 2, line)
+        for index in range(28):
+            single_access(case, index % 2, case.random.choice(lines))
+        case.unwatch()
+
+    # Back to back, so that accesses to one column follow each other closely
+    case.phase("column accesses back to back")
+    lines = [line_address(9, 0x90 + way) for way in range(3)]
+    for index, line in enumerate(lines):
+        case.write_line(index % 2, line)
+    case.quiet()
+    for index in range(240):
+        port = index % 2
+        line = case.random.choice(lines)
+        choice = case.random.randrange(10)
+        if choice < 3:
+            second = case.random.choice([0x00FFFFFF, 0xFF00FFFF, 0x0F000000, 0x0000FFFF | (case.random.getrandbits(16) << 16)])
+            case.write_line(port, line, (case.random.choice([FULL_BEAT, 0xFFFF0000, 0x0000FFFF]), second))
+        elif choice < 6:
+            case.write(port, byte_address(line, 32), enables=case.random.choice([0xFFFF0000, 0xFF000000, 0x0F0F0000]))
+        elif choice < 8:
+            case.read32(port, byte_address(line, 32 * case.random.randrange(2)))
+        else:
+            case.atomic(port, m.FADD, byte_address(line, 8 * case.random.randrange(8)), 1)
+    return case
+
+
 CASES = [make_workload, lambda: make_random(202), make_tagword, make_tables, make_snoop, make_pointer, make_atomic,
-         make_credits, make_mbist, make_reset]
+         make_credits, make_mbist, make_reset, make_replacement]
 
 
 def main():
