@@ -202,32 +202,39 @@ def main():
     high_pins = [t.getName() for t in block.getBTerms() for p in t.getBPins() for b in p.getBoxes() if b.getTechLayer().getRoutingLevel() > above]
     report(high_shapes == 0 and not high_pins, "layers above the limit", f"{high_shapes} supply shapes and {len(high_pins)} pins above {top_layer}")
 
-    # Check the scan chains
+    # Check the scan chains, following the buffers that repair put on them
     scan_flops = [inst for inst in cells if inst.getMaster().getName().startswith("SDF")]
-    if not scan_flops:
-        print("SKIP scan chains: no scan flops yet, chains are stitched after placement", flush=True)
-    else:
-        lengths = []
-        for index in range(8):
-            term = block.findBTerm(f"scan_in[{index}]")
-            length, net, seen = 0, term.getNet() if term else None, set()
-            while net is not None and net.getName() not in seen:
-                seen.add(net.getName())
-                successor = None
-                for iterm in net.getITerms():
-                    if iterm.getMTerm().getName() == "SI" and iterm.getInst().getMaster().getName().startswith("SDF"):
-                        length += 1
-                        successor = iterm.getInst().findITerm("QN").getNet()
+    report(len(scan_flops) > 0, "scan flops", f"{len(scan_flops)} scan flops placed")
+    lengths = []
+    for index in range(8):
+        term = block.findBTerm(f"scan_in[{index}]")
+        length, net, seen = 0, term.getNet() if term else None, set()
+        while net is not None and net.getName() not in seen:
+            seen.add(net.getName())
+            successor = None
+            frontier = [net]
+            while frontier and successor is None:
+                buffered = []
+                for current in frontier:
+                    for iterm in current.getITerms():
+                        inst = iterm.getInst()
+                        master = inst.getMaster().getName()
+                        pin = iterm.getMTerm().getName()
+                        if pin == "SI" and master.startswith("SDF"):
+                            length += 1
+                            successor = inst.findITerm("QN").getNet()
+                            break
+                        if pin == "A" and master.startswith(("BUF", "HB")):
+                            buffered.append(inst.findITerm("Y").getNet())
+                    if successor is not None:
                         break
-                    if iterm.getMTerm().getName() == "D" and iterm.getInst().getMaster().getName().startswith("DLL"):
-                        successor = iterm.getInst().findITerm("Q").getNet()
-                        break
-                net = successor
-            lengths.append(length)
-        stitched = sum(lengths)
-        report(stitched == len(scan_flops), "scan chains", f"{len(scan_flops)} scan flops, {stitched} on chains from scan_in")
-        average = stitched / len(lengths)
-        report(average > 0 and max(lengths) <= 1.05 * average, "chain balance", f"lengths {lengths}, longest within 5% of the mean {average:.1f}")
+                frontier = [candidate for candidate in buffered if candidate is not None]
+            net = successor
+        lengths.append(length)
+    stitched = sum(lengths)
+    report(stitched == len(scan_flops), "scan chains", f"{len(scan_flops)} scan flops, {stitched} on chains from scan_in")
+    average = stitched / len(lengths)
+    report(average > 0 and max(lengths) <= 1.05 * average, "chain balance", f"lengths {lengths}, longest within 5% of the mean {average:.1f}")
 
     passed = results.count(True)
     failed = results.count(False)

@@ -12,7 +12,7 @@ export FLOW_HOME DONT_USE_CELLS
 
 BANK := $(BUILD)/iowc_bank
 TOP := $(BUILD)/iowc
-FLOW_COMMON := flow/common/settings.tcl flow/common/procs.tcl
+FLOW_COMMON := flow/common/settings.tcl flow/common/procs.tcl flow/common/scan.tcl
 BANK_SETUP := $(FLOW_COMMON) flow/iowc_bank/setup.tcl constraints/iowc_bank/func.sdc
 TOP_SETUP := $(FLOW_COMMON) flow/iowc/setup.tcl constraints/iowc/func.sdc
 
@@ -24,12 +24,13 @@ define fingerprint
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "flow: inputs of $(notdir $(1)) changed"; fi
 endef
 
-# Run one OpenROAD stage script for a level, with its log
+# Run one OpenROAD stage script for a level, with its log; common stages read the level's setup
 # A stage fails on a constraint that matches nothing and on an unconstrained endpoint.
 define openroad_stage
 @echo "flow: $(1) $(2) started"
 @mkdir -p $(BUILD)/$(1)/logs
-@OUT_DIR=$(BUILD)/$(1) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/$(1)/$(2).tcl \
+@OUT_DIR=$(BUILD)/$(1) LEVEL=$(1) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+	$(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl) \
 	> $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 @! grep -E "\] (port|pin|instance|net|clock|cell|lib cell) '[^']*' not found|unconstrained endpoint" $(BUILD)/$(1)/logs/$(2).log
 @echo "flow: $(1) $(2) done"
@@ -74,11 +75,55 @@ $(BANK)/stamps/cts: flow-force | $(BANK)/placed.odb
 $(BANK)/cts.odb: $(BANK)/stamps/cts
 	$(call openroad_stage,iowc_bank,cts)
 
+# Route the bank
+$(BANK)/stamps/route: flow-force | $(BANK)/cts.odb
+	$(call fingerprint,$@,$(BANK)/cts.odb $(BANK_SETUP) flow/common/route.tcl)
+
+$(BANK)/routed.odb: $(BANK)/stamps/route
+	$(call openroad_stage,iowc_bank,route)
+
+# Fill the bank and write its database, netlist, parasitics and scan chains
+$(BANK)/stamps/final: flow-force | $(BANK)/routed.odb
+	$(call fingerprint,$@,$(BANK)/routed.odb $(BANK_SETUP) flow/common/final.tcl)
+
+$(BANK)/final/iowc_bank.odb: $(BANK)/stamps/final
+	$(call openroad_stage,iowc_bank,final)
+
+# Stream the bank to GDS with the kit's cell layouts; the memories have only their LEF
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach memory,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(ASAP7)/lef/$(memory).lef)
+KIT_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
+define stream_gds
+@echo "flow: $(1) gds started"
+@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	--output $(BUILD)/$(1)/final/klayout.lyt --lef-files $(KIT_LEFS) $(2) --reference-dir $(BUILD)/$(1)/final \
+	> $(BUILD)/$(1)/logs/gds.log 2>&1
+@GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final/$(1).def \
+	-rd in_files="$(KIT_GDS) $(3)" -rd seal_file="" -rd out_file=$(BUILD)/$(1)/final/$(1).gds \
+	-rd tech_file=$(BUILD)/$(1)/final/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	>> $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+@echo "flow: $(1) gds done"
+endef
+
+$(BANK)/final/iowc_bank.gds: $(BANK)/final/iowc_bank.odb
+	$(call stream_gds,iowc_bank)
+
 # Draw the placed bank
 $(BANK)/placed.png: $(BANK)/placed.odb flow/layout_image.py
 	@OUT_DIR=$(BANK) $(OPENROAD) -no_init -no_splash -exit flow/common/write_def.tcl > $(BANK)/logs/def.log 2>&1
 	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd def_file=$(BANK)/placed.def -rd png_file=$@ \
 		-rd platform=$(FLOW_HOME)/platforms/asap7 > $(BANK)/logs/image.log 2>&1 || { tail $(BANK)/logs/image.log; exit 1; }
+	@echo "flow: wrote $@"
+
+# Draw the placed top
+$(TOP)/placed.png: $(TOP)/placed.odb flow/layout_image.py
+	@OUT_DIR=$(TOP) $(OPENROAD) -no_init -no_splash -exit flow/common/write_def.tcl > $(TOP)/logs/def.log 2>&1
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd def_file=$(TOP)/placed.def -rd png_file=$@ \
+		-rd platform=$(FLOW_HOME)/platforms/asap7 -rd blocks=$(abspath $(BANK)/abstract/iowc_bank.lef) > $(TOP)/logs/image.log 2>&1 \
+		|| { tail $(TOP)/logs/image.log; exit 1; }
 	@echo "flow: wrote $@"
 
 # Write the bank's abstract for the top: one LEF and a timing view a corner, each corner in its own session
@@ -130,21 +175,54 @@ $(TOP)/placed.odb: $(TOP)/stamps/place
 	@grep -A2 '^corner' $(TOP)/reports/placed.txt
 	@$(PYTHON) flow/path_summary.py $(TOP)/reports/placed_paths.json
 
+# Build the top's clock tree
+$(TOP)/stamps/cts: flow-force | $(TOP)/placed.odb
+	$(call fingerprint,$@,$(TOP)/placed.odb $(TOP_SETUP) flow/iowc/cts.tcl)
+
+$(TOP)/cts.odb: $(TOP)/stamps/cts
+	$(call openroad_stage,iowc,cts)
+
+# Route the top
+$(TOP)/stamps/route: flow-force | $(TOP)/cts.odb
+	$(call fingerprint,$@,$(TOP)/cts.odb $(TOP_SETUP) flow/common/route.tcl)
+
+$(TOP)/routed.odb: $(TOP)/stamps/route
+	$(call openroad_stage,iowc,route)
+
+# Fill the top and write its database, netlist, parasitics and scan chains
+$(TOP)/stamps/final: flow-force | $(TOP)/routed.odb
+	$(call fingerprint,$@,$(TOP)/routed.odb $(TOP_SETUP) flow/common/final.tcl)
+
+$(TOP)/final/iowc.odb: $(TOP)/stamps/final
+	$(call openroad_stage,iowc,final)
+
+# Stream the top with the bank's own layout
+$(TOP)/final/iowc.gds: $(TOP)/final/iowc.odb $(BANK)/final/iowc_bank.gds
+	$(call stream_gds,iowc,$(BANK)/abstract/iowc_bank.lef,$(BANK)/final/iowc_bank.gds)
+
 # Hold the placed bank to its floorplan targets
 .PHONY: iowc_bank-check
 iowc_bank-check: $(BANK)/placed.odb
 	@$(OPENROAD) -python -no_splash flow/check_floorplan.py --odb $(BANK)/placed.odb --setup flow/iowc_bank/setup.tcl
 
 # Name the stages
-.PHONY: iowc_bank-synth iowc_bank-floorplan iowc_bank-place iowc_bank-cts iowc_bank-image iowc_bank-abstract
+.PHONY: iowc_bank-synth iowc_bank-floorplan iowc_bank-place iowc_bank-cts iowc_bank-route iowc_bank-final iowc_bank-gds iowc_bank-image iowc_bank-abstract
 iowc_bank-synth: $(BANK)/synth/iowc_bank.v
 iowc_bank-floorplan: $(BANK)/floorplan.odb
 iowc_bank-place: $(BANK)/placed.odb
 iowc_bank-cts: $(BANK)/cts.odb
+iowc_bank-route: $(BANK)/routed.odb
+iowc_bank-final: $(BANK)/final/iowc_bank.odb
+iowc_bank-gds: $(BANK)/final/iowc_bank.gds
 iowc_bank-image: $(BANK)/placed.png
 iowc_bank-abstract: $(BANK)/abstract/iowc_bank.lef
 
-.PHONY: iowc-synth iowc-floorplan iowc-place
+.PHONY: iowc-synth iowc-floorplan iowc-place iowc-cts iowc-route iowc-final iowc-gds iowc-image
 iowc-synth: $(TOP)/synth/iowc.v
 iowc-floorplan: $(TOP)/floorplan.odb
 iowc-place: $(TOP)/placed.odb
+iowc-cts: $(TOP)/cts.odb
+iowc-route: $(TOP)/routed.odb
+iowc-final: $(TOP)/final/iowc.odb
+iowc-gds: $(TOP)/final/iowc.gds
+iowc-image: $(TOP)/placed.png

@@ -101,6 +101,19 @@ from = ["rst_n", "ahb_hresetn", "tap_trst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode passes each reset pin straight to its registers, so that the tester controls it"
 
+# Scan flops, chains, lockup latches and the test-mode gates of the scan outputs come after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops before placement and stitches 32 chains through the banks after global placement"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each holds a chain's data for half a cycle where the chain enters or leaves a bank or changes clock tree"
+
 # Bank views at the top, written by make iowc_bank-abstract (from the placed bank until it is routed)
 [[macro]]
 name = "iowc_bank"

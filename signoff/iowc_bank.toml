@@ -54,3 +54,10 @@ load_ff = 4
 [[mutants.keep]]
 module = "iowc_clock_gate"
 reason = "a kit clock gate cell, whose model holds its latch by delays"
+
+# Scan flops and chains come after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin before placement and stitches eight chains after global placement"

@@ -167,49 +167,85 @@ proc memory_clock_pins {} {
   return $pins
 }
 
-# Tell whether a clock net reaches its port through buffers and inverters alone
-proc ungated_clock_net {net} {
-  for {set step 0} {$step < 64} {incr step} {
-    if {[llength [$net getBTerms]]} {
-      return 1
+# List the clock pins of the clock gates
+proc clock_gate_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend pins [$inst findITerm CLK]
     }
+  }
+  return $pins
+}
+
+# Take pins off their clock nets, and return each pin with the root of the tree it was on
+proc take_off_clock {pins} {
+  set taken {}
+  foreach iterm $pins {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend taken [list $iterm [clock_root $net]]
+    $iterm disconnect
+  }
+  return $taken
+}
+
+# Name the root of a clock net: the port or the first cell other than a buffer or inverter behind it
+proc clock_root {net} {
+  for {set step 0} {$step < 4096} {incr step} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return 0
+      set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+      return "port [lindex $ports 0]"
     }
-    set master [[$driver getInst] getMaster]
-    if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
-      return 0
-    }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return 0
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      return "cell [$inst getName]"
     }
     set net [$input getNet]
   }
-  return 0
+  return "net [$net getName]"
 }
 
-# Connect a pin to the ungated clock leaf net of the nearest register
-proc hang_on_nearest_register {iterm} {
+# Connect each taken pin to the clock leaf of the nearest register on the tree that it came from
+# Registers behind clock gates are left out, since the gates are off the tree while it is built.
+proc hang_on_nearest_leaves {taken} {
   set block [ord::get_db_block]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e30
+  set roots [dict create]
+  set leaves [dict create]
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![string match DFF* $name] && ![string match SDF* $name]} continue
     set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    set box [$inst getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    if {$distance < $best_distance && [ungated_clock_net [$clock_pin getNet]]} {
-      set best_distance $distance
-      set best [$clock_pin getNet]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} continue
+    set net_name [$net getName]
+    if {![dict exists $roots $net_name]} {
+      dict set roots $net_name [clock_root $net]
     }
+    lassign [$clock_pin getAvgXY] found x y
+    dict lappend leaves [dict get $roots $net_name] [list $x $y $net]
   }
-  $iterm connect $best
-  return [$best getName]
+  foreach item $taken {
+    lassign $item iterm root
+    if {![dict exists $leaves $root]} {
+      error "clock: no register on the tree of $root for [[$iterm getInst] getName], only on [dict keys $leaves]"
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf [dict get $leaves $root] {
+      lassign $leaf leaf_x leaf_y net
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+    $iterm connect $best
+  }
+  puts "clock: [llength $taken] pins hung on register leaves"
 }
 
 # Spread pins evenly along one edge between two coordinates, alternating between layers on their tracks
@@ -243,4 +279,93 @@ proc place_edge_pins {names side layers low high} {
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
+}
+
+# Let repair see the scan paths: time SI with scan_en free, but leave the enable's own setup to the shift mode
+# Sign-off holds scan_en by case analysis in every mode, so this changes only what the flow repairs.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# Split every clock gate with more than max_sinks registers into clones, each beside its own group of registers
+# One gate far up a large branch reaches its clock pin early, so its enable loses the branch's delay in the
+# gating check. A clone per local group sits near the leaves, where the tree builder balances it with them.
+proc split_clock_gates {max_sinks gate_master} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$db findMaster $gate_master]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set clones 0
+  foreach gate $gates {
+    $gate swapMaster $master
+    set out_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$out_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set groups [expr {int(ceil([llength $sinks] / double($max_sinks)))}]
+    if {$groups < 2} continue
+
+    # Cut the registers into bands by y, then each band into groups by x
+    set bands [expr {int(ceil(sqrt($groups)))}]
+    set per_band [expr {int(ceil($groups / double($bands)))}]
+    set sorted [lsort -integer -index 2 $sinks]
+    set clusters {}
+    for {set band 0} {$band < $bands} {incr band} {
+      set first [expr {$band * [llength $sorted] / $bands}]
+      set last [expr {($band + 1) * [llength $sorted] / $bands - 1}]
+      set row [lsort -integer -index 1 [lrange $sorted $first $last]]
+      for {set part 0} {$part < $per_band} {incr part} {
+        set low [expr {$part * [llength $row] / $per_band}]
+        set high [expr {($part + 1) * [llength $row] / $per_band - 1}]
+        if {$high >= $low} {
+          lappend clusters [lrange $row $low $high]
+        }
+      }
+    }
+
+    # Keep the first group on the gate and give each other group a clone on the same clock and enables
+    set index 0
+    foreach cluster $clusters {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach item $cluster {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+      }
+      set x [expr {round($sum_x / [llength $cluster])}]
+      set y [expr {round($sum_y / [llength $cluster])}]
+      if {$index == 0} {
+        set inst $gate
+      } else {
+        set inst [odb::dbInst_create $block $master "[$gate getName]_clone$index"]
+        foreach pin {CLK ENA SE} {
+          [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$out_net getName]_clone$index"]
+        $net setSigType CLOCK
+        [$inst findITerm GCLK] connect $net
+        foreach item $cluster {
+          set iterm [lindex $item 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr clones
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr index
+    }
+  }
+  puts "clock: [llength $gates] clock gates, $clones clones added"
 }

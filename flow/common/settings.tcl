@@ -72,10 +72,14 @@ set pin_layers {M4 M6}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
+set clock_gate_sinks 16
+set clock_gate_cell ICGx4_ASAP7_75t_R
 
 # Set up routing
 set min_routing_layer M2
 set min_clock_layer M4
+set route_adjustment 0.25
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
 # Give the platform's pin tracks as origin and pitch across each layer's direction
 set pin_tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}

@@ -3,6 +3,7 @@
 source flow/common/settings.tcl
 source flow/common/procs.tcl
 source flow/iowc/setup.tcl
+source flow/common/scan.tcl
 
 # Load the netlist with the bank's abstract
 read_lefs [list $bank_lef]
@@ -10,6 +11,11 @@ read_libraries $bank_libs
 read_verilog $out_dir/synth/$design.v
 link_design $design
 read_sdc $sdc_file
+
+# Swap the flops for scan flops before the floorplan is sized and the cells are placed
+# The TAP's flops stay off the chains, so the TAP can run while the chains shift.
+set tap_flops [lmap cell [all_registers -clock [get_clocks tck] -cells] {database_name $cell}]
+replace_scan_flops scan_en $tap_flops
 
 # Set the outline
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list 0 $row_margin $die_width [expr {$die_height - $row_margin}]]
@@ -30,6 +36,15 @@ foreach name $banks {
   } else {
     place_macro -macro_name $name -location [list $spine_east $y] -orientation MY
   }
+}
+
+# Keep the placer's cells out of the west and east edge channels
+# The port registers belong in the spine, with their wires over the banks in the M6 bands. Soft
+# blockages leave the channels to the port buffers and repair, which legalize into them.
+set dbu [$block getDbUnitsPerMicron]
+foreach {low high} [list 0 $edge_channel [expr {$die_width - $edge_channel}] $die_width] {
+  set blockage [odb::dbBlockage_create $block [expr {round($low * $dbu)}] 0 [expr {round($high * $dbu)}] [expr {round($die_height * $dbu)}]]
+  $blockage setSoft
 }
 
 # Place the ordering queues on the spine's west side, facing east, each beside the middle of a bank row

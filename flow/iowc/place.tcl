@@ -3,13 +3,83 @@
 source flow/common/settings.tcl
 source flow/common/procs.tcl
 source flow/iowc/setup.tcl
+source flow/common/scan.tcl
 
 open_stage floorplan $bank_libs
 apply_dont_use
-check_setup -verbose -unconstrained_endpoints
 
 # Spread the cells, driven by timing and congestion
 global_placement -timing_driven -routability_driven -density [placement_density $place_density]
+
+# Sort the scan flops by clock tree
+set fabric_flops [dict create]
+foreach cell [all_registers -clock [get_clocks fclk] -cells] {
+  dict set fabric_flops [database_name $cell] 1
+}
+set block [ord::get_db_block]
+set core_clock_net [$block findNet $core_clock_net_name]
+set fabric_clock_net [$block findNet $fabric_clock_net_name]
+
+# Match strips of the top's flops, south to north, with the bank chains in the order of their scan inputs
+# Chain i is top segment i followed by chain i % 8 of bank i / 8.
+set targets {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  set bank [$block findInst u_bank[expr {$chain / 8}]]
+  set bank_input [$bank findITerm "scan_in\[[expr {$chain % 8}]\]"]
+  lassign [$bank_input getAvgXY] found x y
+  lappend targets [list $chain $y]
+}
+set targets [lsort -real -index 1 $targets]
+set strips [split_into_strips [scan_flops] 32]
+
+# Stitch each chain: fabric-clock flops first, then core flops, with a lockup latch wherever the tree changes
+# Lockups on the core tree sit at the bank's scan pins, and the scan output is gated by test mode.
+set dbu [$block getDbUnitsPerMicron]
+set chain_ports {}
+foreach target $targets strip $strips {
+  set chain [lindex $target 0]
+  set bank [$block findInst u_bank[expr {$chain / 8}]]
+  set bank_chain [expr {$chain % 8}]
+  set fabric_part {}
+  set core_part {}
+  foreach inst $strip {
+    if {[dict exists $fabric_flops [$inst getName]]} {
+      lappend fabric_part $inst
+    } else {
+      lappend core_part $inst
+    }
+  }
+  set bank_input [$bank findITerm "scan_in\[$bank_chain\]"]
+  set bank_output [$bank findITerm "scan_out\[$bank_chain\]"]
+  lassign [$bank_input getAvgXY] found pin_x pin_y
+  set pin_x [expr {$pin_x / double($dbu)}]
+  set pin_y [expr {$pin_y / double($dbu)}]
+  set side [expr {$pin_x > ($spine_west + $spine_east) / 2 ? -1.0 : 1.0}]
+  $bank_input disconnect
+  set net [port_net "scan_in\[$chain\]"]
+  if {[llength $fabric_part]} {
+    set ordered [keep_synchronisers_together [serpentine_order $fabric_part $scan_sub_row_height 1]]
+    set net [connect_chain $ordered $net]
+    lassign [inst_center [lindex $ordered end]] x y
+    set net [add_lockup scan_lockup_fabric_$chain $net $fabric_clock_net [list $x $y] $lockup_cell]
+  }
+  set ordered [keep_synchronisers_together [serpentine_order $core_part $scan_sub_row_height [expr {$side < 0}]]]
+  set net [connect_chain $ordered $net]
+  set net [add_lockup scan_lockup_in_$chain $net $core_clock_net [list [expr {$pin_x + 2.0 * $side}] $pin_y] $lockup_cell]
+  $bank_input connect $net
+  set net [$bank_output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block u_bank[expr {$chain / 8}]_scan_out_$bank_chain]
+    $bank_output connect $net
+  }
+  set net [add_lockup scan_lockup_out_$chain $net $core_clock_net [list [expr {$pin_x + 3.0 * $side}] $pin_y] $lockup_cell]
+  set net [add_gate scan_gate_$chain $net test_mode [list [expr {$pin_x + 4.0 * $side}] $pin_y] $scan_gate_cell]
+  drive_port "scan_out\[$chain\]" $net
+  lappend chain_ports chain$chain "scan_in\[$chain\]"
+  puts "scan: chain $chain has [expr {[llength $fabric_part] + [llength $core_part]}] top flops, [llength $fabric_part] on the fabric clock"
+}
+write_scandef $out_dir/reports/stitched.scandef [lsort -stride 2 -dictionary $chain_ports]
+check_setup -verbose -unconstrained_endpoints
 
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement

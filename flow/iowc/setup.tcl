@@ -9,11 +9,14 @@ set max_routing_layer M7
 set bank_dir [file join [file dirname $out_dir] iowc_bank abstract]
 set bank_lef $bank_dir/iowc_bank.lef
 set bank_libs [dict create slow $bank_dir/iowc_bank_slow.lib fast $bank_dir/iowc_bank_fast.lib]
+set block_libs $bank_libs
 
 # Size the die: two bank columns beside the spine, with narrow channels at the west, east and south edges
 # Bank origins sit on the 8.64 um grid, so that the banks' rows, pin tracks and bands line up with the top's.
-set bank_width 169.344
-set bank_height 190.08
+# The bank's size comes from its abstract.
+set stream [open $bank_lef]
+regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read $stream] -> bank_width bank_height
+close $stream
 set edge_channel 5.184
 set spine_width 48.384
 set south_channel 8.64
@@ -22,6 +25,14 @@ set die_height [expr {$south_channel + 2 * $bank_height + $row_margin}]
 set spine_west [expr {$edge_channel + $bank_width}]
 set spine_east [expr {$spine_west + $spine_width}]
 set memory_halo 2.16
+
+# Stitch 32 chains; the clock multiplexers' outputs are the roots of the core and fabric trees
+set scan_chains 32
+set scan_sub_row_height 2.16
+set lockup_cell DLLx1_ASAP7_75t_L
+set scan_gate_cell AND2x2_ASAP7_75t_L
+set core_clock_net_name core_clock
+set fabric_clock_net_name ahb_clock
 
 # Size the power mesh under the bumps
 set bump_pitch 50.0

@@ -15,9 +15,21 @@ foreach lib [concat $cell_libs($corner) $memory_libs] {
   read_liberty $lib
 }
 read_db $out_dir/$stage.odb
+set tree_built [expr {$stage ne "placed"}]
+set ::clock_tree_built $tree_built
 read_sdc $out_dir/views.sdc
 set_wire_parasitics
-estimate_parasitics -placement
+
+# Take the routed bank's extracted wires, or estimate them before routing
+# Before the tree the clock stays ideal, since the bare clock net's delay would stand in the view as insertion delay.
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {[string match final/* $stage]} {
+  read_spef $out_dir/final/$design.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing view of this corner
 write_timing_model -library_name iowc_bank_$corner -cell_name $design $out_dir/abstract/iowc_bank_$corner.lib

@@ -3,6 +3,7 @@
 source flow/common/settings.tcl
 source flow/common/procs.tcl
 source flow/iowc_bank/setup.tcl
+source flow/common/scan.tcl
 
 # Load the netlist
 read_lefs
@@ -10,6 +11,9 @@ read_libraries
 read_verilog $out_dir/synth/$design.v
 link_design $design
 read_sdc $sdc_file
+
+# Swap the flops for scan flops before the floorplan is sized and the cells are placed
+replace_scan_flops scan_en
 
 # Set the outline
 initialize_floorplan -site $site -die_area [list 0 0 $bank_width $bank_height] -core_area [list 0 $row_margin $bank_width [expr {$bank_height - $row_margin}]]

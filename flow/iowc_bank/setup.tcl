@@ -4,15 +4,20 @@ set design iowc_bank
 set out_dir $::env(OUT_DIR)
 set sdc_file constraints/iowc_bank/func.sdc
 set max_routing_layer M6
+set block_libs {}
 
 # Size the outline on the 1.728 by 8.64 um grid, so that rows, the M4 and M6 pin tracks and the bands of the mirrored copy line up
-set bank_width 169.344
+set bank_width 188.352
 set bank_height 190.08
 
 # Size the data columns and the merge channel between their pin edges
 set column_width 16.720
 set channel_width 20.736
 set macro_gap 2.16
+
+# Cut the scan flops into eight chains, serpentine over sub-rows of eight cell rows
+set scan_chains 8
+set scan_sub_row_height 2.16
 
 # Leave M6 bands to the top: the middle third of every 17.28 um
 set band_period 17.28

@@ -1,0 +1,35 @@
+# Fill and views
+
+source flow/common/settings.tcl
+source flow/common/procs.tcl
+source flow/$::env(LEVEL)/setup.tcl
+source flow/common/scan.tcl
+
+set ::clock_tree_built 1
+open_stage routed $block_libs
+set_propagated_clock [all_clocks]
+
+# Fill the rows and join the new cells' supplies
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Write the database, the layout for streaming and the netlist
+file mkdir $out_dir/final
+write_db $out_dir/final/$design.odb
+write_def $out_dir/final/$design.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $out_dir/final/$design.v
+
+# Trace the chains in the final database
+set chain_ports {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend chain_ports chain$chain "scan_in\[$chain\]"
+}
+write_scandef $out_dir/final/$design.scandef $chain_ports
+
+# Extract the wires with the kit's rules and report timing; sign-off extracts its own again
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/final/$design.spef
+report_stage final
+report_clock_skew >> $out_dir/reports/final.txt

@@ -1,0 +1,38 @@
+# Routing
+
+source flow/common/settings.tcl
+source flow/common/procs.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+set ::clock_tree_built 1
+open_stage cts $block_libs
+set_propagated_clock [all_clocks]
+free_scan_enable
+apply_dont_use
+
+# Route signals from M2 and clocks from M4 up to the level's top layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -guide_file $out_dir/route.guide -congestion_iterations 100 \
+  -congestion_report_file $out_dir/reports/congestion.rpt -verbose
+write_db $out_dir/grouted.odb
+estimate_parasitics -global_routing
+report_stage grouted
+
+# Repair slew and hold on the routed wires, then route the changes again
+# Setup repair is left to the ECO on the routed database: on the bank it made no pass in half an hour.
+repair_design
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage repaired
+
+# Route in detail and check antennas
+detailed_route -output_drc $out_dir/reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -save_guide_updates -verbose 1
+check_antennas -report_file $out_dir/reports/antennas.rpt
+
+write_db $out_dir/routed.odb
