@@ -26,7 +26,7 @@ test-mem:
 # Sign-off groups that need only the sources
 # Mutants join a level's checks once its bench passes
 BANK_FUNCTION_CHECKS ?= lock,design,bench,mutants
-TOP_FUNCTION_CHECKS ?= lock,design,bench
+TOP_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 function-bank:
 	$(SIGNOFF) run signoff/iowc_bank.toml -j $(JOBS) --only $(BANK_FUNCTION_CHECKS) --out $(BUILD)/signoff/iowc_bank-function

@@ -114,8 +114,241 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each holds a chain's data for half a cycle where the chain enters or leaves a bank or changes clock tree"
 
-# Bank views at the top, written by make iowc_bank-abstract (from the placed bank until it is routed)
+# Bank views at the top, written by make iowc_bank-abstract (from the routed bank for make signoff)
 [[macro]]
 name = "iowc_bank"
 lef = "build/iowc_bank/abstract/iowc_bank.lef"
+gds = "build/iowc_bank/final/iowc_bank.gds"
 lib = { slow = "build/iowc_bank/abstract/iowc_bank_slow.lib", typical = "build/iowc_bank/abstract/iowc_bank_typical.lib", fast = "build/iowc_bank/abstract/iowc_bank_fast.lib" }
+
+# Supply sources under the bumps, written by flow/iowc/pdn.tcl to build/iowc/reports/bump_sources.toml
+# for the die of 435.456 x 389.34 um (bumps at 50 um pitch, VDD and VSS in a checkerboard); copy it again when the die changes
+[power]
+sources.VDD = [
+  ["M9", 39.728, 38.670],
+  ["M9", 39.728, 42.670],
+  ["M9", 39.728, 46.670],
+  ["M9", 39.728, 50.670],
+  ["M9", 39.728, 138.670],
+  ["M9", 39.728, 142.670],
+  ["M9", 39.728, 146.670],
+  ["M9", 39.728, 150.670],
+  ["M9", 39.728, 238.670],
+  ["M9", 39.728, 242.670],
+  ["M9", 39.728, 246.670],
+  ["M9", 39.728, 250.670],
+  ["M9", 39.728, 338.670],
+  ["M9", 39.728, 342.670],
+  ["M9", 39.728, 346.670],
+  ["M9", 39.728, 350.670],
+  ["M9", 89.728, 88.670],
+  ["M9", 89.728, 92.670],
+  ["M9", 89.728, 96.670],
+  ["M9", 89.728, 100.670],
+  ["M9", 89.728, 188.670],
+  ["M9", 89.728, 192.670],
+  ["M9", 89.728, 196.670],
+  ["M9", 89.728, 200.670],
+  ["M9", 89.728, 288.670],
+  ["M9", 89.728, 292.670],
+  ["M9", 89.728, 296.670],
+  ["M9", 89.728, 300.670],
+  ["M9", 139.728, 38.670],
+  ["M9", 139.728, 42.670],
+  ["M9", 139.728, 46.670],
+  ["M9", 139.728, 50.670],
+  ["M9", 139.728, 138.670],
+  ["M9", 139.728, 142.670],
+  ["M9", 139.728, 146.670],
+  ["M9", 139.728, 150.670],
+  ["M9", 139.728, 238.670],
+  ["M9", 139.728, 242.670],
+  ["M9", 139.728, 246.670],
+  ["M9", 139.728, 250.670],
+  ["M9", 139.728, 338.670],
+  ["M9", 139.728, 342.670],
+  ["M9", 139.728, 346.670],
+  ["M9", 139.728, 350.670],
+  ["M9", 189.728, 88.670],
+  ["M9", 189.728, 92.670],
+  ["M9", 189.728, 96.670],
+  ["M9", 189.728, 100.670],
+  ["M9", 189.728, 188.670],
+  ["M9", 189.728, 192.670],
+  ["M9", 189.728, 196.670],
+  ["M9", 189.728, 200.670],
+  ["M9", 189.728, 288.670],
+  ["M9", 189.728, 292.670],
+  ["M9", 189.728, 296.670],
+  ["M9", 189.728, 300.670],
+  ["M9", 239.728, 38.670],
+  ["M9", 239.728, 42.670],
+  ["M9", 239.728, 46.670],
+  ["M9", 239.728, 50.670],
+  ["M9", 239.728, 138.670],
+  ["M9", 239.728, 142.670],
+  ["M9", 239.728, 146.670],
+  ["M9", 239.728, 150.670],
+  ["M9", 239.728, 238.670],
+  ["M9", 239.728, 242.670],
+  ["M9", 239.728, 246.670],
+  ["M9", 239.728, 250.670],
+  ["M9", 239.728, 338.670],
+  ["M9", 239.728, 342.670],
+  ["M9", 239.728, 346.670],
+  ["M9", 239.728, 350.670],
+  ["M9", 289.728, 88.670],
+  ["M9", 289.728, 92.670],
+  ["M9", 289.728, 96.670],
+  ["M9", 289.728, 100.670],
+  ["M9", 289.728, 188.670],
+  ["M9", 289.728, 192.670],
+  ["M9", 289.728, 196.670],
+  ["M9", 289.728, 200.670],
+  ["M9", 289.728, 288.670],
+  ["M9", 289.728, 292.670],
+  ["M9", 289.728, 296.670],
+  ["M9", 289.728, 300.670],
+  ["M9", 339.728, 38.670],
+  ["M9", 339.728, 42.670],
+  ["M9", 339.728, 46.670],
+  ["M9", 339.728, 50.670],
+  ["M9", 339.728, 138.670],
+  ["M9", 339.728, 142.670],
+  ["M9", 339.728, 146.670],
+  ["M9", 339.728, 150.670],
+  ["M9", 339.728, 238.670],
+  ["M9", 339.728, 242.670],
+  ["M9", 339.728, 246.670],
+  ["M9", 339.728, 250.670],
+  ["M9", 339.728, 338.670],
+  ["M9", 339.728, 342.670],
+  ["M9", 339.728, 346.670],
+  ["M9", 339.728, 350.670],
+  ["M9", 389.728, 88.670],
+  ["M9", 389.728, 92.670],
+  ["M9", 389.728, 96.670],
+  ["M9", 389.728, 100.670],
+  ["M9", 389.728, 188.670],
+  ["M9", 389.728, 192.670],
+  ["M9", 389.728, 196.670],
+  ["M9", 389.728, 200.670],
+  ["M9", 389.728, 288.670],
+  ["M9", 389.728, 292.670],
+  ["M9", 389.728, 296.670],
+  ["M9", 389.728, 300.670]
+]
+sources.VSS = [
+  ["M9", 45.728, 88.670],
+  ["M9", 45.728, 92.670],
+  ["M9", 45.728, 96.670],
+  ["M9", 45.728, 100.670],
+  ["M9", 45.728, 188.670],
+  ["M9", 45.728, 192.670],
+  ["M9", 45.728, 196.670],
+  ["M9", 45.728, 200.670],
+  ["M9", 45.728, 288.670],
+  ["M9", 45.728, 292.670],
+  ["M9", 45.728, 296.670],
+  ["M9", 45.728, 300.670],
+  ["M9", 95.728, 38.670],
+  ["M9", 95.728, 42.670],
+  ["M9", 95.728, 46.670],
+  ["M9", 95.728, 50.670],
+  ["M9", 95.728, 138.670],
+  ["M9", 95.728, 142.670],
+  ["M9", 95.728, 146.670],
+  ["M9", 95.728, 150.670],
+  ["M9", 95.728, 238.670],
+  ["M9", 95.728, 242.670],
+  ["M9", 95.728, 246.670],
+  ["M9", 95.728, 250.670],
+  ["M9", 95.728, 338.670],
+  ["M9", 95.728, 342.670],
+  ["M9", 95.728, 346.670],
+  ["M9", 95.728, 350.670],
+  ["M9", 145.728, 88.670],
+  ["M9", 145.728, 92.670],
+  ["M9", 145.728, 96.670],
+  ["M9", 145.728, 100.670],
+  ["M9", 145.728, 188.670],
+  ["M9", 145.728, 192.670],
+  ["M9", 145.728, 196.670],
+  ["M9", 145.728, 200.670],
+  ["M9", 145.728, 288.670],
+  ["M9", 145.728, 292.670],
+  ["M9", 145.728, 296.670],
+  ["M9", 145.728, 300.670],
+  ["M9", 195.728, 38.670],
+  ["M9", 195.728, 42.670],
+  ["M9", 195.728, 46.670],
+  ["M9", 195.728, 50.670],
+  ["M9", 195.728, 138.670],
+  ["M9", 195.728, 142.670],
+  ["M9", 195.728, 146.670],
+  ["M9", 195.728, 150.670],
+  ["M9", 195.728, 238.670],
+  ["M9", 195.728, 242.670],
+  ["M9", 195.728, 246.670],
+  ["M9", 195.728, 250.670],
+  ["M9", 195.728, 338.670],
+  ["M9", 195.728, 342.670],
+  ["M9", 195.728, 346.670],
+  ["M9", 195.728, 350.670],
+  ["M9", 245.728, 88.670],
+  ["M9", 245.728, 92.670],
+  ["M9", 245.728, 96.670],
+  ["M9", 245.728, 100.670],
+  ["M9", 245.728, 188.670],
+  ["M9", 245.728, 192.670],
+  ["M9", 245.728, 196.670],
+  ["M9", 245.728, 200.670],
+  ["M9", 245.728, 288.670],
+  ["M9", 245.728, 292.670],
+  ["M9", 245.728, 296.670],
+  ["M9", 245.728, 300.670],
+  ["M9", 295.728, 38.670],
+  ["M9", 295.728, 42.670],
+  ["M9", 295.728, 46.670],
+  ["M9", 295.728, 50.670],
+  ["M9", 295.728, 138.670],
+  ["M9", 295.728, 142.670],
+  ["M9", 295.728, 146.670],
+  ["M9", 295.728, 150.670],
+  ["M9", 295.728, 238.670],
+  ["M9", 295.728, 242.670],
+  ["M9", 295.728, 246.670],
+  ["M9", 295.728, 250.670],
+  ["M9", 295.728, 338.670],
+  ["M9", 295.728, 342.670],
+  ["M9", 295.728, 346.670],
+  ["M9", 295.728, 350.670],
+  ["M9", 345.728, 88.670],
+  ["M9", 345.728, 92.670],
+  ["M9", 345.728, 96.670],
+  ["M9", 345.728, 100.670],
+  ["M9", 345.728, 188.670],
+  ["M9", 345.728, 192.670],
+  ["M9", 345.728, 196.670],
+  ["M9", 345.728, 200.670],
+  ["M9", 345.728, 288.670],
+  ["M9", 345.728, 292.670],
+  ["M9", 345.728, 296.670],
+  ["M9", 345.728, 300.670],
+  ["M9", 395.728, 38.670],
+  ["M9", 395.728, 42.670],
+  ["M9", 395.728, 46.670],
+  ["M9", 395.728, 50.670],
+  ["M9", 395.728, 138.670],
+  ["M9", 395.728, 142.670],
+  ["M9", 395.728, 146.670],
+  ["M9", 395.728, 150.670],
+  ["M9", 395.728, 238.670],
+  ["M9", 395.728, 242.670],
+  ["M9", 395.728, 246.670],
+  ["M9", 395.728, 250.670],
+  ["M9", 395.728, 338.670],
+  ["M9", 395.728, 342.670],
+  ["M9", 395.728, 346.670],
+  ["M9", 395.728, 350.670]
+]

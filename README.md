@@ -8,64 +8,58 @@ atomics (fetch-add, swap and compare-and-swap up to 128 bits). It is built in AS
 top level, `iowc`, with the ports, ordering queues, crossbars, fabric port, AHB-Lite registers,
 TAP and MBIST control.
 
-![Placed bank](runs/figures/iowc_bank_placed.png)
+![Placed top with its four banks](runs/figures/iowc_placed.png)
 
 The design is not signed off. The table gives each target against its present figure, and the
-run that measured it.
-
-Figures marked R6 come from run R6, the CI run of commit eb9e3e7 (runs/index.rst), as do the
-bench figures. Timing is at SS with OCV and uncertainty, with ideal
-clocks, since no level has a clock tree yet.
+run that measured it (runs/index.rst). Runs R11 and later come from commit 37c55b8 and the flow
+as it stands, run by make; bench figures are from the benches on commit 11bf2be. Timing is at SS
+with OCV and uncertainty.
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| Core clock, bank | 800 MHz, placed WNS no worse than -62 ps | WNS -58.5 ps, TNS -522.5 ps | R6, placement |
-| Core clock, top | 800 MHz, placed WNS no worse than -62 ps | -44.8 ps on the first, narrower die; not placed on the present die | R4 |
-| Hold at FF | 0 ps | -6.1 ps in the bank before the tree and hold repair | R6 |
+| Core clock, bank, placed | WNS no worse than -62 ps | +2.0 ps, ideal clocks, with scan | R11, placement |
+| Core clock, bank, clock tree | WNS 0 | -258.8 ps before setup repair, worst at a clock gate's enable | R12, clock tree |
+| Core clock, top, placed | WNS no worse than -62 ps | see R13 | R13, placement |
+| Hold at FF | 0 ps | -53.2 ps in the bank after 8,517 hold buffers | R12 |
 | Uncertainty, derates, port budgets | as the limits state | `sdc`, `constrained`, `exceptions` pass in every mode | R6, `signoff --early` at both levels |
-| Clock skew | 80 ps in a bank, 100 ps across levels | not measured, no clock tree | |
-| SLVT share | at most 28% of cells | bank 9.7%, top 12.8% | R6, synthesis |
-| Bank utilization | 52% routed | 51.6% placed, on 169.344 x 190.08 um | R6, floorplan check 25 passed |
-| Top channels | at most 12 um | 5.184 um by construction, not placed on the present die | flow/iowc/setup.tcl |
+| Clock skew | 80 ps in a bank, 100 ps across levels | 183 ps in the bank, from the clock gates on the register leaves | R12 |
+| SLVT share | at most 28% of cells | bank 14.5%, top 13.9% | R11, synthesis |
+| Bank utilization | 52% routed | 50.9% placed, on 188.352 x 190.08 um | R11, floorplan check 28 passed |
+| Top channels | at most 12 um | 5.184 um west and east, 8.64 um south | flow/iowc/setup.tcl |
 | Static IR drop | 3% per rail at 1.25 times workload | not measured | |
-| Scan | 32 chains within 5% | not inserted | |
+| Scan | 32 chains within 5% | 32 chains of 1,924 or 1,925 bank flops and 454 to 457 top flops; shift simulation passes on the placed bank | R7, R8, R11 |
 | MBIST, all 26 macros | under 20,000 cycles | 13,321 cycles through the TAP on RTL | top bench `mbist` |
-| Bank line-write rate | at least 0.95 beats per cycle | 0.799 | bank bench `workload` |
-| Inbound write rate | at least 60 of 64 bytes per cycle | 56.88 (random lines 43.41, plan about 56) | top bench `workload`, `random` |
+| Bank line-write rate | at least 0.95 beats per cycle | 1.000 | bank bench `workload` |
+| Inbound write rate | at least 60 of 64 bytes per cycle | 64.00 (random lines 48.25, plan about 56) | top bench `workload`, `random` |
 | Atomic latency | at most 14 cycles | 11 | top bench `atomic` |
-| Bank cells | about 24,000 planned | 66,086 at EVICT_DEPTH 1 | R6, synthesis |
-| Top cells | about 16,000 planned, 32,000 locked | 51,980 | R6, synthesis |
+| Bank cells | about 24,000 planned, 72,000 allowed | 70,114 synthesized | R11 |
+| Top cells | about 16,000 planned, 48,000 allowed | 52,807 synthesized | R13 |
 
 ## Status
 
 What is closed: the specification, interface and review table in doc/, both Murphi models
 (`make model`, no error found), the reference model, the full RTL of both levels, a bench for each
-level with the runs of the test plan, constraints for every mode, and both levels through
-placement on their designed floorplans. All eleven bank bench runs pass, and `signoff --early`
-passes at both levels.
+level, constraints for every mode, scan insertion, and both levels through placement on their
+designed floorplans. All twelve runs of each bench pass, bank mutants pass (26 of 30 and 17 of 20
+in control logic), the four-state reset check passes at both levels, and `signoff --early` passes
+at both levels.
 
-What is open, each listed in `signoff/pending` with its figure or cause:
+What is open, each listed in `signoff/pending` with its figure or cause where sign-off judges it:
 
-- Top bench runs `registers` (the bank counts a missed request again as a hit when it replays),
-  `reset_core`, `reset_tap` and both `reset_all` seeds (request ports stop with ready low, cause
-  not found yet).
-- Throughput: the bank takes 0.8 beats per cycle on line writes, because the first beat of a
-  write waits for the second and four request credits then cover a five-cycle loop. The top's
-  inbound rate follows from it.
-- Size: the bank is about 2.8 times and the top about 3 times the planned cells. The bank outline
-  was widened to hold it, which makes the die about 397 um wide against about 270 um planned
-  (doc/design_review.rst, TS-1 and TS-2).
-- Bank mutants: 21 of 30 caught against 85%, and 12 of 20 in control logic against 70%. The
-  survivors sit in what the bank bench does not check yet (event pulses, the MBIST first-fail
-  capture and readout, the pseudo-LRU reset, the withdraw timer). The tag word update selects its
-  way by constant positions, because Verilator reads the variable part-select that Yosys writes
-  for it as zero. Top mutants wait for the top bench.
-- Not started: scan insertion, clock trees, routing, GDS, the sign-off runs of the whole design,
-  IR drop, the hand-off views beyond the placed bank's abstract, gate-level MBIST, coverage and
-  RTL freeze. The design is therefore not signed off.
+- Size: the bank is about 2.9 times and the top about 3.3 times the planned cells, and the top is
+  over its 48,000 (doc/design_review.rst, TS-1 and TS-2). The bank outline was widened to
+  188.352 um, which makes the die 435.456 x 389.34 um against about 270 x 385 um planned.
+- Clock trees: the clock gates are split into clones and hung on the register leaves, so that
+  their enables keep the cycle, but the gated registers then run about 150 ps late, and the
+  bank's tree has 183 ps of skew against 80 ps (runs/clock_tree.rst). Setup repair after the
+  tree made no pass in half an hour and is left to the ECO.
+- Routing, GDS, the sign-off runs of both levels, IR drop, flat timing, gate-level MBIST and the
+  hand-off views have been written as flow stages and scripts (`make signoff`, `make views`,
+  `make checks`) but have not completed on this design yet. Top mutants and coverage at both
+  levels are not measured, and RTL freeze is not declared.
 
-CI took 36 minutes in R6, against the aim of 20, mostly for the top bench's Verilator build and
-the bank's placement.
+CI runs in about 40 minutes, against the aim of 20, mostly for the top bench's Verilator build,
+the bank's synthesis and placement, and the bank's mutants.
 
 ## Layout of the repository
 
@@ -95,15 +89,21 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model and memory wrapper tests, `signoff run --only lock,design,bench`
-at both levels, the bank flow through placement with its floorplan check, and `signoff run --early`
-on the placed bank and on the synthesized top. Other targets:
+It runs the reference model and memory wrapper tests, the four-state reset check and the scan
+shift self-test, `signoff run --only lock,design,bench` at both levels with mutants on the bank,
+the bank flow through placement with its floorplan and scan check, and `signoff run --early` on
+the placed bank and on the synthesized top. Other targets:
 
 | Target | Result |
 |---|---|
 | `make model` | Both Murphi models (outside CI, about 4 minutes) |
 | `make iowc_bank-place`, `make iowc-place` | Placed database of each level under build/ |
-| `make iowc_bank-image` | Picture of the placed bank |
-| `make iowc_bank-abstract` | LEF and Liberty views of the bank for the top |
+| `make iowc_bank-gds`, `make iowc-gds` | Each level through clock tree, routing and fill to GDS |
+| `make iowc_bank-image`, `make iowc-image` | Picture of the placed level |
+| `make iowc_bank-abstract` | LEF and Liberty views of the bank for the top, from the stage in `BANK_ABSTRACT_SOURCE` (placed, cts or final/iowc_bank) |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, the scan shift simulation of both final netlists, the checks below and the views; hours |
+| `make checks` | Cells and SLVT share, top channels, bank utilization and outline grid, flat timing and skew across the levels, IR drop of both levels added, scan balance |
+| `make xcheck`, `make scan-shift` | Four-state reset check in Icarus; scan shift simulation of a netlist |
+| `make views` | GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains and the register map under build/views |
 
 `build/` is best made a link to a folder outside the checkout, so that each checkout starts empty.
