@@ -1,9 +1,9 @@
 Scan insertion and placement of both levels
 ===========================================
 
-Runs R7 and R8 placed both levels with scan for the first time, from the working tree of commit
-1670aea with the flow of commit 37c55b8 run stage by stage. The bank still had its old outline,
-169.344 x 190.08 um, and its RTL was that of commit 1670aea.
+Runs R7 and R8 placed both levels with scan for the first time, on the RTL of commit 1670aea. They
+ran the flow stage by stage while it was written toward commit 37c55b8, and the bank still had
+its old outline, 169.344 x 190.08 um.
 
 Every DFFHQNx1 is swapped for an SDFHx1 at the floorplan, so placement sees the scan flops at
 their size. After global placement the flops are cut into strips from south to north and

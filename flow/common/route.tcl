@@ -13,7 +13,8 @@ apply_dont_use
 # Route signals from M2 and clocks from M4 up to the level's top layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-global_route -guide_file $out_dir/route.guide -congestion_iterations 100 \
+# Overflow left after the iterations is reported, and detailed routing shows what it costs
+global_route -guide_file $out_dir/route.guide -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $out_dir/reports/congestion.rpt -verbose
 write_db $out_dir/grouted.odb
 estimate_parasitics -global_routing

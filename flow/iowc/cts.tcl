@@ -9,7 +9,7 @@ apply_dont_use
 
 # Split large clock gates into clones beside their registers, then legalize them
 split_clock_gates $clock_gate_sinks $clock_gate_cell
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 
 # Take the memories and clock gates off the clock nets
 # The tree builder would give them a tree of their own, clocked well before the registers that
@@ -38,7 +38,7 @@ report_worst_slack -max -digits 1
 # Setup repair is left to the ECO on the routed database: on the bank it made no pass in half an hour.
 repair_design
 repair_timing -hold -hold_margin 10
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 check_placement
 
 write_db $out_dir/cts.odb

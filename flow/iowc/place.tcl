@@ -90,7 +90,7 @@ repair_design
 repair_timing -setup -skip_last_gasp
 
 # Legalize
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 optimize_mirroring
 check_placement -verbose
 

@@ -26,6 +26,9 @@ set spine_west [expr {$edge_channel + $bank_width}]
 set spine_east [expr {$spine_west + $spine_width}]
 set memory_halo 2.16
 
+# Let legalization move the buffers that repair puts over a bank to the spine or a channel
+set legal_displacement {120 40}
+
 # Stitch 32 chains; the clock multiplexers' outputs are the roots of the core and fabric trees
 set scan_chains 32
 set scan_sub_row_height 2.16

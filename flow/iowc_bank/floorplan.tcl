@@ -28,12 +28,14 @@ if {[llength $data_macros] != 4 || [llength $tag_macros] != 1} {
   error "expected four data memories and one tag memory, found $data_macros $tag_macros"
 }
 
-# Stack each data column in the middle of the outline
+# Put each data column's memories against the south and north edges, with a channel between them
+# The memories block M1 to M4, so the merge channel's wires to the tag pipeline and the pins would
+# otherwise cross the east column on M6 alone, whose bands are the top's. Global routing overflowed
+# by 12,300 there with the memories stacked in the middle (runs/bank_routing).
 # Memory origins sit on the 2.16 um grid, a common multiple of the rows and the M4 pin tracks.
 set memory_height [expr {[[[$block findInst [lindex $data_macros 0]] getMaster] getHeight] / double($dbu)}]
-set stack_height [expr {2 * $memory_height + $macro_gap}]
-set south_y [snap_down [expr {($bank_height - $stack_height) / 2}] 2.16]
-set north_y [snap_up [expr {$south_y + $memory_height + $macro_gap}] 2.16]
+set south_y [snap_up $row_margin 2.16]
+set north_y [snap_down [expr {$bank_height - $row_margin - $memory_height}] 2.16]
 
 # Place the data columns face to face
 # Columns 0 and 1 stand flush with the west edge, mirrored so that their pins face east; columns 2 and 3 face west.
@@ -49,11 +51,11 @@ foreach name $data_macros {
   }
 }
 
-# Place the tag memory between the channel and the pins, mirrored so that its pins face the port edge
+# Place the tag memory between the channel and the pins against the south edge, so that the middle
+# channel stays open to the pins, mirrored so that its pins face the port edge
 set tag [lindex $tag_macros 0]
-set tag_height [expr {[[[$block findInst $tag] getMaster] getHeight] / double($dbu)}]
 set tag_x [snap_up [expr {$east_column_x + $column_width + $macro_gap}] 1.728]
-set tag_y [snap_down [expr {($bank_height - $tag_height) / 2}] 2.16]
+set tag_y $south_y
 place_macro -macro_name $tag -location [list $tag_x $tag_y] -orientation MY
 
 # Keep M6 bands free for the top

@@ -1,0 +1,43 @@
+Global routing of the bank
+==========================
+
+Runs R11 and R12 took the bank of commit 37c55b8 (outline 188.352 x 190.08 um, RTL of commit
+11bf2be) through placement and the clock tree. Placement met timing at the slow corner with
+ideal clocks (WNS +2.0 ps, utilization 50.9%, floorplan check 28 passed). The tree added 8,517
+hold buffers and left setup at -258.8 ps (runs/clock_tree.rst).
+
+Global routing of R12 (R14) did not converge: after 29 of its 100 extra iterations, in 18
+minutes, it was stopped. A run of three iterations on the same database, with congestion allowed,
+gave the figures below. The earlier bank of R9, on the narrower outline, had been stopped the
+same way after 46 iterations.
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              695211        263656           37.92%             7 /  0 / 4330
+   M3              988007        414039           41.91%             0 /  5 / 88
+   M4              757807        229049           30.23%             7 /  0 / 6994
+   M5              802355        191514           23.87%             0 /  3 / 80
+   M6              391510        106404           27.18%             4 /  0 / 820
+   Total          3634890       1204662           33.14%            18 /  8 / 12312
+
+The layers are a third used, and the overflow sits in one place. Summed over the congestion
+report's gcells, 12,253 of the 12,298 overflowed tracks lie between x = 30 and 60 um, which is the
+east data column (x = 38.0 to 54.7 um), and 11,419 of them north of y = 100 um. The data memories
+block M1 to M4, so the wires from the merge channel to the tag pipeline and the pins can cross the
+east column on M6 only, and a third of M6 is the top's. The memories of each column stood
+together in the middle of the outline, and the tag memory east of them, so no horizontal channel
+was left.
+
+The fix places each column's memories against the south and north edges, with a channel of
+17.52 um between them (365 M4 and 449 M2 tracks), and moves the tag memory against the south
+edge, so that the channel is open to the pins. The column pairs and their faces are unchanged.
+R15 is the run that follows from it.
+
+=====  ====================================  =================  ==============================
+Run    Floorplan                             Global route       Overflow
+=====  ====================================  =================  ==============================
+R9     169.344 um, memories in the middle    stopped at 46/100  not read
+R14    188.352 um, memories in the middle    stopped at 29/100  12,312 after three iterations
+R15    188.352 um, memories at the edges     see runs/index     see runs/index
+=====  ====================================  =================  ==============================
