@@ -141,4 +141,9 @@ TS-9   Eight posted writes of one port to one set fill the tracker. Four younger
 TS-10  The bank frees an eviction entry when the writeback leaves, and the top      high      Fixed. A bank's fill request waits while that bank has a     top reset_core
        sends fill requests and writebacks on separate credits, so a new fill                  response or writeback buffered in the top.
        request for the line could pass its own writeback and read old data.
+TS-11  A bank macro's result takes about 270 core cycles to gather after a select,  medium    Fixed in the specification. Busy reads 1 until the result    top mbist
+       and a TAP read that follows the select at once reads a partial result.                 is gathered, and the host reads MBIST_RESULT after it.
+TS-12  Synthesis merges the five collars' equal background registers into one,      medium    Open. Keep one register in each collar.                      bank global route (R17)
+       which then drives every comparator across the bank (523 ps short at
+       global route).
 =====  ===========================================================================  ========  ===========================================================  ===========================

@@ -212,9 +212,13 @@ of bank b, 20 to 23 for ``u_fab_rxd0`` to ``u_fab_rxd3``, and 24 and 25 for ``u_
 To run MBIST, assert ``rst_n``, wait until MBIST_STATUS bit 5 reads 1, set MBIST_CTRL bit 0 and
 release ``rst_n``. The run starts after the release, sets busy, and ends with done. The cycle count
 is from the first cycle of the run to done. Setting arm while bit 5 reads 0 sets refused and runs
-nothing. Armed clears when a run starts. The first failing address and data stay until the next
-run, and a core reset without a run clears the fail flags. Before the first run after power-up the
-results are undefined.
+nothing. Armed clears when a run starts.
+
+After a run, MBIST_CTRL selects the macro whose result MBIST_RESULT shows. Busy reads 1 from the
+select until that result has been gathered, which takes about 270 core cycles for a bank macro,
+so read MBIST_RESULT only once busy reads 0. A core reset clears done and the fail flags.
+MBIST_RESULT then keeps the last result gathered, and a new select is gathered only after the next
+run. Before the first run after power-up the results are undefined.
 
 Bank ports
 ----------

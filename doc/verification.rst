@@ -139,8 +139,11 @@ test=random                 Random line addresses and operations on both ports a
 test=atomic                 Isolated atomics of every kind and size, each on an idle block.
                             Prints atomic_latency_cycles.
 test=mbist                  Arm through the TAP while the core is out of reset (refused), then
-                            arm in reset, run, read status, cycles and the result of every macro,
-                            then traffic with correct results (DR-8). Prints mbist_cycles.
+                            arm in reset and run with read faults in eight macros. Checks the
+                            fail flags, cycles and the result of every macro, then traffic with
+                            correct results (DR-8), then a core reset without a run, which must
+                            clear the fail flags and keep the last result gathered. Prints
+                            mbist_cycles.
 test=ordering               Port 0 posts data to a missing line then a flag to a hitting line in
                             another bank, while the second agent snoops the flag and reads the
                             data (DR-4). Two-beat writes and reads behind posted writes on both
@@ -166,6 +169,32 @@ test=reset_all,seed=2       As above with another seed.
 Each reset run also asserts its reset in each cycle of a crossing between clocks: every cycle of
 the four-phase handshake for ``ahb_hresetn`` and ``rst_n``, and every cycle of the MBIST start
 and done flags for ``tap_trst_n`` and ``rst_n``.
+
+Every run starts with the power-up checks. Among them, the AHB master starts a read in the second
+cycle of each of five ERROR responses (unmapped offsets and wrong sizes), as AHB-Lite allows. The
+read behind the ERROR must get its own response, and an ID read there must take no wait states.
+
+The top bench reads the same ``+macro_fault`` plusarg as the macro models and expects MBIST to
+fail on exactly the listed macros. After each result select it reads MBIST_STATUS until busy is 0,
+as :doc:`interface` asks. A faulty macro's MBIST_RESULT must hold fail, the planted
+address and read data with only the planted bit set, zero-extended to 256 bits. Every other macro
+must read without fail. Only test=mbist may carry faults.
+
+=============================  =======  ===  ==============================================
+PATH                           ADDRESS  BIT  Why it is clear of the traffic
+=============================  =======  ===  ==============================================
+u_bank0.u_data1.u_macro        201      77   Set 50, the run's lines use sets 0 to 5
+u_bank1.u_data2.u_macro        130      5    Set 32
+u_bank2.u_data3.u_macro        255      127  Set 63
+u_bank3.u_data1.u_macro        64       0    Set 16
+u_bank2.u_tag.u_macro          40       200  Set 40
+u_bank3.u_tag.u_macro          63       17   Set 63
+u_fab_rxd2.u_macro             63       40   Last beat slot, not reached by the run's fills
+u_ordq1.u_macro                127      63   Seq 127 of port 1, not reached after the run
+=============================  =======  ===  ==============================================
+
+The specification does not say in which order the fabric receive buffer uses its 64 beat slots, or
+which seq a port gives first after a reset, so the last two rows rest on the run passing.
 
 Model counterexamples
 ---------------------

@@ -32,12 +32,37 @@ was left.
 The fix places each column's memories against the south and north edges, with a channel of
 17.52 um between them (365 M4 and 449 M2 tracks), and moves the tag memory against the south
 edge, so that the channel is open to the pins. The column pairs and their faces are unchanged.
-R15 is the run that follows from it.
+
+R15 placed that floorplan (WNS -0.3 ps with ideal clocks, utilization 50.6%, floorplan check 28
+passed), R16 built its clock tree (setup -240.3 ps, hold -42.3 ps at the fast corner after 8,260
+hold buffers, 181 ps of skew), and R17 routed it globally in 50 iterations and 18 minutes::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              695668        261244           37.55%             0 /  0 /  0
+   M3              987340        424020           42.95%             0 /  0 /  0
+   M4              757295        233951           30.89%             1 /  0 /  3
+   M5              802755        153262           19.09%             0 /  0 /  0
+   M6              391510         82260           21.01%             0 /  0 /  0
+   Total          3634568       1154737           31.77%             1 /  0 /  3
+
+Setup at global route reads -523.0 ps (TNS -147,960 ps) before any repair. The worst path now
+runs from ``u_data3.u_collar.check_background`` to the tag macro's comparator. Synthesis merged
+the five collars' equal background registers into one, and with the tag memory moved south that
+one register drives all five comparators across the bank through a 48.9 fF net with a 782 ps
+slew. Each collar must keep its own register, which is an RTL change for the next run.
 
 =====  ====================================  =================  ==============================
 Run    Floorplan                             Global route       Overflow
 =====  ====================================  =================  ==============================
 R9     169.344 um, memories in the middle    stopped at 46/100  not read
 R14    188.352 um, memories in the middle    stopped at 29/100  12,312 after three iterations
-R15    188.352 um, memories at the edges     see runs/index     see runs/index
+R17    188.352 um, memories at the edges     50 iterations      3
 =====  ====================================  =================  ==============================
+
+R18 went on from R17 in the same route stage: ``repair_design`` and then hold repair on the
+global routes, which found 2,242 endpoints with hold violations (worst -105.3 ps at the fast
+corner, on the scan inputs of the MBIST collars' registers). Hold repair had made no reported
+pass after 45 minutes, and the run was stopped there, so detailed routing, fill and GDS of the
+bank were not reached. The hold misses come from the 181 ps of skew that the hung clock gates
+leave, and the tree is the next thing to fix before routing again.
+

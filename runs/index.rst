@@ -20,13 +20,20 @@ R9   bank R7, five clock trees       tree       -229.9 ps  see record   not read
 R10  top R8 on the placed bank view  tree       -15,216 ps see record   not read      not run   not run  1,261 delay buffers
 R11  bank at commit 37c55b8          placement  +2.0 ps    0            -0.7 ps       not run   not run  50.9%, 70,114 cells
 R12  bank R11                        tree       -258.8 ps  -68,626 ps   -53.2 ps      not run   not run  8,517 hold buffers
+R13  top, die 435.456 x 389.34 um    placement  stopped    stopped      stopped       not run   not run  52,807 cells
 R14  bank R12, memories stacked      global     not read   not read     not read      12,312    not run  as R12
+R15  bank, memories at the edges     placement  -0.3 ps    -0.3 ps      -2.3 ps       not run   not run  50.6%, 70,114 cells
+R16  bank R15                        tree       -240.3 ps  -78,868 ps   -42.3 ps      not run   not run  8,260 hold buffers
+R17  bank R16                        global     -523.0 ps  -147,960 ps  -105.3 ps     3         not run  54%
+R18  bank R17, hold repair           stopped    not read   not read     not read      3         not run  as R17
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the
 CI run of commit eb9e3e7. R7 to R10 ran the flow stage by stage while it was written toward
-commit 37c55b8, on the RTL of commit 1670aea. R11 and later ran the flow by make on the RTL of commit 11bf2be. R13 is the top's
-placement on the 435.456 um die, and R15 the bank with its memories against the edges. Records:
+commit 37c55b8, on the RTL of commit 1670aea. R11 to R18 ran on the RTL of commit 11bf2be, the
+bank's stages by make. R13 ran the top's placement stage by itself on the view of the bank's
+tree, and its legalization of the repair buffers that stood over the banks had not ended after
+35 minutes, so it was stopped. R15 to R17 have the memories against the bank's edges. Records:
 
 .. toctree::
 

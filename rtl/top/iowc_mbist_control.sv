@@ -42,7 +42,8 @@ module iowc_mbist_control
   input  logic [3:0]        bank_result
 );
 
-  localparam int RESULT_LATENCY = 3;
+  // Cycles from a bit select to its value here, through the bank interface's and the bank's pin registers
+  localparam int RESULT_LATENCY = 4;
 
   // Synchronize the TAP's lines; the select bits are sampled only after their toggle is seen
   logic arm_seen;

@@ -344,6 +344,14 @@ module iowc_tb;
     wait_link(TAG_INIT_CYCLES + 400);
     u_ahb.expect_read(REG_STATUS, AHB_OKAY, 32'h3, 32'hF);
     u_ahb.expect_read(32'h0C, AHB_ERROR, 0, 0);
+
+    // Start the next transfer in the second cycle of each ERROR
+    u_ahb.expect_read_after_error(32'h0C, 3'd2, REG_ID, AHB_OKAY, ID_VALUE, '1);
+    if (u_ahb.last_wait_states != 0) fail($sformatf("ID read behind an ERROR took %0d wait states", u_ahb.last_wait_states));
+    u_ahb.expect_read_after_error(32'h0C, 3'd2, 32'h20, AHB_ERROR, 0, 0);
+    u_ahb.expect_read_after_error(REG_STATUS, 3'd1, REG_STATUS, AHB_OKAY, 32'h3, 32'hF);
+    u_ahb.expect_read_after_error(32'h24, 3'd2, REG_CTRL, AHB_OKAY, 32'h0, '1);
+    u_ahb.expect_read_after_error(REG_ID, 3'd0, REG_ID, AHB_OKAY, ID_VALUE, '1);
     $display("tb: link up at cycle %0d", cycle);
   endtask
 
@@ -431,10 +439,130 @@ module iowc_tb;
     status = value[STATUS_BITS-1:0];
   endtask
 
+  // Select a macro's result and wait until MBIST_STATUS stops reading busy, as it does while the result is gathered
+  task automatic tap_select(input int select);
+    logic [STATUS_BITS-1:0] status;
+    bit complete;
+    tap_ctrl(0, select);
+    for (int poll = 0; poll < 100; poll++) begin
+      tap_status(status, complete);
+      if (!status[1]) return;
+    end
+    fail($sformatf("MBIST_STATUS still busy 100 reads after selecting macro %0d", select));
+  endtask
+
   task automatic tap_ctrl(input bit arm, input int select);
     bit complete;
     u_tap.write_register(IR_MBIST_CTRL, CTRL_BITS, 300'({5'(select), arm}), complete);
     if (!complete) fail("MBIST_CTRL write cut short");
+  endtask
+
+  // Instance of each macro under the top, by MBIST macro number
+  function automatic string macro_name(input int macro);
+    if (macro < 16) return $sformatf("u_bank%0d.u_data%0d.u_macro", macro / 4, macro % 4);
+    if (macro < 20) return $sformatf("u_bank%0d.u_tag.u_macro", macro - 16);
+    if (macro < 24) return $sformatf("u_fab_rxd%0d.u_macro", macro - 20);
+    return $sformatf("u_ordq%0d.u_macro", macro - 24);
+  endfunction
+
+  function automatic int macro_depth(input int macro);
+    if (macro < 16) return 256;
+    if (macro < 24) return 64;
+    return 128;
+  endfunction
+
+  function automatic int macro_width(input int macro);
+    if (macro < 16) return 128;
+    if (macro < 20) return 256;
+    return 64;
+  endfunction
+
+  // Planted read faults, one at most per macro
+  bit fault_planted [MACRO_COUNT];
+  int fault_address [MACRO_COUNT];
+  int fault_bit [MACRO_COUNT];
+
+  task automatic add_fault(input string path, input string address_text, input string bit_text);
+    int macro;
+    int address;
+    int position;
+    string name;
+    macro = -1;
+    for (int m = 0; m < MACRO_COUNT; m++) begin
+      name = macro_name(m);
+      if (path == name || path.len() > name.len()
+          && path.substr(path.len() - name.len() - 1, path.len() - 1) == {".", name}) macro = m;
+    end
+    if (macro < 0 || $sscanf(address_text, "%d", address) != 1 || $sscanf(bit_text, "%d", position) != 1) begin
+      fail($sformatf("read fault %s,%s,%s names no macro of the top", path, address_text, bit_text));
+      return;
+    end
+    if (fault_planted[macro] || address < 0 || address >= macro_depth(macro) || position < 0
+        || position >= macro_width(macro)) begin
+      fail($sformatf("read fault %s,%0d,%0d cannot be checked", path, address, position));
+      return;
+    end
+    fault_planted[macro] = 1;
+    fault_address[macro] = address;
+    fault_bit[macro] = position;
+    $display("tb: macro %0d (%s) has a read fault at address %0d, bit %0d", macro, path, address, position);
+  endtask
+
+  // Read +macro_fault=PATH,ADDRESS,BIT[,PATH,ADDRESS,BIT...]
+  task automatic read_faults();
+    string text;
+    string fields [$];
+    int start;
+    foreach (fault_planted[m]) fault_planted[m] = 0;
+    if (!$value$plusargs("macro_fault=%s", text)) return;
+    start = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text.substr(index, index) == ",") begin
+        fields.push_back(text.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+    if (fields.size() % 3 != 0) fail($sformatf("+macro_fault=%s is not a list of PATH,ADDRESS,BIT", text));
+    for (int i = 0; i + 2 < fields.size(); i += 3) add_fault(fields[i], fields[i+1], fields[i+2]);
+  endtask
+
+  function automatic logic [25:0] planted_mask();
+    logic [25:0] mask;
+    mask = '0;
+    foreach (fault_planted[m]) mask[m] = fault_planted[m];
+    return mask;
+  endfunction
+
+  // Check the fail flags and every macro's result after a run
+  logic [299:0] last_result;
+
+  task automatic check_mbist_results(input logic [STATUS_BITS-1:0] status);
+    logic [299:0] result;
+    logic [255:0] flipped;
+    bit complete;
+    if (status[4] != (planted_mask() != 0) || status[31:6] != planted_mask())
+      fail($sformatf("MBIST failed on macros %b with any-fail %b, expected %b", status[31:6], status[4],
+                     planted_mask()));
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      tap_select(macro);
+      u_tap.read_register(IR_MBIST_RESULT, RESULT_BITS, result, complete);
+      if (!complete) fail($sformatf("MBIST_RESULT read of macro %0d cut short", macro));
+      last_result = result;
+
+      // A read fault is first met by up r0 w1 on background 0, which expects all zeros
+      if (fault_planted[macro]) begin
+        flipped = '0;
+        flipped[fault_bit[macro]] = 1'b1;
+        $display("tb: macro %0d result fail %b, address %0d, data %h", macro, result[0], result[8:1],
+                 result[264:9]);
+        if (result[0] !== 1'b1 || result[8:1] !== 8'(fault_address[macro]) || result[264:9] !== flipped)
+          fail($sformatf("MBIST_RESULT of macro %0d reads fail %b, address %0d, data %h; expected a fail at %0d with data %h",
+                         macro, result[0], result[8:1], result[264:9], fault_address[macro], flipped));
+      end else if (result[0] !== 1'b0) begin
+        fail($sformatf("MBIST_RESULT of clean macro %0d reads %h", macro, result[RESULT_BITS-1:0]));
+      end
+      if (result[299:RESULT_BITS] !== '0) fail($sformatf("MBIST_RESULT of macro %0d is longer than %0d bits", macro, RESULT_BITS));
+    end
   endtask
 
   // Check the image of one phase now, before a later reset loses it
@@ -626,23 +754,37 @@ module iowc_tb;
     $display("tb: MBIST done by cycle %0d, status %h, %0d cycles counted", cycle, status, cycles);
     if (!status[2]) fail("MBIST not done after 80 polls");
     if (status[1]) fail("MBIST busy and done together");
-    if (status[4] || status[31:6] != 0) fail($sformatf("MBIST failed on macros %b", status[31:6]));
     if (cycles < MARCH_CYCLES) fail($sformatf("MBIST counted %0d cycles, fewer than its March elements", cycles));
     if (cycles > cycle - release_cycle) fail($sformatf("MBIST counted %0d cycles in %0d", cycles, cycle - release_cycle));
     $display("FIGURE mbist_cycles %0d", cycles);
     wait_link(2000);
-    $display("tb: reading the result of every macro");
-    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
-      tap_ctrl(0, macro);
-      u_tap.read_register(IR_MBIST_RESULT, RESULT_BITS, result, complete);
-      if (!complete || result[0]) fail($sformatf("MBIST_RESULT of macro %0d reads %h", macro, result));
-    end
+    $display("tb: reading the result of every macro, %0d with a planted fault", $countones(planted_mask()));
+    check_mbist_results(status);
     tap_status(status, complete);
-    if (!status[2] || status[48:32] != cycles[16:0]) fail($sformatf("MBIST_STATUS %h after reading the results", status));
-    u_ahb.expect_read(REG_STATUS, AHB_OKAY, 32'h7, 32'hF);
+    if (!status[2] || status[48:32] != cycles[16:0] || status[31:6] != planted_mask())
+      fail($sformatf("MBIST_STATUS %h after reading the results", status));
+    u_ahb.expect_read(REG_STATUS, AHB_OKAY, planted_mask() != 0 ? 32'hF : 32'h7, 32'hF);
     $display("tb: traffic after MBIST");
-    finish_test(40000);
     quiet_after_reset = TAG_INIT_CYCLES;
+    finish_test(40000);
+
+    // Reset the core without a run, which clears the fail flags and keeps the last result gathered
+    $display("tb: core reset without a run");
+    core_reset(-1);
+    wait_link(2000);
+    tap_status(status, complete);
+    if (status[4] || status[31:6] != 0 || status[1] || status[0])
+      fail($sformatf("MBIST_STATUS %h after a core reset without a run, expected no fail flags", status));
+    u_ahb.expect_read(REG_STATUS, AHB_OKAY, 32'h3, 32'hF);
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      if (!fault_planted[macro]) continue;
+      tap_select(macro);
+      u_tap.read_register(IR_MBIST_RESULT, RESULT_BITS, result, complete);
+      if (result !== last_result)
+        fail($sformatf("MBIST_RESULT reads %h after a core reset without a run and a new select, expected the last result %h",
+                       result[RESULT_BITS-1:0], last_result[RESULT_BITS-1:0]));
+      break;
+    end
   endtask
 
   // Posted-write order seen by a snooping observer
@@ -1211,6 +1353,8 @@ module iowc_tb;
     u_port1.load(folder, seed);
     u_fabric.load(folder, seed);
     u_fabric.load_versions(folder);
+    read_faults();
+    if (planted_mask() != 0 && test != "mbist") fail("read faults are checked by the mbist test alone");
     if (total_errors() != 0) begin
       $display("BENCH FAIL: stimulus for %s could not be read", test);
       $finish;
@@ -1256,7 +1400,8 @@ module iowc_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     case (test)
       "workload", "atomic", "registers", "reset_all": limit_us = 40.0;
-      "mbist", "reset_tap": limit_us = 300.0;
+      "reset_tap": limit_us = 300.0;
+      "mbist": limit_us = 450.0;
       default: limit_us = 90.0;
     endcase
     if ($value$plusargs("limit_us=%f", limit_us)) ;

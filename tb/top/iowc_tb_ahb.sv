@@ -58,7 +58,6 @@ module iowc_tb_ahb
   task automatic access(input bit write, input logic [31:0] address, input logic [31:0] write_data,
                         output logic [31:0] read_data, output ahb_outcome_t outcome);
     int waited;
-    bit error_first;
     read_data = 'x;
     outcome = AHB_ABORTED;
     @(posedge fclk);
@@ -88,8 +87,16 @@ module iowc_tb_ahb
     ahb_htrans <= HTRANS_IDLE;
     ahb_hwdata <= write ? write_data : 32'h0;
     accesses++;
+    data_phase(write, address, read_data, outcome);
+  endtask
 
-    // Wait for the data phase to end, checking the two-cycle ERROR form
+  // Wait for the data phase to end, checking the two-cycle ERROR form
+  task automatic data_phase(input bit write, input logic [31:0] address, output logic [31:0] read_data,
+                            output ahb_outcome_t outcome);
+    int waited;
+    bit error_first;
+    read_data = 'x;
+    outcome = AHB_ABORTED;
     waited = 0;
     error_first = 0;
     do begin
@@ -110,6 +117,98 @@ module iowc_tb_ahb
     read_data = ahb_hrdata;
     outcome = ahb_hresp ? AHB_ERROR : AHB_OKAY;
     if (ahb_hresp) error_responses++;
+  endtask
+
+  // Start a read in the second cycle of an ERROR response, as AHB-Lite allows
+  task automatic read_after_error(input logic [31:0] bad_address, input logic [2:0] bad_size,
+                                  input logic [31:0] address, output ahb_outcome_t first_outcome,
+                                  output logic [31:0] read_data, output ahb_outcome_t outcome);
+    int waited;
+    read_data = 'x;
+    first_outcome = AHB_ABORTED;
+    outcome = AHB_ABORTED;
+    @(posedge fclk);
+    if (!ahb_hresetn) return;
+    ahb_hsel <= 1;
+    ahb_haddr <= bad_address;
+    ahb_htrans <= HTRANS_NONSEQ;
+    ahb_hwrite <= 0;
+    ahb_hsize <= bad_size;
+
+    // Wait for the address phase to be taken
+    waited = 0;
+    do begin
+      @(posedge fclk);
+      waited++;
+      if (!ahb_hresetn || waited > TIMEOUT_CYCLES) begin
+        if (ahb_hresetn) fail($sformatf("address phase to %h never taken", bad_address));
+        idle();
+        return;
+      end
+    end while (!ahb_hready);
+    ahb_hsel <= 0;
+    ahb_htrans <= HTRANS_IDLE;
+    ahb_hsize <= 3'd2;
+    accesses++;
+
+    // Wait for the first ERROR cycle, then offer the next address phase
+    waited = 0;
+    do begin
+      @(posedge fclk);
+      waited++;
+      if (!ahb_hresetn) return;
+      if (ahb_hreadyout || waited > TIMEOUT_CYCLES) begin
+        first_outcome = ahb_hreadyout ? AHB_OKAY : AHB_ABORTED;
+        fail($sformatf("read of %h with hsize %0d ended without an ERROR response", bad_address, bad_size));
+        return;
+      end
+    end while (!ahb_hresp);
+    ahb_hsel <= 1;
+    ahb_haddr <= address;
+    ahb_htrans <= HTRANS_NONSEQ;
+    ahb_hwrite <= 0;
+
+    // Second ERROR cycle takes the new address phase
+    waited = 0;
+    do begin
+      @(posedge fclk);
+      waited++;
+      if (!ahb_hresetn) begin
+        idle();
+        return;
+      end
+      if (waited == 1 && !(ahb_hresp && ahb_hreadyout))
+        fail($sformatf("ERROR response to %h without its second cycle", bad_address));
+      if (waited > TIMEOUT_CYCLES) begin
+        fail($sformatf("address phase to %h after an ERROR never taken", address));
+        idle();
+        return;
+      end
+    end while (!ahb_hready);
+    first_outcome = AHB_ERROR;
+    error_responses++;
+    ahb_hsel <= 0;
+    ahb_htrans <= HTRANS_IDLE;
+    ahb_hwdata <= 32'h0;
+    accesses++;
+    data_phase(0, address, read_data, outcome);
+  endtask
+
+  // Read right behind an ERROR and expect a response and, for OKAY, a value under a mask
+  task automatic expect_read_after_error(input logic [31:0] bad_address, input logic [2:0] bad_size,
+                                         input logic [31:0] address, input ahb_outcome_t wanted,
+                                         input logic [31:0] value, input logic [31:0] mask);
+    logic [31:0] data;
+    ahb_outcome_t first_outcome;
+    ahb_outcome_t outcome;
+    read_after_error(bad_address, bad_size, address, first_outcome, data, outcome);
+    if (first_outcome != AHB_ERROR) return;
+    if (outcome != wanted)
+      fail($sformatf("read of %h in the second ERROR cycle of %h gave %s, expected %s", address, bad_address,
+                     outcome.name(), wanted.name()));
+    else if (outcome == AHB_OKAY && (data & mask) !== (value & mask))
+      fail($sformatf("read of %h in the second ERROR cycle of %h returned %h, expected %h under mask %h", address,
+                     bad_address, data, value, mask));
   endtask
 
   task automatic idle();
