@@ -41,8 +41,9 @@ What is closed: the specification, interface and review table in doc/, both Murp
 (`make model`, no error found), the reference model, the full RTL of both levels, a bench for each
 level, constraints for every mode, scan insertion, and both levels through placement on their
 designed floorplans. All twelve runs of each bench pass, with planted macro faults in the MBIST
-runs of both, bank mutants pass (26 of 30, and 17 of 20 in control logic), the four-state reset
-check passes at both levels, and `signoff --early` passes at both levels.
+runs of both, mutants pass at both levels (bank 26 of 30 and 17 of 20 in control logic, top 28 of
+30 and 14 of 20), the four-state reset check passes at both levels, and `signoff --early` passes
+at both levels.
 
 What is open, each listed in `signoff/pending` with its figure or cause where sign-off judges it:
 
