@@ -202,8 +202,7 @@ module iowc_bank
 
   iowc_bank_queue #(
     .WIDTH ($bits(request_beat_t) + 288),
-    .DEPTH (IN_BUFFER_BEATS),
-    .GATED (1'b0)
+    .DEPTH (IN_BUFFER_BEATS)
   ) u_request_queue (
     .clk         (clk),
     .reset_n     (reset_n),

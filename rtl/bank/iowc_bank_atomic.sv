@@ -8,16 +8,18 @@ module iowc_bank_atomic
   input  logic [1:0]   asize,
   input  logic [3:0]   offset,
   input  logic         forward,
-  input  logic [127:0] column,
+  input  logic         from_line,
+  input  logic [127:0] line_column,
+  input  logic [127:0] captured_column,
   input  logic [255:0] operand,
   output logic [127:0] result,
   output logic [127:0] old_value
 );
 
-  // Take the previous result when the last atomic wrote this column
+  // Take the previous result when the last atomic wrote this column, else the line or the captured read
   logic [127:0] value;
 
-  assign value = forward ? result : column;
+  assign value = forward ? result : (from_line ? line_column : captured_column);
 
   // Extract the old operand
   logic [31:0] old32;
@@ -51,21 +53,41 @@ module iowc_bank_atomic
     return half_sum ^ {generate_bits[62:0], 1'b0};
   endfunction
 
-  // Add and compare
-  logic [63:0] addend;
+  // Add the operand to the old value of a candidate column
+  function automatic logic [63:0] fetch_add(input logic [127:0] candidate);
+    logic [63:0] addend;
+    if (asize == ASIZE_4) begin
+      return prefix_add({32'd0, candidate[32 * offset[3:2] +: 32]}, {32'd0, operand[31:0]});
+    end
+    addend = candidate[64 * offset[3] +: 64];
+    return prefix_add(addend, operand[63:0]);
+  endfunction
+
+  // Compare the old value of a candidate column with the operand, each word and double word in parallel
+  function automatic logic operand_equal(input logic [127:0] candidate);
+    logic [3:0] word_equal;
+    logic [1:0] double_equal;
+    for (int k = 0; k < 4; k++) begin
+      word_equal[k] = candidate[32 * k +: 32] == operand[31:0];
+    end
+    for (int k = 0; k < 2; k++) begin
+      double_equal[k] = candidate[64 * k +: 64] == operand[63:0];
+    end
+    case (asize)
+      ASIZE_4: return word_equal[offset[3:2]];
+      ASIZE_8: return double_equal[offset[3]];
+      default: return candidate == operand[127:0];
+    endcase
+  endfunction
+
+  // Add and compare on all three candidates and choose late
+  // The forwarding selects come from registers with a wide fanout, so they are kept off the front of
+  // the adder and the comparator to close the loop in one cycle.
   logic [63:0] sum;
   logic        equal;
 
-  assign addend = (asize == ASIZE_4) ? {32'd0, old32} : old64;
-  assign sum = prefix_add(addend, (asize == ASIZE_4) ? {32'd0, operand[31:0]} : operand[63:0]);
-
-  always_comb begin
-    case (asize)
-      ASIZE_4: equal = old32 == operand[31:0];
-      ASIZE_8: equal = old64 == operand[63:0];
-      default: equal = value == operand[127:0];
-    endcase
-  end
+  assign sum = forward ? fetch_add(result) : (from_line ? fetch_add(line_column) : fetch_add(captured_column));
+  assign equal = forward ? operand_equal(result) : (from_line ? operand_equal(line_column) : operand_equal(captured_column));
 
   // Choose the new value and place it at every aligned position
   logic [127:0] fresh;

@@ -75,20 +75,28 @@ module iowc_bank_data
   end
 
   // Carry the beat from B1 to B4
-  logic [255:0] data [1:4];
-  logic [31:0]  be [1:4];
+  logic [255:0] data1;
+  logic [255:0] data2;
+  logic [255:0] data3;
+  logic [255:0] data4;
+  logic [31:0]  be1;
+  logic [31:0]  be2;
+  logic [31:0]  be3;
+  logic [31:0]  be4;
 
   always_ff @(posedge clk) begin
-    data[1] <= issue_data;
-    be[1] <= issue_be;
-    for (int s = 2; s < 5; s++) begin
-      data[s] <= data[s - 1];
-      be[s] <= be[s - 1];
-    end
+    data1 <= issue_data;
+    be1 <= issue_be;
+    data2 <= data1;
+    be2 <= be1;
+    data3 <= data2;
+    be3 <= be2;
+    data4 <= data3;
+    be4 <= be3;
   end
 
-  assign stage2_data = data[2];
-  assign stage2_be = be[2];
+  assign stage2_data = data2;
+  assign stage2_be = be2;
 
   // Columns
   logic [3:0][127:0] captured;
@@ -107,8 +115,8 @@ module iowc_bank_data
       .forward_merge   (forward_merge[c]),
       .beat_select     (beat_cols[c]),
       .previous_select (previous_cols[c]),
-      .beat_data       (data[4][128 * (c % 2) +: 128]),
-      .beat_be         (be[4][16 * (c % 2) +: 16]),
+      .beat_data       (data4[128 * (c % 2) +: 128]),
+      .beat_be         (be4[16 * (c % 2) +: 16]),
       .atomic_select   (atomic_write & (atomic_column == 2'(c))),
       .atomic_result   (atomic_result),
       .captured        (captured[c]),
@@ -126,22 +134,22 @@ module iowc_bank_data
 
   // Feed the atomic unit from the registered line, never from its own result path
   logic [1:0]   column_index;
-  logic [127:0] atomic_column_data;
   logic [127:0] old_value;
 
   assign column_index = atomic_offset[5:4];
-  assign atomic_column_data = forward_merge[column_index] ? column_line[column_index] : captured[column_index];
 
   iowc_bank_atomic u_atomic (
-    .clk       (clk),
-    .op        (atomic_op),
-    .asize     (atomic_asize),
-    .offset    (atomic_offset[3:0]),
-    .forward   (atomic_forward),
-    .column    (atomic_column_data),
-    .operand   (data[4]),
-    .result    (atomic_result),
-    .old_value (old_value)
+    .clk             (clk),
+    .op              (atomic_op),
+    .asize           (atomic_asize),
+    .offset          (atomic_offset[3:0]),
+    .forward         (atomic_forward),
+    .from_line       (forward_merge[column_index]),
+    .line_column     (column_line[column_index]),
+    .captured_column (captured[column_index]),
+    .operand         (data4),
+    .result          (atomic_result),
+    .old_value       (old_value)
   );
 
   // Select the completion beat

@@ -3,8 +3,7 @@
 module iowc_bank_queue #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
-  parameter bit SPARE = 1'b1,
-  parameter bit GATED = 1'b1
+  parameter bit SPARE = 1'b1
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -32,13 +31,9 @@ module iowc_bank_queue #(
   logic [WIDTH-1:0]        spare_data;
   logic                    lent;
 
-  // Present the captured beat as the tail, so an empty buffer adds no cycle
-  logic bypass;
-  logic remove;
+  // Present the captured beat as the head, so an empty buffer adds no cycle
   logic full;
 
-  assign bypass = pop & (count == '0);
-  assign remove = pop & (count != '0);
   assign full = count == COUNT_BITS'(DEPTH);
 
   always_comb begin
@@ -48,51 +43,40 @@ module iowc_bank_queue #(
     next_data = (count > COUNT_BITS'(1)) ? entries[POINTER_BITS'(read_pointer + 1'b1)] : push_data;
   end
 
-  // Fill the ring from the spare first. The spare is written only while the ring is full and moves
-  // into the entry that the head frees, so the head and next beats never come from it.
+  // Store every beat from the registered state alone, so the bank's choice of its next beat never
+  // reaches the entries' clock gates. A beat that is taken as it arrives is stored and passed at
+  // once. A beat that finds the ring full waits in the spare, which moves into the ring in the first
+  // cycle with a free entry. The head and next beats therefore never come from the spare, and the
+  // credits never let a beat arrive while both the ring and the spare are full.
   logic             store;
   logic [WIDTH-1:0] store_data;
   logic             spare_load;
 
-  assign store = remove ? (spare_valid | push) : (push & ~bypass & ~full);
+  assign store = ~full & (spare_valid | push);
   assign store_data = spare_valid ? spare_data : push_data;
-  assign spare_load = SPARE & push & (remove ? spare_valid : (~bypass & full));
+  assign spare_load = SPARE & push & (full | spare_valid);
 
-  // Store beats, each entry on its own gated clock or through a load enable
-  // A buffer whose store follows the bank's choice of its next beat in the same cycle decides too
-  // late for a clock gate's enable, so its entries and spare load through an enable instead.
+  // Store beats, each entry on its own gated clock
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_load;
+    logic entry_clk;
     logic [WIDTH-1:0] value;
 
-    assign entry_load = store & (write_pointer == POINTER_BITS'(i));
+    iowc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (store & (write_pointer == POINTER_BITS'(i))),
+      .test_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
 
-    if (GATED) begin : g_gated
-      logic entry_clk;
-
-      iowc_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (entry_load),
-        .test_enable (scan_enable),
-        .gated_clk   (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        value <= store_data;
-      end
-    end else begin : g_load
-      always_ff @(posedge clk) begin
-        if (entry_load) begin
-          value <= store_data;
-        end
-      end
+    always_ff @(posedge entry_clk) begin
+      value <= store_data;
     end
 
     assign entries[i] = value;
   end
 
-  // Hold a fifth beat
-  if (SPARE && GATED) begin : g_spare
+  // Hold the beat that finds the ring full
+  if (SPARE) begin : g_spare
     logic spare_clk;
 
     iowc_clock_gate u_gate (
@@ -104,12 +88,6 @@ module iowc_bank_queue #(
 
     always_ff @(posedge spare_clk) begin
       spare_data <= push_data;
-    end
-  end else if (SPARE) begin : g_spare_load
-    always_ff @(posedge clk) begin
-      if (spare_load) begin
-        spare_data <= push_data;
-      end
     end
   end else begin : g_no_spare
     assign spare_data = '0;
@@ -126,13 +104,13 @@ module iowc_bank_queue #(
       if (store) begin
         write_pointer <= POINTER_BITS'(write_pointer + 1'b1);
       end
-      if (remove) begin
+      if (pop) begin
         read_pointer <= POINTER_BITS'(read_pointer + 1'b1);
       end
-      count <= count + COUNT_BITS'(store) - COUNT_BITS'(remove);
+      count <= count + COUNT_BITS'(store) - COUNT_BITS'(pop);
       if (spare_load) begin
         spare_valid <= 1'b1;
-      end else if (remove) begin
+      end else if (store) begin
         spare_valid <= 1'b0;
       end
     end
@@ -147,7 +125,7 @@ module iowc_bank_queue #(
   logic returned;
 
   assign lend = SPARE & ~lent & ~pop & head_valid;
-  assign repay = lent & remove & (count == COUNT_BITS'(1)) & ~push;
+  assign repay = lent & pop & (count == COUNT_BITS'(1)) & ~push;
   assign returned = (pop & ~repay) | lend;
 
   always_ff @(posedge clk) begin

@@ -13,6 +13,11 @@ module fakeram7_64x256 (
   int           fault_address;
   logic [255:0] fault_flip;
 
+  // Tell whether text ends with tail
+  function automatic bit ends_with(string text, string tail);
+    return text.len() >= tail.len() && text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+  endfunction
+
   // Plant one read fault when PATH ends the path of this instance, by whole instance names
   function automatic void plant_one(string path, string suffix, string address_text, string bit_text);
     int address;
@@ -21,8 +26,8 @@ module fakeram7_64x256 (
         $sscanf(bit_text, "%d", position) != 1 || $sformatf("%0d", position) != bit_text) begin
       $fatal(1, "+macro_fault=%s,%s,%s is not PATH,ADDRESS,BIT", suffix, address_text, bit_text);
     end
-    if (path != suffix && !(path.len() > suffix.len() &&
-                            path.substr(path.len() - suffix.len() - 1, path.len() - 1) == {".", suffix})) begin
+    // Take the u_ prefix too, because the gate-level netlist writer gives it to macro instance names
+    if (path != suffix && !ends_with(path, {".", suffix}) && !ends_with(path, {".u_", suffix})) begin
       return;
     end
     if (address < 0 || address > 63 || position < 0 || position > 255) begin
