@@ -155,4 +155,9 @@ TS-14  At the top, the request ports' input buffers are gated by the accepted be
        and the completion port registers by ``cplN_ready``. The input budgets and                                                                          bench
        the wires across the banks leave their gating checks up to 324 ps short
        after the tree.
+TS-15  The bank's input buffers decide each store from the choice of the next beat  high      Fixed. A beat stores from the buffer's registered state,     bank sign-off (R27), bank
+       in the same cycle, and the atomic unit compares and adds after the                     and a beat that finds the ring full moves from the spare a   bench, bank tree (R29)
+       forwarding selects, whose registers fan out to every bit of a column. The              cycle later. The atomic unit adds and compares on all three
+       routed bank misses setup by 67 ps on 1,673 entry bits and by 102 ps in the             candidate columns and selects after.
+       atomic loop.
 =====  ===========================================================================  ========  ===========================================================  ===========================

@@ -193,8 +193,10 @@ which makes its loop five cycles. To cover that cycle, a buffer lends the spare'
 top as soon as a beat has to wait, and takes it back by withholding the credit of the beat that
 leaves it empty. The lent credit always stands for a beat that is still buffered, so the top never
 holds more than four credits, and the spare takes the fifth beat while the head is blocked. The
-spare is written only while the ring is full and moves into the entry that the head frees, so the
-head and the beat behind it are always read from the ring.
+spare is written only while the ring is full, and it moves into the ring in the cycle after the
+head frees an entry, so the head and the beat behind it are always read from the ring. A buffer
+decides every store from its own registered state and never from the choice of the beat that
+leaves, and a beat that leaves in the cycle in which it arrives is also stored and passed at once.
 
 The bank sends to the top in four classes, each with two credits per bank (``OUT_CREDITS``) that
 the top grants by pulses after reset.

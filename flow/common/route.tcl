@@ -13,6 +13,9 @@ apply_dont_use
 # Route signals from M2 and clocks from M4 up to the level's top layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 # Overflow left after the iterations is reported, and detailed routing shows what it costs
 global_route -guide_file $out_dir/route.guide -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $out_dir/reports/congestion.rpt -verbose

@@ -83,6 +83,7 @@ set clock_balance_gates {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R I
 set min_routing_layer M2
 set min_clock_layer M4
 set route_adjustment 0.25
+set route_layer_adjustments {}
 # The placer fills each gap with cells of its neighbours' threshold flavour, so every flavour needs its own
 set fill_cells {}
 foreach tag $vt_tags {

@@ -18,13 +18,17 @@ set stream [open $bank_lef]
 regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read $stream] -> bank_width bank_height
 close $stream
 set edge_channel 5.184
-set spine_width 48.384
+set spine_width 91.584
 set south_channel 8.64
 set die_width [expr {2 * $edge_channel + 2 * $bank_width + $spine_width}]
 set die_height [expr {$south_channel + 2 * $bank_height + $row_margin}]
 set spine_west [expr {$edge_channel + $bank_width}]
 set spine_east [expr {$spine_west + $spine_width}]
 set memory_halo 2.16
+
+# Give the M6 bands more of their tracks in global routing than other layers
+# The port wires cross the banks on M6 in straight runs with no via inside a band, so they need less room for detailed routing.
+set route_layer_adjustments {M6 0.10}
 
 # Let legalization move the buffers that repair puts over a bank to the spine or a channel
 set legal_displacement {120 40}

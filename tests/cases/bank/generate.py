@@ -459,6 +459,18 @@ def make_atomic():
         case.atomic(case.random.randrange(2), op, byte_address(target, offset), asize,
                     match=case.random.randrange(2) == 0)
 
+    # Fetch-adds that take their old value from the macro read or from the line of a write just ahead
+    case.phase("fetch-add without forwarding")
+    for index in range(96):
+        port = case.random.randrange(2)
+        line = case.random.choice([target, other])
+        column = case.random.randrange(4)
+        if case.random.randrange(3) == 0:
+            case.write(port, byte_address(line, 32 * (column // 2)))
+        operand = case.random.choice([case.random.getrandbits(64), (1 << 64) - 1 - case.random.getrandbits(8),
+                                      1 << case.random.randrange(64)])
+        case.atomic(port, m.FADD, byte_address(line, 16 * column + 8 * case.random.randrange(2)), 1, operand=operand)
+
     # Reads and partial writes between atomics
     case.phase("atomics with reads and writes")
     for index in range(80):
