@@ -56,11 +56,10 @@ module iowc_bank_atomic
   // Add the operand to the old value of a candidate column
   function automatic logic [63:0] fetch_add(input logic [127:0] candidate);
     logic [63:0] addend;
-    if (asize == ASIZE_4) begin
-      return prefix_add({32'd0, candidate[32 * offset[3:2] +: 32]}, {32'd0, operand[31:0]});
-    end
-    addend = candidate[64 * offset[3] +: 64];
-    return prefix_add(addend, operand[63:0]);
+    logic [63:0] increment;
+    addend = (asize == ASIZE_4) ? {32'd0, candidate[32 * offset[3:2] +: 32]} : candidate[64 * offset[3] +: 64];
+    increment = (asize == ASIZE_4) ? {32'd0, operand[31:0]} : operand[63:0];
+    return prefix_add(addend, increment);
   endfunction
 
   // Compare the old value of a candidate column with the operand, each word and double word in parallel
