@@ -67,14 +67,19 @@ The west ports (about 1,350 signals) cross the west column in the M6 bands of it
 tracks in all, which is 63% of them. The fabric port (about 700 signals) uses 32% of the east
 column's bands. The top routes to M7, and M8 and M9 carry power only.
 
-The spine carries about 1,970 north to south wires at its midline, on M3, M5 and M7. These give
-64.2 tracks per um (36, 48 and 64 nm pitch), of which about 44 per um are usable after power
-straps and blockages. A 48 um spine therefore gives about 2,110 tracks, 7% above the need. A 35 um
-spine gave only 1,540 (DR-10).
+The spine carries about 1,970 north to south wires at its midline, on M3, M5 and M7, which
+64.2 tracks per um (36, 48 and 64 nm pitch) would carry in 48 um (DR-10). The top's own logic
+came to 56,405 cells against the 16,000 planned (TS-2), and on a 48.384 um spine its cells took
+about 80% of the spine's area, so the cells' own wiring left too few tracks for the crossbar. The
+global route of R28's tree, with one congestion iteration, overflowed by 544,615, with up to 19
+wires too many per routing cell on M3, M5 and M7. The spine is therefore 91.584 um wide, which
+keeps the east column's origin on the 8.64 um grid, and the same global route of a placement on
+it (R29) left 9 vertical overflows (TS-16).
 
-The die is about 270 x 385 um: two banks of 110.59 um and the 48 um spine across, and two banks
-of 190.08 um with a channel of about 4.8 um between the rows. Every channel is at most 12 um wide.
-When the bank outline grows, the die grows with it by twice the width step.
+The die is 478.656 x 389.34 um: two banks of 188.352 um and the spine across, with the 5.184 um
+west and east channels, and two banks of 190.08 um above the 8.64 um south channel. Every
+channel is at most 12 um wide. When the bank outline grows, the die grows with it by twice the
+width step.
 
 Power grid
 ----------

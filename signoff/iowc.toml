@@ -122,233 +122,261 @@ gds = "build/iowc_bank/final/iowc_bank.gds"
 lib = { slow = "build/iowc_bank/abstract/iowc_bank_slow.lib", typical = "build/iowc_bank/abstract/iowc_bank_typical.lib", fast = "build/iowc_bank/abstract/iowc_bank_fast.lib" }
 
 # Supply sources under the bumps, written by flow/iowc/pdn.tcl to build/iowc/reports/bump_sources.toml
-# for the die of 435.456 x 389.34 um (bumps at 50 um pitch, VDD and VSS in a checkerboard); copy it again when the die changes
+# for the die of 478.656 x 389.34 um (bumps at 50 um pitch, VDD and VSS in a checkerboard); copy it again when the die changes
 [power]
 sources.VDD = [
-  ["M9", 39.728, 38.670],
-  ["M9", 39.728, 42.670],
-  ["M9", 39.728, 46.670],
-  ["M9", 39.728, 50.670],
-  ["M9", 39.728, 138.670],
-  ["M9", 39.728, 142.670],
-  ["M9", 39.728, 146.670],
-  ["M9", 39.728, 150.670],
-  ["M9", 39.728, 238.670],
-  ["M9", 39.728, 242.670],
-  ["M9", 39.728, 246.670],
-  ["M9", 39.728, 250.670],
-  ["M9", 39.728, 338.670],
-  ["M9", 39.728, 342.670],
-  ["M9", 39.728, 346.670],
-  ["M9", 39.728, 350.670],
-  ["M9", 89.728, 88.670],
-  ["M9", 89.728, 92.670],
-  ["M9", 89.728, 96.670],
-  ["M9", 89.728, 100.670],
-  ["M9", 89.728, 188.670],
-  ["M9", 89.728, 192.670],
-  ["M9", 89.728, 196.670],
-  ["M9", 89.728, 200.670],
-  ["M9", 89.728, 288.670],
-  ["M9", 89.728, 292.670],
-  ["M9", 89.728, 296.670],
-  ["M9", 89.728, 300.670],
-  ["M9", 139.728, 38.670],
-  ["M9", 139.728, 42.670],
-  ["M9", 139.728, 46.670],
-  ["M9", 139.728, 50.670],
-  ["M9", 139.728, 138.670],
-  ["M9", 139.728, 142.670],
-  ["M9", 139.728, 146.670],
-  ["M9", 139.728, 150.670],
-  ["M9", 139.728, 238.670],
-  ["M9", 139.728, 242.670],
-  ["M9", 139.728, 246.670],
-  ["M9", 139.728, 250.670],
-  ["M9", 139.728, 338.670],
-  ["M9", 139.728, 342.670],
-  ["M9", 139.728, 346.670],
-  ["M9", 139.728, 350.670],
-  ["M9", 189.728, 88.670],
-  ["M9", 189.728, 92.670],
-  ["M9", 189.728, 96.670],
-  ["M9", 189.728, 100.670],
-  ["M9", 189.728, 188.670],
-  ["M9", 189.728, 192.670],
-  ["M9", 189.728, 196.670],
-  ["M9", 189.728, 200.670],
-  ["M9", 189.728, 288.670],
-  ["M9", 189.728, 292.670],
-  ["M9", 189.728, 296.670],
-  ["M9", 189.728, 300.670],
-  ["M9", 239.728, 38.670],
-  ["M9", 239.728, 42.670],
-  ["M9", 239.728, 46.670],
-  ["M9", 239.728, 50.670],
-  ["M9", 239.728, 138.670],
-  ["M9", 239.728, 142.670],
-  ["M9", 239.728, 146.670],
-  ["M9", 239.728, 150.670],
-  ["M9", 239.728, 238.670],
-  ["M9", 239.728, 242.670],
-  ["M9", 239.728, 246.670],
-  ["M9", 239.728, 250.670],
-  ["M9", 239.728, 338.670],
-  ["M9", 239.728, 342.670],
-  ["M9", 239.728, 346.670],
-  ["M9", 239.728, 350.670],
-  ["M9", 289.728, 88.670],
-  ["M9", 289.728, 92.670],
-  ["M9", 289.728, 96.670],
-  ["M9", 289.728, 100.670],
-  ["M9", 289.728, 188.670],
-  ["M9", 289.728, 192.670],
-  ["M9", 289.728, 196.670],
-  ["M9", 289.728, 200.670],
-  ["M9", 289.728, 288.670],
-  ["M9", 289.728, 292.670],
-  ["M9", 289.728, 296.670],
-  ["M9", 289.728, 300.670],
-  ["M9", 339.728, 38.670],
-  ["M9", 339.728, 42.670],
-  ["M9", 339.728, 46.670],
-  ["M9", 339.728, 50.670],
-  ["M9", 339.728, 138.670],
-  ["M9", 339.728, 142.670],
-  ["M9", 339.728, 146.670],
-  ["M9", 339.728, 150.670],
-  ["M9", 339.728, 238.670],
-  ["M9", 339.728, 242.670],
-  ["M9", 339.728, 246.670],
-  ["M9", 339.728, 250.670],
-  ["M9", 339.728, 338.670],
-  ["M9", 339.728, 342.670],
-  ["M9", 339.728, 346.670],
-  ["M9", 339.728, 350.670],
-  ["M9", 389.728, 88.670],
-  ["M9", 389.728, 92.670],
-  ["M9", 389.728, 96.670],
-  ["M9", 389.728, 100.670],
-  ["M9", 389.728, 188.670],
-  ["M9", 389.728, 192.670],
-  ["M9", 389.728, 196.670],
-  ["M9", 389.728, 200.670],
-  ["M9", 389.728, 288.670],
-  ["M9", 389.728, 292.670],
-  ["M9", 389.728, 296.670],
-  ["M9", 389.728, 300.670]
+  ["M9", 36.328, 38.670],
+  ["M9", 36.328, 42.670],
+  ["M9", 36.328, 46.670],
+  ["M9", 36.328, 50.670],
+  ["M9", 36.328, 138.670],
+  ["M9", 36.328, 142.670],
+  ["M9", 36.328, 146.670],
+  ["M9", 36.328, 150.670],
+  ["M9", 36.328, 238.670],
+  ["M9", 36.328, 242.670],
+  ["M9", 36.328, 246.670],
+  ["M9", 36.328, 250.670],
+  ["M9", 36.328, 338.670],
+  ["M9", 36.328, 342.670],
+  ["M9", 36.328, 346.670],
+  ["M9", 36.328, 350.670],
+  ["M9", 86.328, 88.670],
+  ["M9", 86.328, 92.670],
+  ["M9", 86.328, 96.670],
+  ["M9", 86.328, 100.670],
+  ["M9", 86.328, 188.670],
+  ["M9", 86.328, 192.670],
+  ["M9", 86.328, 196.670],
+  ["M9", 86.328, 200.670],
+  ["M9", 86.328, 288.670],
+  ["M9", 86.328, 292.670],
+  ["M9", 86.328, 296.670],
+  ["M9", 86.328, 300.670],
+  ["M9", 136.328, 38.670],
+  ["M9", 136.328, 42.670],
+  ["M9", 136.328, 46.670],
+  ["M9", 136.328, 50.670],
+  ["M9", 136.328, 138.670],
+  ["M9", 136.328, 142.670],
+  ["M9", 136.328, 146.670],
+  ["M9", 136.328, 150.670],
+  ["M9", 136.328, 238.670],
+  ["M9", 136.328, 242.670],
+  ["M9", 136.328, 246.670],
+  ["M9", 136.328, 250.670],
+  ["M9", 136.328, 338.670],
+  ["M9", 136.328, 342.670],
+  ["M9", 136.328, 346.670],
+  ["M9", 136.328, 350.670],
+  ["M9", 186.328, 88.670],
+  ["M9", 186.328, 92.670],
+  ["M9", 186.328, 96.670],
+  ["M9", 186.328, 100.670],
+  ["M9", 186.328, 188.670],
+  ["M9", 186.328, 192.670],
+  ["M9", 186.328, 196.670],
+  ["M9", 186.328, 200.670],
+  ["M9", 186.328, 288.670],
+  ["M9", 186.328, 292.670],
+  ["M9", 186.328, 296.670],
+  ["M9", 186.328, 300.670],
+  ["M9", 236.328, 38.670],
+  ["M9", 236.328, 42.670],
+  ["M9", 236.328, 46.670],
+  ["M9", 236.328, 50.670],
+  ["M9", 236.328, 138.670],
+  ["M9", 236.328, 142.670],
+  ["M9", 236.328, 146.670],
+  ["M9", 236.328, 150.670],
+  ["M9", 236.328, 238.670],
+  ["M9", 236.328, 242.670],
+  ["M9", 236.328, 246.670],
+  ["M9", 236.328, 250.670],
+  ["M9", 236.328, 338.670],
+  ["M9", 236.328, 342.670],
+  ["M9", 236.328, 346.670],
+  ["M9", 236.328, 350.670],
+  ["M9", 286.328, 88.670],
+  ["M9", 286.328, 92.670],
+  ["M9", 286.328, 96.670],
+  ["M9", 286.328, 100.670],
+  ["M9", 286.328, 188.670],
+  ["M9", 286.328, 192.670],
+  ["M9", 286.328, 196.670],
+  ["M9", 286.328, 200.670],
+  ["M9", 286.328, 288.670],
+  ["M9", 286.328, 292.670],
+  ["M9", 286.328, 296.670],
+  ["M9", 286.328, 300.670],
+  ["M9", 336.328, 38.670],
+  ["M9", 336.328, 42.670],
+  ["M9", 336.328, 46.670],
+  ["M9", 336.328, 50.670],
+  ["M9", 336.328, 138.670],
+  ["M9", 336.328, 142.670],
+  ["M9", 336.328, 146.670],
+  ["M9", 336.328, 150.670],
+  ["M9", 336.328, 238.670],
+  ["M9", 336.328, 242.670],
+  ["M9", 336.328, 246.670],
+  ["M9", 336.328, 250.670],
+  ["M9", 336.328, 338.670],
+  ["M9", 336.328, 342.670],
+  ["M9", 336.328, 346.670],
+  ["M9", 336.328, 350.670],
+  ["M9", 386.328, 88.670],
+  ["M9", 386.328, 92.670],
+  ["M9", 386.328, 96.670],
+  ["M9", 386.328, 100.670],
+  ["M9", 386.328, 188.670],
+  ["M9", 386.328, 192.670],
+  ["M9", 386.328, 196.670],
+  ["M9", 386.328, 200.670],
+  ["M9", 386.328, 288.670],
+  ["M9", 386.328, 292.670],
+  ["M9", 386.328, 296.670],
+  ["M9", 386.328, 300.670],
+  ["M9", 436.328, 38.670],
+  ["M9", 436.328, 42.670],
+  ["M9", 436.328, 46.670],
+  ["M9", 436.328, 50.670],
+  ["M9", 436.328, 138.670],
+  ["M9", 436.328, 142.670],
+  ["M9", 436.328, 146.670],
+  ["M9", 436.328, 150.670],
+  ["M9", 436.328, 238.670],
+  ["M9", 436.328, 242.670],
+  ["M9", 436.328, 246.670],
+  ["M9", 436.328, 250.670],
+  ["M9", 436.328, 338.670],
+  ["M9", 436.328, 342.670],
+  ["M9", 436.328, 346.670],
+  ["M9", 436.328, 350.670]
 ]
 sources.VSS = [
-  ["M9", 45.728, 88.670],
-  ["M9", 45.728, 92.670],
-  ["M9", 45.728, 96.670],
-  ["M9", 45.728, 100.670],
-  ["M9", 45.728, 188.670],
-  ["M9", 45.728, 192.670],
-  ["M9", 45.728, 196.670],
-  ["M9", 45.728, 200.670],
-  ["M9", 45.728, 288.670],
-  ["M9", 45.728, 292.670],
-  ["M9", 45.728, 296.670],
-  ["M9", 45.728, 300.670],
-  ["M9", 95.728, 38.670],
-  ["M9", 95.728, 42.670],
-  ["M9", 95.728, 46.670],
-  ["M9", 95.728, 50.670],
-  ["M9", 95.728, 138.670],
-  ["M9", 95.728, 142.670],
-  ["M9", 95.728, 146.670],
-  ["M9", 95.728, 150.670],
-  ["M9", 95.728, 238.670],
-  ["M9", 95.728, 242.670],
-  ["M9", 95.728, 246.670],
-  ["M9", 95.728, 250.670],
-  ["M9", 95.728, 338.670],
-  ["M9", 95.728, 342.670],
-  ["M9", 95.728, 346.670],
-  ["M9", 95.728, 350.670],
-  ["M9", 145.728, 88.670],
-  ["M9", 145.728, 92.670],
-  ["M9", 145.728, 96.670],
-  ["M9", 145.728, 100.670],
-  ["M9", 145.728, 188.670],
-  ["M9", 145.728, 192.670],
-  ["M9", 145.728, 196.670],
-  ["M9", 145.728, 200.670],
-  ["M9", 145.728, 288.670],
-  ["M9", 145.728, 292.670],
-  ["M9", 145.728, 296.670],
-  ["M9", 145.728, 300.670],
-  ["M9", 195.728, 38.670],
-  ["M9", 195.728, 42.670],
-  ["M9", 195.728, 46.670],
-  ["M9", 195.728, 50.670],
-  ["M9", 195.728, 138.670],
-  ["M9", 195.728, 142.670],
-  ["M9", 195.728, 146.670],
-  ["M9", 195.728, 150.670],
-  ["M9", 195.728, 238.670],
-  ["M9", 195.728, 242.670],
-  ["M9", 195.728, 246.670],
-  ["M9", 195.728, 250.670],
-  ["M9", 195.728, 338.670],
-  ["M9", 195.728, 342.670],
-  ["M9", 195.728, 346.670],
-  ["M9", 195.728, 350.670],
-  ["M9", 245.728, 88.670],
-  ["M9", 245.728, 92.670],
-  ["M9", 245.728, 96.670],
-  ["M9", 245.728, 100.670],
-  ["M9", 245.728, 188.670],
-  ["M9", 245.728, 192.670],
-  ["M9", 245.728, 196.670],
-  ["M9", 245.728, 200.670],
-  ["M9", 245.728, 288.670],
-  ["M9", 245.728, 292.670],
-  ["M9", 245.728, 296.670],
-  ["M9", 245.728, 300.670],
-  ["M9", 295.728, 38.670],
-  ["M9", 295.728, 42.670],
-  ["M9", 295.728, 46.670],
-  ["M9", 295.728, 50.670],
-  ["M9", 295.728, 138.670],
-  ["M9", 295.728, 142.670],
-  ["M9", 295.728, 146.670],
-  ["M9", 295.728, 150.670],
-  ["M9", 295.728, 238.670],
-  ["M9", 295.728, 242.670],
-  ["M9", 295.728, 246.670],
-  ["M9", 295.728, 250.670],
-  ["M9", 295.728, 338.670],
-  ["M9", 295.728, 342.670],
-  ["M9", 295.728, 346.670],
-  ["M9", 295.728, 350.670],
-  ["M9", 345.728, 88.670],
-  ["M9", 345.728, 92.670],
-  ["M9", 345.728, 96.670],
-  ["M9", 345.728, 100.670],
-  ["M9", 345.728, 188.670],
-  ["M9", 345.728, 192.670],
-  ["M9", 345.728, 196.670],
-  ["M9", 345.728, 200.670],
-  ["M9", 345.728, 288.670],
-  ["M9", 345.728, 292.670],
-  ["M9", 345.728, 296.670],
-  ["M9", 345.728, 300.670],
-  ["M9", 395.728, 38.670],
-  ["M9", 395.728, 42.670],
-  ["M9", 395.728, 46.670],
-  ["M9", 395.728, 50.670],
-  ["M9", 395.728, 138.670],
-  ["M9", 395.728, 142.670],
-  ["M9", 395.728, 146.670],
-  ["M9", 395.728, 150.670],
-  ["M9", 395.728, 238.670],
-  ["M9", 395.728, 242.670],
-  ["M9", 395.728, 246.670],
-  ["M9", 395.728, 250.670],
-  ["M9", 395.728, 338.670],
-  ["M9", 395.728, 342.670],
-  ["M9", 395.728, 346.670],
-  ["M9", 395.728, 350.670]
+  ["M9", 42.328, 88.670],
+  ["M9", 42.328, 92.670],
+  ["M9", 42.328, 96.670],
+  ["M9", 42.328, 100.670],
+  ["M9", 42.328, 188.670],
+  ["M9", 42.328, 192.670],
+  ["M9", 42.328, 196.670],
+  ["M9", 42.328, 200.670],
+  ["M9", 42.328, 288.670],
+  ["M9", 42.328, 292.670],
+  ["M9", 42.328, 296.670],
+  ["M9", 42.328, 300.670],
+  ["M9", 92.328, 38.670],
+  ["M9", 92.328, 42.670],
+  ["M9", 92.328, 46.670],
+  ["M9", 92.328, 50.670],
+  ["M9", 92.328, 138.670],
+  ["M9", 92.328, 142.670],
+  ["M9", 92.328, 146.670],
+  ["M9", 92.328, 150.670],
+  ["M9", 92.328, 238.670],
+  ["M9", 92.328, 242.670],
+  ["M9", 92.328, 246.670],
+  ["M9", 92.328, 250.670],
+  ["M9", 92.328, 338.670],
+  ["M9", 92.328, 342.670],
+  ["M9", 92.328, 346.670],
+  ["M9", 92.328, 350.670],
+  ["M9", 142.328, 88.670],
+  ["M9", 142.328, 92.670],
+  ["M9", 142.328, 96.670],
+  ["M9", 142.328, 100.670],
+  ["M9", 142.328, 188.670],
+  ["M9", 142.328, 192.670],
+  ["M9", 142.328, 196.670],
+  ["M9", 142.328, 200.670],
+  ["M9", 142.328, 288.670],
+  ["M9", 142.328, 292.670],
+  ["M9", 142.328, 296.670],
+  ["M9", 142.328, 300.670],
+  ["M9", 192.328, 38.670],
+  ["M9", 192.328, 42.670],
+  ["M9", 192.328, 46.670],
+  ["M9", 192.328, 50.670],
+  ["M9", 192.328, 138.670],
+  ["M9", 192.328, 142.670],
+  ["M9", 192.328, 146.670],
+  ["M9", 192.328, 150.670],
+  ["M9", 192.328, 238.670],
+  ["M9", 192.328, 242.670],
+  ["M9", 192.328, 246.670],
+  ["M9", 192.328, 250.670],
+  ["M9", 192.328, 338.670],
+  ["M9", 192.328, 342.670],
+  ["M9", 192.328, 346.670],
+  ["M9", 192.328, 350.670],
+  ["M9", 242.328, 88.670],
+  ["M9", 242.328, 92.670],
+  ["M9", 242.328, 96.670],
+  ["M9", 242.328, 100.670],
+  ["M9", 242.328, 188.670],
+  ["M9", 242.328, 192.670],
+  ["M9", 242.328, 196.670],
+  ["M9", 242.328, 200.670],
+  ["M9", 242.328, 288.670],
+  ["M9", 242.328, 292.670],
+  ["M9", 242.328, 296.670],
+  ["M9", 242.328, 300.670],
+  ["M9", 292.328, 38.670],
+  ["M9", 292.328, 42.670],
+  ["M9", 292.328, 46.670],
+  ["M9", 292.328, 50.670],
+  ["M9", 292.328, 138.670],
+  ["M9", 292.328, 142.670],
+  ["M9", 292.328, 146.670],
+  ["M9", 292.328, 150.670],
+  ["M9", 292.328, 238.670],
+  ["M9", 292.328, 242.670],
+  ["M9", 292.328, 246.670],
+  ["M9", 292.328, 250.670],
+  ["M9", 292.328, 338.670],
+  ["M9", 292.328, 342.670],
+  ["M9", 292.328, 346.670],
+  ["M9", 292.328, 350.670],
+  ["M9", 342.328, 88.670],
+  ["M9", 342.328, 92.670],
+  ["M9", 342.328, 96.670],
+  ["M9", 342.328, 100.670],
+  ["M9", 342.328, 188.670],
+  ["M9", 342.328, 192.670],
+  ["M9", 342.328, 196.670],
+  ["M9", 342.328, 200.670],
+  ["M9", 342.328, 288.670],
+  ["M9", 342.328, 292.670],
+  ["M9", 342.328, 296.670],
+  ["M9", 342.328, 300.670],
+  ["M9", 392.328, 38.670],
+  ["M9", 392.328, 42.670],
+  ["M9", 392.328, 46.670],
+  ["M9", 392.328, 50.670],
+  ["M9", 392.328, 138.670],
+  ["M9", 392.328, 142.670],
+  ["M9", 392.328, 146.670],
+  ["M9", 392.328, 150.670],
+  ["M9", 392.328, 238.670],
+  ["M9", 392.328, 242.670],
+  ["M9", 392.328, 246.670],
+  ["M9", 392.328, 250.670],
+  ["M9", 392.328, 338.670],
+  ["M9", 392.328, 342.670],
+  ["M9", 392.328, 346.670],
+  ["M9", 392.328, 350.670],
+  ["M9", 442.328, 88.670],
+  ["M9", 442.328, 92.670],
+  ["M9", 442.328, 96.670],
+  ["M9", 442.328, 100.670],
+  ["M9", 442.328, 188.670],
+  ["M9", 442.328, 192.670],
+  ["M9", 442.328, 196.670],
+  ["M9", 442.328, 200.670],
+  ["M9", 442.328, 288.670],
+  ["M9", 442.328, 292.670],
+  ["M9", 442.328, 296.670],
+  ["M9", 442.328, 300.670]
 ]
