@@ -36,6 +36,10 @@ R25  bank R24                        tree       -150.5 ps  -120,663 ps  +9.1 ps 
 R26  bank R25, routed, signed        sign-off   -184.5 ps  -189,100 ps  met           0         0        56%, 20 of 34 checks pass
 R27  bank at commit 8ddf390          sign-off   -102.4 ps  -80,640 ps   met           0         0        77,201 cells, 22 of 34 checks pass
 R28  top on R25's view               tree       -727.7 ps  -333,170 ps  -1.5 ps       stopped   not run  56,405 cells, 8,671 hold buffers
+R29  top, spine 91.584 um            global     -67.1 ps   -9,438 ps    -39.4 ps      223,670   not run  56,405 cells, one iteration
+R30  bank at commit a780a2e          tree       -62.0 ps   -16,573 ps   +9.5 ps       not run   not run  75,958 cells
+R31  top on R27's routed views       global     -3.21 ns   -1,278 ns    -34.0 ps      184,410   not run  56,405 cells, 50 iterations
+R32  bank at commit 62863fa          tree       -151.0 ps  -73,199 ps   +9.6 ps       not run   not run  75,506 cells
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the
@@ -45,7 +49,10 @@ bank's stages by make. R13 ran the top's placement stage by itself on the view o
 tree, and its legalization of the repair buffers that stood over the banks had not ended after
 35 minutes, so it was stopped. R15 to R17 have the memories against the bank's edges. R19 to R23
 ran on the RTL of commit a4e60d4 with the MBIST collars' registers kept, R24 to R26 and R28 on the
-RTL of commit 90d047f, and R27 on that of commit 8ddf390. From R19 on, the stages after placement ran one by one from the flow's
+RTL of commit 90d047f, and R27 on that of commit 8ddf390. R29 placed R28's top netlist on the
+wider die, and R31 took it through the tree and global routing on the views of R27's routed bank.
+R30 ran on the RTL of commit a780a2e and R32 on that of commit 62863fa, each by make through the
+tree. From R19 on, the stages after placement ran one by one from the flow's
 scripts, each from the database of the run before it. Hold figures at the tree and at global
 route are after that stage's hold repair. Records:
 
@@ -59,3 +66,5 @@ route are after that stage's hold repair. Records:
    bank_routing
    clock_balance
    bank_signoff
+   bank_issue_paths
+   top_routing

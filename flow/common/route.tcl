@@ -30,8 +30,9 @@ repair_timing -hold -hold_margin 10
 move_off_blocks 0.5
 detailed_placement
 check_placement
+# Route the repaired nets again; overflow left here is reported and judged by detailed routing
 global_route -start_incremental
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_stage repaired
 

@@ -1,0 +1,64 @@
+Global routing of the top
+=========================
+
+R28's global route had not converged after 50 minutes. A global route of R28's tree with a
+single congestion iteration and the clock nets' non-default rules taken off showed why. The
+vertical layers over the 48.384 um spine carried up to 19 wires more than their tracks per
+routing cell::
+
+   Layer   Resource   Demand    Usage   Max H / Max V / Total Overflow
+   M3      851365     694024    81.52%  1 / 19 / 121275
+   M5      637974     490930    76.95%  1 / 17 / 80200
+   M6      844756     687949    81.44%  6 / 1 / 131010
+   M7      1207153    378995    31.40%  1 / 18 / 105438
+   Total   4808923    2960305   61.56%  25 / 58 / 544615
+
+The top's cells filled about 80% of the spine, since the top has 56,405 cells against the
+16,000 of the plan (TS-2), and the crossbar's wires had to pass between them. R29 placed the
+same netlist on a 91.584 um spine (die 478.656 um wide, bank view of R25's tree) and ran the same
+one-iteration route on the placed database::
+
+   M2      1074037    315935    29.42%  2 / 0 / 49511
+   M3      1435952    567013    39.49%  0 / 1 / 5
+   M6      1133505    660865    58.30%  2 / 0 / 158951
+   M7      1486215    151489    10.19%  0 / 1 / 2
+   Total   7302792    2404456   32.93%  5 / 3 / 223670
+
+Vertical overflow was gone, and what was left lay in the M6 bands, at most 2 wires a cell. The
+spine was widened (TS-16), the bands were given more of their tracks in global routing (an
+adjustment of 0.10 on M6 at the top, against 0.25 elsewhere), and R31 ran the top's stages on
+the views of R27's routed bank, written one corner per session.
+
+R31 placed with a setup WNS of -69.9 ps. Its tree spread the top's registers over 127.4 ps, and
+the worst paths at the tree were the port inputs into the request port buffers (-193.4 ps from
+``req1_first``) and ``cpl1_ready`` into the completion skid registers (-181.5 ps), each with a
+wire across a bank column in front of four or five gates. Global routing of the tree's database
+ran all 50 iterations in 1 h 59 min and did not converge::
+
+   M2      1071684    477709    44.58%  10 / 0 / 36153
+   M3      1435952    834897    58.14%  0 / 27 / 11569
+   M4      1103911    471369    42.70%  8 / 0 / 24441
+   M5      1069172    539379    50.45%  0 / 13 / 7451
+   M6      1357435    600950    44.27%  10 / 0 / 95122
+   M7      1486215    285273    19.19%  0 / 10 / 9674
+   Total   7524369    3209577   42.66%  28 / 50 / 184410
+   corner slow
+     setup wns -3205.9 ps tns -1277578.0 ps
+
+The detours left setup 3.2 ns short, and the run was stopped in its repair step.
+
+=====  ======================================  ===========  ===========================
+Run    Change                                  Overflow     Worst cell, vertical layers
+=====  ======================================  ===========  ===========================
+R28    48.384 um spine, tree, one iteration    544,615      19
+R29    91.584 um spine, placed, one iteration  223,670      1
+R31    91.584 um spine, tree, 50 iterations    184,410      27
+=====  ======================================  ===========  ===========================
+
+Between R29 and R31 the tree (2,101 clock nets with double spacing), the hold buffers and 49
+more congestion iterations came in, and the vertical overflow returned. The congestion report
+lists its first 20,000 cells only. In those, 95% of the vertical overflow lies within 120 um of
+the west edge or 80 um of the east edge, and 70% within 80 um of the south edge, which is where
+the port and hold buffers legalize into the 5.184 um edge channels beside the pins. Which of the
+three brought the overflow back was not separated. The top is therefore not routed, and its sign-off run, flat timing, the IR sum of both
+levels, the gate-level MBIST run of the final top and the top's views have not run.

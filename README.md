@@ -8,32 +8,34 @@ atomics (fetch-add, swap and compare-and-swap up to 128 bits). It is built in AS
 top level, `iowc`, with the ports, ordering queues, crossbars, fabric port, AHB-Lite registers,
 TAP and MBIST control.
 
-![Placed top with its four banks](runs/figures/iowc_placed.png)
+![Placed top with its four banks, R31](runs/figures/iowc_placed.png)
 
 The design is not signed off. The table gives each target against its present figure and the run
-that measured it (runs/index.rst). Bank runs R27 and later ran on the RTL of commit 8ddf390, R24 to
-R26 and the top's R28 on that of commit 90d047f. The bench figures are from both benches on
-commit 8ddf390. Timing is at SS with OCV and uncertainty, hold at FF.
+that measured it (runs/index.rst). The bank's R27 ran on the RTL of commit 8ddf390, R30 on that of
+commit a780a2e and R32 on that of commit 62863fa. The top's R28, R29 and R31 ran on the top RTL of
+commit 90d047f, which later commits leave unchanged, R31 on the views of R27's routed bank. The
+bench figures are from both benches on commit 62863fa. Timing is at SS with OCV and uncertainty,
+hold at FF.
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
 | Core clock, bank, placed | WNS no worse than -62 ps | -1.9 ps, ideal clocks, with scan | R27, placement |
-| Core clock, bank, after the tree | WNS 0 | -45.4 ps, estimated wires, no setup repair yet | R27, tree |
+| Core clock, bank, after the tree | WNS 0 | -45.4 ps at commit 8ddf390, -151.0 ps at commit 62863fa, estimated wires, no setup repair | R27, R32, tree |
 | Core clock, bank, routed | WNS 0 | -102.4 ps in `func` and `mbist`, 2,371 endpoints, before any setup repair | R27, `signoff run` |
 | Hold, bank, routed | 0 ps | met in every mode at every corner | R27, `signoff run` |
-| Core clock, top, placed | WNS no worse than -62 ps | -107.8 ps, input `req0_data` to the request buffer | R28, placement |
-| Clock skew | 80 ps in a bank, 100 ps across levels | bank registers 84 ps at the tree; across the levels 163 ps at the top's tree | R27, R28 |
+| Core clock, top, placed | WNS no worse than -62 ps | -69.9 ps on the 91.584 um spine | R31, placement |
+| Clock skew | 80 ps in a bank, 100 ps across levels | bank registers 84 ps at the tree (69.8 ps in R32); the top's registers 127.4 ps at its tree; across the levels not measured on routed databases | R27, R32, R31 |
 | SLVT share | at most 28% of cells | bank 16.5%, top 16.8% at synthesis | R27, R28 |
 | Bank utilization | 52% routed | 56% routed and filled | R26, R27 |
 | Top channels | at most 12 um | 5.184 um west and east, 8.64 um south | flow/iowc/setup.tcl |
 | Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 1.03% on VDD, 0.99% on VSS at 59.7 mW; top not routed | R27, `signoff run` |
-| DRC and LVS | clean | bank clean; top not routed | R27, `signoff run` |
+| DRC and LVS | clean | bank clean; top not routed (global route overflow 184,410) | R27, `signoff run`; R31 |
 | Scan | 32 chains within 5% | 32 chains of 1,939 or 1,940 bank flops and 459 to 462 top flops; shift simulation passes on R27's final bank netlist | R27, R28 |
 | MBIST, all 26 macros | under 20,000 cycles | 13,321 cycles through the TAP on RTL | top bench `mbist` |
 | Bank line-write rate | at least 0.95 beats per cycle | 1.000 | bank bench `workload` |
 | Inbound write rate | at least 60 of 64 bytes per cycle | 64.00 (random lines 48.25, plan about 56) | top bench `workload`, `random` |
 | Atomic latency | at most 14 cycles | 11 | top bench `atomic` |
-| Bank cells | about 24,000 planned | 77,201 synthesized | R27 |
+| Bank cells | about 24,000 planned | 75,506 synthesized | R32 |
 | Top cells | about 16,000 planned, 48,000 allowed | 56,405 synthesized | R28 |
 
 ## Status
@@ -51,25 +53,32 @@ simulation passes on all eight chains of the final netlist.
 
 What is open, each listed in `signoff/pending` with its figure or cause:
 
-- Setup: the routed bank misses by 102.4 ps (R27) on paths of 20 to 25 logic levels from the
-  fabric buffer's read pointer through the choice of the next beat, and in the atomic forwarding
-  loop. These need RTL work, and the routed bank needs the setup and slew ECO, which is written
-  (flow/iowc_bank/eco.tcl) but not yet part of make. RTL freeze is therefore not declared, and CI
-  does not run coverage yet.
+- Setup: the routed bank misses by 102.4 ps (R27). Commit a780a2e took the input buffers' entry
+  bits and the atomic loop's compare off the worst paths (runs/bank_issue_paths.rst), but the
+  choice of the next beat still feeds the B1 registers through 22 to 27 levels, 62 ps short at
+  the tree in R30 and 151 ps in R32. That choice needs a pipeline stage of its own, and the routed
+  bank needs the setup and slew ECO, which is written (flow/iowc_bank/eco.tcl) but not yet part of
+  make. RTL freeze is therefore not declared, and CI does not run coverage yet.
 - Slew at 58 pins and clock slew at 93 register clock pins, IR drop in the bank at more than twice
   its share, the bank's 56% utilization against 52%, and the top's size (TS-2).
-- Clock skew: the bank's registers spread over 84 ps at the tree against 80 ps, and the top's
-  tree is 9 to 10 buffers deep, so the registers of the top and the banks spread over 163 ps
-  against 100 ps (runs/clock_balance.rst). Neither is measured on a routed database yet.
-- The top has not been routed. Its global route ran for 50 minutes without converging and was
-  stopped to give memory to the bank's detailed routing, and a shorter one with five congestion
-  iterations did not finish in 40 minutes. The top's `signoff run`, flat timing, the IR sum of
-  both levels, gate-level MBIST of the top and the hand-off views therefore have not run.
-- In the bank's sign-off, the gate-level runs with planted macro faults fail on both netlists
-  while they pass on RTL, and the `rtl` check finds 5,700 registers whose next states differ from
-  the RTL. The causes of both are not settled (runs/bank_signoff.rst).
+- Clock skew: the bank's registers spread over 84 ps at R27's tree against 80 ps (69.8 ps in
+  R32), and the top's own registers over 127.4 ps at R31's tree. Neither is measured on a routed
+  database, nor is the skew across the levels.
+- The top has not been routed. On the 48.384 um spine its cells filled about 80% of the spine,
+  and a global route overflowed by 544,615. The spine is now 91.584 um wide (TS-16), where the
+  placed top routes globally with no vertical overflow, but after the tree and hold repair R31's
+  global route ran 50 iterations in two hours and left 184,410, most of it in the edge channels
+  near the pins (runs/top_routing.rst). The top's `signoff run`, flat timing, the IR sum of both
+  levels, gate-level MBIST of the top and the hand-off views therefore have not run.
+- The bank at commit 62863fa (R32) has not reached detailed routing or sign-off. Its first
+  attempt stopped at the incremental global route after hold repair (GRT-0116), and the flow now
+  reports that overflow and lets detailed routing judge it.
+- The `rtl` check finds 5,700 registers of R27 whose next states differ from the RTL, and 927
+  RTL registers without a partner. The cause is not settled. The gate-level runs with planted
+  macro faults, which failed on R27 because the models missed the netlist's instance names, now
+  pass on R27's netlists.
 
-CI took 40 minutes on a clean clone of commit 8ddf390, against the aim of 20, mostly for the
+CI took 45 minutes on a clean clone of commit eae69ee, against the aim of 20, mostly for the
 mutants of both levels, the top bench's Verilator build, and the bank's synthesis and placement.
 
 ## Layout of the repository
