@@ -40,7 +40,8 @@ The same choice path starts 63 ps worse than in R30 before placement repair, on 
 only inside the atomic unit, so synthesis and placement alone moved it that far. R32's first
 global route had no overflow. After hold repair, the incremental global route stopped with
 GRT-0116 (congestion), and the flow now reports that overflow instead and lets detailed routing
-judge it. R32 was started again from its tree with that change.
+judge it. R32 was started again from its tree with that change, and its hold repair had not ended
+when these records were written, so the changed route has not yet been seen to run.
 
 =======================  ================  =================  =================
 Figure                   R27               R30                R32

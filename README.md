@@ -72,7 +72,8 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   levels, gate-level MBIST of the top and the hand-off views therefore have not run.
 - The bank at commit 62863fa (R32) has not reached detailed routing or sign-off. Its first
   attempt stopped at the incremental global route after hold repair (GRT-0116), and the flow now
-  reports that overflow and lets detailed routing judge it.
+  reports that overflow and lets detailed routing judge it. That change has not yet been seen to
+  run, since the second attempt was still in hold repair.
 - The `rtl` check finds 5,700 registers of R27 whose next states differ from the RTL, and 927
   RTL registers without a partner. The cause is not settled. The gate-level runs with planted
   macro faults, which failed on R27 because the models missed the netlist's instance names, now
