@@ -9,6 +9,7 @@ module iowc_beat_buffer #(
   input  logic                  test_enable,
 
   input  logic                  push,
+  input  logic                  store,
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
 
@@ -20,14 +21,14 @@ module iowc_beat_buffer #(
   logic write_pointer;
 
   // Entries on gated clocks or load enables, written straight from the source. Readers select an
-  // entry with read_pointer, so wide fields can join the reader's own one-hot multiplexer. A buffer
-  // behind an input port loads through an enable, since the port's budget leaves too little time
-  // for a clock gate's enable.
+  // entry with read_pointer, so wide fields can join the reader's own one-hot multiplexer. The free
+  // entry is written whenever store is set and counts once push is set, so a buffer behind an input
+  // port can store on its registered ready and keep the port's own flags out of the entries' enables.
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic             entry_load;
     logic [WIDTH-1:0] value;
 
-    assign entry_load = push & (write_pointer == 1'(i));
+    assign entry_load = store & (write_pointer == 1'(i));
 
     if (GATED) begin : g_gated
       logic entry_clock;

@@ -154,19 +154,17 @@ module iowc_completion_port (
     end
   end
 
-  // Skid register, loaded when a beat is taken while the port stalls
-  // The skid and port registers follow cplN_ready in the same cycle, too late for a clock gate's
-  // enable, so they load through enables.
-  logic         skid_load;
+  // Skid register, loaded with every beat taken and held valid only while the port stalls
+  // Loading on accept alone keeps cplN_ready out of the skid's enables. The port register still
+  // follows cplN_ready in the same cycle, too late for a clock gate's enable, so it loads through
+  // an enable.
   logic [7:0]   skid_tag;
   logic         skid_first;
   logic         skid_last;
   logic [255:0] skid_data;
 
-  assign skid_load = accept & ~port_free;
-
   always_ff @(posedge clk) begin
-    if (skid_load) begin
+    if (accept) begin
       skid_tag <= context_read_tag;
       skid_first <= pending_beat[257];
       skid_last <= pending_beat[256];

@@ -64,6 +64,7 @@ module iowc_request_port (
     .reset_n      (reset_n),
     .test_enable  (test_enable),
     .push         (keep),
+    .store        (ready),
     .push_data    ({now, tag, op, asize, first, last, addr[47:8], addr[5:0], addr[7:6], be, data}),
     .pop          (pop),
     .count        (count),
