@@ -183,17 +183,19 @@ module iowc_completion_port (
   end
 
   // Port register, fed from the skid register first
-  logic port_load;
+  // The source is chosen without cplN_ready, so the port's ready reaches the register only as its load.
+  logic         port_load;
+  logic [7:0]   next_tag;
+  logic [255:0] next_data;
 
   assign port_load = port_free & (skid_valid | accept);
+  assign next_tag = skid_valid ? skid_tag : context_read_tag;
+  assign next_data = skid_valid ? skid_data : pending_beat[255:0];
 
   always_ff @(posedge clk) begin
-    if (port_load && skid_valid) begin
-      tag <= skid_tag;
-      data <= skid_data;
-    end else if (port_load) begin
-      tag <= context_read_tag;
-      data <= pending_beat[255:0];
+    if (port_load) begin
+      tag <= next_tag;
+      data <= next_data;
     end
   end
 
