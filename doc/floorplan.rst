@@ -46,9 +46,9 @@ and events 6). The east edge has 3,960 M4 tracks and, outside the bands, 1,890 M
 every fourth track give 1,462 sites, so 52% of them are used.
 
 Banks route M1 to M6. One third of the M6 tracks over each bank is kept for the top as horizontal
-bands that the bank leaves empty and that its abstract shows free. The bands are eight rows of
-8.64 um (69.12 um, 36% of the height), which gives 1,080 M6 tracks per bank at the 64 nm
-pitch.
+bands that the bank leaves empty and that its abstract shows free. Each band is the middle third
+of a 17.28 um period, and the bank's height holds eleven of them (63.36 um), which gives 990 M6
+tracks per bank at the 64 nm pitch.
 
 Top
 ---
@@ -57,15 +57,17 @@ The spine holds the top logic and its six macros, the fabric receive buffer towa
 the ordering queues toward the west. AHB, TAP, MBIST control, clock multiplexers and reset
 synchronizers are at the spine's south end, beside their pins.
 
-The top's cells stay in the spine. Soft blockages over the west and east edge channels and over
-the south channel beside the spine keep the placer's cells out, so that the port registers stay
-in the spine and the core clock tree spans the spine only. The port buffers and the repair
-buffers on nets that cross a bank legalize into the channels, and repair buffers that land on a
-bank are first moved to its nearer side edge.
+The top's cells stay in the spine. The west and east edge channels and the south channel below
+the banks have no rows, so that the port registers stay in the spine and the core clock tree spans
+the spine only. Every west and east
+pin is on an M6 track inside a band, so that its wire crosses the channel and the bank column in
+one straight run. The port's buffer is placed at the spine's edge in line with its pin, and the
+wire across the column is kept from repair, since no repeater can stand over a bank. Repair
+buffers that land on a bank are moved to its edge that faces the spine.
 
-The west ports (about 1,350 signals) cross the west column in the M6 bands of its two banks, 2,160
-tracks in all, which is 63% of them. The fabric port (about 700 signals) uses 32% of the east
-column's bands. The top routes to M7, and M8 and M9 carry power only.
+The west ports (1,242 signals) cross the west column in the M6 bands of its two banks, 1,848
+tracks in all, which is 67% of them. The fabric port (613 signals) uses 33% of the east column's
+bands. The top routes to M7, and M8 and M9 carry power only.
 
 The spine carries about 1,970 north to south wires at its midline, on M3, M5 and M7, which
 64.2 tracks per um (36, 48 and 64 nm pitch) would carry in 48 um (DR-10). The top's own logic

@@ -281,6 +281,38 @@ proc place_edge_pins {names side layers low high} {
   }
 }
 
+# Place pins on the M6 tracks of the bands that cross the bank columns, spread evenly over them
+# A pin in line with a band reaches the spine in one straight M6 run, with no jog in the edge channel.
+proc place_band_pins {names side rows} {
+  global pin_tracks band_period band_low band_high bank_height south_channel
+  lassign [dict get $pin_tracks M6] origin pitch
+  set tracks {}
+  for {set row 0} {$row < $rows} {incr row} {
+    set bank_y [expr {$south_channel + $row * $bank_height}]
+    for {set band 0} {$band < int($bank_height / $band_period)} {incr band} {
+      set low [expr {$bank_y + $band * $band_period + $band_low + 0.2}]
+      set high [expr {$bank_y + $band * $band_period + $band_high - 0.2}]
+      for {set track [expr {int(ceil(($low - $origin) / $pitch))}]} {$origin + $track * $pitch <= $high} {incr track} {
+        lappend tracks [expr {$origin + $track * $pitch}]
+      }
+    }
+  }
+  if {[llength $names] > [llength $tracks]} {
+    error "[llength $names] $side pins for [llength $tracks] band tracks"
+  }
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {($side eq "west" ? [$die xMin] : [$die xMax]) / double($dbu)}]
+  set index 0
+  foreach name $names {
+    set along [lindex $tracks [expr {int(($index + 0.5) * [llength $tracks] / [llength $names])}]]
+    place_pin -pin_name $name -layer M6 -location [list $x $along] -pin_size {0.256 0.032} -force_to_die_boundary
+    incr index
+  }
+  puts "pins: [llength $names] $side pins on [llength $tracks] band tracks"
+}
+
 # Let repair see the scan paths: time SI with scan_en free, but leave the enable's own setup to the shift mode
 # Sign-off holds scan_en by case analysis in every mode, so this changes only what the flow repairs.
 proc free_scan_enable {} {
@@ -553,11 +585,35 @@ proc size_register_groups {buffer_cells gate_cells} {
   report_register_arrivals "after correcting $changed groups"
 }
 
-# Move cells that repair put over a hardened block to the nearer side edge of the block, at the same height
+# Put a chain of buffers ahead of one clock pin, each placed at the location given, and return them
+proc buffer_clock_pin {iterm cells location} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  $iterm disconnect
+  set buffers {}
+  foreach cell $cells {
+    set index [llength [$block getInsts]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_stage_$index]
+    set delayed [odb::dbNet_create $block clknet_stage_$index]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    set net $delayed
+  }
+  $iterm connect $net
+  return $buffers
+}
+
+# Move cells that repair put over a hardened block to the block's edge that faces the spine, at the same height
+# The west and east channels have no rows, so the spine is the only side that can take them.
 # The legalizer would search far around each of them, which took more than half an hour at the top.
 proc move_off_blocks {margin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set die_width [[$block getDieArea] xMax]
   set gap [expr {round($margin * $dbu)}]
   set boxes {}
   foreach inst [$block getInsts] {
@@ -574,7 +630,7 @@ proc move_off_blocks {margin} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach bank $boxes {
       if {$x < [$bank xMin] || $x > [$bank xMax] || $y < [$bank yMin] || $y > [$bank yMax]} continue
-      if {$x - [$bank xMin] < [$bank xMax] - $x} {
+      if {[$bank xMin] + [$bank xMax] > $die_width} {
         set new_x [expr {[$bank xMin] - $gap - [$master getWidth]}]
       } else {
         set new_x [expr {[$bank xMax] + $gap}]

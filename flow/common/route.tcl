@@ -17,7 +17,7 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 # Overflow left after the iterations is reported, and detailed routing shows what it costs
-global_route -guide_file $out_dir/route.guide -congestion_iterations 50 -allow_congestion \
+global_route -guide_file $out_dir/route.guide -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file $out_dir/reports/congestion.rpt -verbose
 write_db $out_dir/grouted.odb
 estimate_parasitics -global_routing
@@ -25,13 +25,15 @@ report_stage grouted
 
 # Repair slew and hold on the routed wires, then route the changes again
 # Setup repair is left to the ECO on the routed database: on the bank it made no pass in half an hour.
+# Legalization runs inside the incremental route, so that the router sees every cell it moves.
 repair_design
 repair_timing -hold -hold_margin 10
+global_route -start_incremental
 move_off_blocks 0.5
 detailed_placement
 check_placement
+
 # Route the repaired nets again; overflow left here is reported and judged by detailed routing
-global_route -start_incremental
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_stage repaired

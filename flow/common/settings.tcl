@@ -84,6 +84,7 @@ set min_routing_layer M2
 set min_clock_layer M4
 set route_adjustment 0.25
 set route_layer_adjustments {}
+set route_congestion_iterations 50
 # The placer fills each gap with cells of its neighbours' threshold flavour, so every flavour needs its own
 set fill_cells {}
 foreach tag $vt_tags {

@@ -44,6 +44,45 @@ detailed_placement -max_displacement $legal_displacement
 estimate_parasitics -placement
 report_register_arrivals "balanced and legalized"
 report_bank_clocks
+
+# Clock each bank so that its registers meet the mean arrival of the top's registers
+# The bank's view gives its own insertion delay (max_clock_tree_path). A strong buffer beside the pin
+# drives it, since a leaf buffer gave the pin a slew of 350 ps, and a chain ahead of it adds the difference.
+set stream [open [dict get $bank_libs slow]]
+regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} [read $stream] -> bank_insertion
+close $stream
+set times [register_arrivals]
+set target [expr {([tcl::mathop::+ {*}$times] / [llength $times]) - $bank_insertion}]
+puts [format "clock: bank pins aimed at %.1f ps, the bank's own insertion %.1f ps" $target $bank_insertion]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set drivers [dict create]
+foreach name [instances_of iowc_bank] {
+  set pin [$block findInst $name]
+  set pin [$pin findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set side [expr {$pin_x > [[$block getDieArea] xMax] / 2 ? -1 : 1}]
+  set location [list [expr {$pin_x + $side * round(2.0 * $dbu)}] $pin_y]
+  set driver [lindex [buffer_clock_pin $pin $bank_clock_driver $location] 0]
+  dict set drivers $name [list [$driver findITerm A] $location]
+}
+
+# Add one delay stage a round ahead of each driver that is still more than half a stage early
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  foreach name [dict keys $drivers] {
+    lassign [dict get $drivers $name] input location
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    if {$target - $arrival > $bank_clock_stage_delay / 2} {
+      buffer_clock_pin $input $bank_clock_delay_cell $location
+      puts [format "clock: %s at %.1f ps, one delay stage added" $name $arrival]
+    }
+  }
+}
+move_off_blocks 0.5
+detailed_placement -max_displacement $legal_displacement
+estimate_parasitics -placement
+report_bank_clocks
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 

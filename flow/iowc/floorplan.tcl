@@ -22,6 +22,27 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -co
 source $platform_dir/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
 
+# Cut the rows out of the west and east channels, and out of the south channel below the banks
+# The port wires pass the channels on M6 only, so no cell is placed there, and cells that follow a
+# west or east pin would otherwise gather at the ends of the south channel.
+set dbu [$block getDbUnitsPerMicron]
+foreach row [$block getRows] {
+  set site_width [[$row getSite] getWidth]
+  set y [lindex [$row getOrigin] 1]
+  if {$y < $south_channel * $dbu} {
+    set first [expr {int(ceil($spine_west * $dbu / $site_width))}]
+    set last [expr {int(floor($spine_east * $dbu / $site_width))}]
+  } else {
+    set first [expr {int(ceil($edge_channel * $dbu / $site_width))}]
+    set last [expr {int(floor(($die_width - $edge_channel) * $dbu / $site_width))}]
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [expr {$first * $site_width}] $y $orient HORIZONTAL [expr {$last - $first}] $site_width
+}
+
 # Place the banks beside the spine
 # Banks 0 and 1 form the west column, 2 and 3 the east column, mirrored so that every bank's pins face the spine.
 set banks [instances_of iowc_bank]
@@ -38,22 +59,6 @@ foreach name $banks {
   }
 }
 
-# Keep the placer's cells out of the west and east edge channels and out of the south channel beside the spine
-# The port registers belong in the spine, with their wires over the banks in the M6 bands, and the
-# core clock tree then spans the spine only. Soft blockages leave the channels to the port buffers
-# and repair, which legalize into them.
-set dbu [$block getDbUnitsPerMicron]
-set channels [list \
-  [list 0 0 $edge_channel $die_height] \
-  [list [expr {$die_width - $edge_channel}] 0 $die_width $die_height] \
-  [list $edge_channel 0 $spine_west $south_channel] \
-  [list $spine_east 0 [expr {$die_width - $edge_channel}] $south_channel]]
-foreach channel $channels {
-  lassign $channel x_low y_low x_high y_high
-  set blockage [odb::dbBlockage_create $block [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
-    [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]]
-  $blockage setSoft
-}
 
 # Place the ordering queues on the spine's west side, facing east, each beside the middle of a bank row
 # Port 0's queue serves the south half of the west pins and port 1's the north half.
@@ -77,8 +82,8 @@ foreach name $slices {
 }
 
 # Place the pins: requests and completions west, fabric east, AHB, TAP, clocks and scan south within the spine
-place_edge_pins [expand_ports $west_pins] west {M4 M6} 1.0 [expr {$die_height - 1.0}]
-place_edge_pins [expand_ports $east_pins] east {M4 M6} 1.0 [expr {$die_height - 1.0}]
+place_band_pins [expand_ports $west_pins] west 2
+place_band_pins [expand_ports $east_pins] east 2
 place_edge_pins [expand_ports $south_pins] south {M5 M7} [expr {$spine_west + 1.0}] [expr {$spine_east - 1.0}]
 set placed [llength [concat [expand_ports $west_pins] [expand_ports $east_pins] [expand_ports $south_pins]]]
 if {$placed != [llength [$block getBTerms]]} {

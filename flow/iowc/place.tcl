@@ -9,7 +9,9 @@ open_stage floorplan $bank_libs
 apply_dont_use
 
 # Spread the cells, driven by timing and congestion
-global_placement -timing_driven -routability_driven -density [placement_density $place_density]
+# The placer's own buffering stays virtual, since buffers it keeps early on long port nets end up far
+# from both ends once the port buffers move to the spine.
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density [placement_density $place_density]
 
 # Sort the scan flops by clock tree
 set fabric_flops [dict create]
@@ -81,9 +83,39 @@ foreach target $targets strip $strips {
 write_scandef $out_dir/reports/stitched.scandef [lsort -stride 2 -dictionary $chain_ports]
 check_setup -verbose -unconstrained_endpoints
 
-# Buffer the ports and repair slew, load and fanout
+# Buffer the ports, with each west and east port's buffers at the spine's edge in line with its pin
+# Synthesis has already buffered most inputs, which buffer_ports leaves as they are.
+# Nothing can stand over a bank, so the wire across the column stays whole and is kept from repair,
+# and an output's buffer is sized for that wire here.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+set edge_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "SIGNAL"} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set pin_x [expr {$pin_x / double($dbu)}]
+  if {$pin_x > $edge_channel && $pin_x < $die_width - $edge_channel} continue
+  set loads [lmap iterm [$net getITerms] {$iterm getInst}]
+  set buffers [lsearch -all -inline -glob [lmap inst $loads {[$inst getMaster] getName}] BUF*]
+  if {[llength $loads] == 0 || [llength $buffers] != [llength $loads]} {
+    puts "placement: port [$bterm getName] has no buffer of its own"
+    continue
+  }
+  foreach inst $loads {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      $inst swapMaster [[ord::get_db] findMaster $edge_output_buffer]
+    }
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set x [expr {$pin_x < $edge_channel ? $spine_west + 0.5 : $spine_east - 0.5 - $width}]
+    $inst setLocation [expr {round($x * $dbu)}] $pin_y
+  }
+  $net setDoNotTouch 1
+  incr edge_buffers
+}
+puts "placement: $edge_buffers west and east ports have their buffers at the spine"
+
+# Repair slew, load and fanout
 repair_design
 
 # Repair setup at the slow corner

@@ -12,6 +12,7 @@ set bank_libs [dict create slow $bank_dir/iowc_bank_slow.lib fast $bank_dir/iowc
 set block_libs $bank_libs
 
 # Size the die: two bank columns beside the spine, with narrow channels at the west, east and south edges
+# The west and east channels hold no rows, so port buffers and repair stay in the spine.
 # Bank origins sit on the 8.64 um grid, so that the banks' rows, pin tracks and bands line up with the top's.
 # The bank's size comes from its abstract.
 set stream [open $bank_lef]
@@ -26,9 +27,27 @@ set spine_west [expr {$edge_channel + $bank_width}]
 set spine_east [expr {$spine_west + $spine_width}]
 set memory_halo 2.16
 
+# Match the bank's M6 bands, the middle third of every 17.28 um of its height
+set band_period 17.28
+set band_low 5.76
+set band_high 11.52
+
 # Give the M6 bands more of their tracks in global routing than other layers
 # The port wires cross the banks on M6 in straight runs with no via inside a band, so they need less room for detailed routing.
 set route_layer_adjustments {M6 0.10}
+
+# Delay the banks' clock pins to the top's register arrival, about 46 ps a stage at SS with its wire
+set bank_clock_delay_cell BUFx4_ASAP7_75t_L
+set bank_clock_driver BUFx12_ASAP7_75t_L
+set bank_clock_stage_delay 46.0
+
+# Keep the global router to its pattern routes
+# It rates a band at about a third of its M6 tracks, so its rip-up passes move port wires onto rows
+# that the banks block. A pattern route keeps each port in its band row.
+set route_congestion_iterations 0
+
+# Drive each west and east output's wire across its bank column
+set edge_output_buffer BUFx12f_ASAP7_75t_L
 
 # Let legalization move the buffers that repair puts over a bank to the spine or a channel
 set legal_displacement {120 40}
