@@ -163,4 +163,12 @@ TS-15  The bank's input buffers decide each store from the choice of the next be
 TS-16  The top's cells take about 80% of the 48.384 um spine, and the crossbar      high      Fixed. The spine is 91.584 um wide, and the die 478.656 um.  top global route (R28, R29)
        wiring no longer fits beside them. Global routing overflows by 544,615,
        with up to 19 wires too many per routing cell on the vertical layers.
+TS-17  The choice of the next beat decides the B1 data, beat and tag address        high      Fixed. B1 selects the data from the buffer entry that the    bank bench, mutants, bank
+       registers in the same cycle, after address compares against the beats in               beat left, which stays intact for a cycle, with the source   tree (R36)
+       flight. The bank's tree misses setup by 151 ps on paths of 22 to 32 levels             registered in B0. The tracker picks its replay from
+       (R32).                                                                                 registered state a cycle ahead, and the eviction buffer
+                                                                                              registers its snoop compare.
+TS-18  The global router rates an M6 band over a bank at about a third of its       medium    Open. The top's global route keeps its pattern routes, so    top global route (R35)
+       tracks, so its rip-up passes move the west port wires onto rows that the               that each port stays in its band row, and detailed routing
+       banks block, and overflow stays between 150,000 and 210,000.                           judges them.
 =====  ===========================================================================  ========  ===========================================================  ===========================

@@ -60,7 +60,8 @@ Stage  Work
 =====  ==========================================================================================
 B0     Input register at the pin. Beats wait in the input buffer of their class, and B0 passes
        on a fill or snoop first, then a replay from the tracker, then a new request.
-B1     Tag macro read of the set, chaining tracker lookup of the line.
+B1     Tag macro read of the set, chaining tracker lookup of the line, selection of the beat's
+       data.
 B2     Way compare on the bypassed tag word, parity check, hit or miss, victim choice, resource
        checks and the macro slot schedule.
 B3     Data macro read of the columns that the operation merges, or of the whole victim line.
@@ -79,6 +80,31 @@ A tag write happens in B5, and B1 cannot read in that cycle. B0 therefore holds 
 a tag read for one cycle when the operation then in B4 writes the tag. The second beat of a line
 write needs no tag read, so the clean-to-dirty write of a line falls into the slot of a second
 beat and a stream of line writes loses no cycle.
+
+Choice of the next beat
+~~~~~~~~~~~~~~~~~~~~~~~
+
+B0 chooses the next beat from facts that are ready early in the cycle, so the choice, the header
+multiplexer and the tag macro address fit in one cycle. Two of those facts are prepared a cycle
+ahead.
+
+* The tracker picks its replay candidate from its registered state and offers it in the next
+  cycle. It picks twice, with and without the entry on offer, and a replay of that entry selects
+  the second pick, so replays can leave in consecutive cycles. B0 checks again only that no
+  withdraw has started that leaves the entry out and that its completion slots are free. A replay
+  therefore leaves one cycle after its entry has become ready, except for an entry that waits for
+  the owned-through pointer, which compares the pointer in the cycle of the pick.
+* The eviction buffer compares the line of the snoop at the head of the fabric buffer with its
+  entries a cycle ahead and applies the entry flags in B0. A snoop in its first cycle at the
+  head, or a line in its first cycle in the buffer, therefore cannot take over a writeback yet.
+  The hold that keeps a writeback from starting behind a waiting snoop uses the same result, so a
+  writeback can still start in the snoop's first cycle at the head.
+
+The beat's data (32 bytes and their byte enables) are selected in B1 by the source registered at
+the end of B0, so the choice does not fan out to them. B1 reads them from the input buffer entry
+that the beat left, which is not written in that cycle (see `Input and output credit classes`_),
+or from the tracker's data slot through a registered index. None of this delays a beat that leaves
+its buffer as it arrives, so the latency of an atomic is unchanged.
 
 Tag word bypass
 ~~~~~~~~~~~~~~~
@@ -197,6 +223,8 @@ spare is written only while the ring is full, and it moves into the ring in the 
 head frees an entry, so the head and the beat behind it are always read from the ring. A buffer
 decides every store from its own registered state and never from the choice of the beat that
 leaves, and a beat that leaves in the cycle in which it arrives is also stored and passed at once.
+The store in the cycle of a pop never goes to the entry that the beat left, except to write that
+same beat, so the entry holds the beat for B1 in the next cycle.
 
 The bank sends to the top in four classes, each with two credits per bank (``OUT_CREDITS``) that
 the top grants by pulses after reset.

@@ -93,7 +93,8 @@ test=replacement       Accesses one at a time to eight fresh sets, with six line
 test=random,seed=2     As test=random with another seed.
 =====================  ===========================================================================
 
-Every run also counts the bank events since the last reset and checks them when it ends.
+Every run also counts the bank events since the last reset and checks them when it ends. A run
+ends only after a result read in flight has finished, because every reset starts the read again.
 ``evt_snoop`` must pulse once per snoop and ``evt_miss`` once per fill request. ``evt_hit`` must
 pulse once per request that sent no fill request, where a fill request belongs to the oldest open
 request of its line. ``evt_evict`` counts dirty evictions only, so it must pulse at least once per

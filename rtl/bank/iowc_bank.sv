@@ -177,6 +177,9 @@ module iowc_bank
   logic [31:0]   request_head_be;
   logic [255:0]  request_next_data;
   logic [31:0]   request_next_be;
+  request_beat_t request_taken_header;
+  logic [255:0]  request_taken_data;
+  logic [31:0]   request_taken_be;
   logic          request_pop;
   fabric_beat_t  fabric_push;
   logic          fabric_head_valid;
@@ -185,6 +188,8 @@ module iowc_bank
   fabric_beat_t  fabric_next;
   logic [255:0]  fabric_head_data;
   logic [255:0]  fabric_next_data;
+  fabric_beat_t  fabric_taken_header;
+  logic [255:0]  fabric_taken_data;
   logic          fabric_pop;
 
   always_comb begin
@@ -215,6 +220,7 @@ module iowc_bank
     .head_data  ({request_head, request_head_be, request_head_data}),
     .next_valid (request_next_valid),
     .next_data  ({request_next, request_next_be, request_next_data}),
+    .taken_data ({request_taken_header, request_taken_be, request_taken_data}),
     .credit     (in_credit_req)
   );
 
@@ -233,6 +239,7 @@ module iowc_bank
     .head_data  ({fabric_head, fabric_head_data}),
     .next_valid (fabric_next_valid),
     .next_data  ({fabric_next, fabric_next_data}),
+    .taken_data ({fabric_taken_header, fabric_taken_data}),
     .credit     (in_credit_fab)
   );
 
@@ -273,6 +280,7 @@ module iowc_bank
   logic [EVICT_BITS:0]      evict_free_count;
   logic                     respond_room;
   logic                     fabric_take_over;
+  logic                     fabric_head_kept;
 
   iowc_bank_issue u_issue (
     .clk                 (clk),
@@ -683,6 +691,11 @@ module iowc_bank
 
   assign frsp_hold = evict_hold | (fabric_head_valid & fabric_head.op[1] & fabric_take_over & ~withdraw_active);
 
+  // Note the fabric head that stays for the next cycle, whose line the buffer compares a cycle ahead
+  always_ff @(posedge clk) begin
+    fabric_head_kept <= fabric_head_valid & ~fabric_pop;
+  end
+
   iowc_bank_evict u_evict (
     .clk               (clk),
     .reset_n           (reset_n),
@@ -700,6 +713,7 @@ module iowc_bank
     .lookup_hit        (evict_lookup_hit),
     .lookup_index      (evict_lookup_index),
     .probe_line        (fabric_head.line),
+    .probe_kept        (fabric_head_kept),
     .probe_take        (fabric_take_over),
     .snoop             (evict_snoop),
     .snoop_index       (evict_snoop_index),
@@ -832,9 +846,9 @@ module iowc_bank
   iowc_bank_data u_data (
     .clk            (clk),
     .issue_source   (issue_source),
-    .request_data   (request_head_data),
-    .request_be     (request_head_be),
-    .fabric_data    (fabric_head_data),
+    .request_data   (request_taken_data),
+    .request_be     (request_taken_be),
+    .fabric_data    (fabric_taken_data),
     .tracker_data   (track_read_data),
     .tracker_be     (track_read_be),
     .stage2_data    (stage2_data),

@@ -6,7 +6,7 @@ module iowc_bank_data
 (
   input  logic                clk,
 
-  // Beat data at issue
+  // Source at issue, and the beat data that B1 takes from the source a cycle later
   input  logic [1:0]          issue_source,
   input  logic [255:0]        request_data,
   input  logic [31:0]         request_be,
@@ -53,12 +53,17 @@ module iowc_bank_data
   input  logic [3:0][127:0]   ram_rdata
 );
 
-  // Select the beat at issue
+  // Select the beat in B1 by the registered source, which keeps the choice off the 288 data bits
+  logic [1:0]   source1;
   logic [255:0] issue_data;
   logic [31:0]  issue_be;
 
+  always_ff @(posedge clk) begin
+    source1 <= issue_source;
+  end
+
   always_comb begin
-    case (issue_source)
+    case (source1)
       SOURCE_FABRIC: begin
         issue_data = fabric_data;
         issue_be = '1;
@@ -74,21 +79,17 @@ module iowc_bank_data
     endcase
   end
 
-  // Carry the beat from B1 to B4
-  logic [255:0] data1;
+  // Carry the beat from B2 to B4
   logic [255:0] data2;
   logic [255:0] data3;
   logic [255:0] data4;
-  logic [31:0]  be1;
   logic [31:0]  be2;
   logic [31:0]  be3;
   logic [31:0]  be4;
 
   always_ff @(posedge clk) begin
-    data1 <= issue_data;
-    be1 <= issue_be;
-    data2 <= data1;
-    be2 <= be1;
+    data2 <= issue_data;
+    be2 <= issue_be;
     data3 <= data2;
     be3 <= be2;
     data4 <= data3;

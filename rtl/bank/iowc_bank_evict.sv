@@ -30,6 +30,7 @@ module iowc_bank_evict
 
   // Look up the snoop waiting at the head of its input buffer
   input  logic [39:0]           probe_line,
+  input  logic                  probe_kept,
   output logic                  probe_take,
 
   // Snoop to a line in the buffer at B2
@@ -90,15 +91,18 @@ module iowc_bank_evict
     end
   end
 
-  // Find a writeback that a snoop can still take over
-  always_comb begin
-    probe_take = 1'b0;
+  // Find a writeback that a snoop can still take over. Compare the line a cycle ahead, and apply the
+  // entry flags now. A match counts only while the probe line is the one compared and the entry kept
+  // its line, so a new head or a new entry waits one cycle before a snoop may take over.
+  logic [EVICT_DEPTH-1:0] probe_match;
+
+  always_ff @(posedge clk) begin
     for (int e = 0; e < EVICT_DEPTH; e++) begin
-      if (valid[e] && !response[e] && !started[e] && (line[e] == probe_line)) begin
-        probe_take = 1'b1;
-      end
+      probe_match[e] <= (line[e] == probe_line) & ~(allocate & (free_index == EVICT_BITS'(e)));
     end
   end
+
+  assign probe_take = probe_kept & |(probe_match & valid & ~response & ~started);
 
   // Keep one record per writeback or response, in order
   logic                  record_data [FRSP_DEPTH];

@@ -213,6 +213,11 @@ module iowc_bank_issue
   beat_t      follower_beat;
   logic [1:0] follower_source;
 
+  // Completion slots of a replay, also carried in its header
+  logic tracker_credit;
+
+  assign tracker_credit = cpl_free(candidate_beat);
+
   // Conditions of each source before the priority
   logic withdraw_eligible;
   logic fabric_eligible;
@@ -222,7 +227,7 @@ module iowc_bank_issue
   assign withdraw_eligible = withdraw_valid & slots_free(withdraw_beat, withdraw_slots) & evict_room & respond_room;
   assign fabric_eligible = fabric_complete & slots_free(fabric_beat, fabric_slots)
                          & (fabric_fill | (~snoop_busy & ~withdraw_active & ((evict_room & respond_room) | fabric_take_over)));
-  assign tracker_eligible = candidate_valid & slots_free(candidate_beat, candidate_slots) & cpl_free(candidate_beat);
+  assign tracker_eligible = candidate_valid & slots_free(candidate_beat, candidate_slots) & tracker_credit;
   assign request_eligible = request_complete & request_go & slots_free(request_beat, request_slots) & tracker_free_valid
                           & ~withdraw_active;
 
@@ -244,18 +249,22 @@ module iowc_bank_issue
   always_comb begin
     chosen = request_beat;
     chosen_slots = request_slots;
+    chosen.credit = request_credit;
     issue_source = SOURCE_REQUEST;
     if (choose_withdraw) begin
       chosen = withdraw_beat;
       chosen_slots = withdraw_slots;
+      chosen.credit = 1'b1;
       issue_source = SOURCE_WITHDRAW;
     end else if (choose_fabric) begin
       chosen = fabric_beat;
       chosen_slots = fabric_slots;
+      chosen.credit = 1'b1;
       issue_source = SOURCE_FABRIC;
     end else if (choose_tracker) begin
       chosen = candidate_beat;
       chosen_slots = candidate_slots;
+      chosen.credit = tracker_credit;
       issue_source = SOURCE_TRACKER;
     end
     if (follower_pending) begin
@@ -263,7 +272,6 @@ module iowc_bank_issue
     end
     chosen.read_slot = ~stage3_write_slot;
     chosen.write_slot = chosen_slots[2];
-    chosen.credit = cpl_free(chosen);
   end
 
   // Drive B1 and read the tag macro for every first beat
@@ -271,8 +279,8 @@ module iowc_bank_issue
   assign issue_beat = follower_pending ? follower_beat : chosen;
   assign tag_read = slot_open & (withdraw_eligible | fabric_eligible | tracker_eligible | request_eligible);
 
-  // Select the set from the source conditions rather than the chosen header, so the eviction buffer
-  // probe behind fabric_take_over passes a single multiplexer on its way to the macro address
+  // Select the set from the source conditions rather than the chosen header, so the macro address
+  // passes a single multiplexer after them
   always_comb begin
     if (withdraw_eligible) begin
       tag_read_set = withdraw_beat.set;
@@ -294,15 +302,19 @@ module iowc_bank_issue
   assign tracker_take = choose_tracker;
   assign tracker_reserve = choose_request;
   assign withdraw_take = choose_withdraw;
-  assign tracker_read_index = follower_pending ? follower_beat.entry : candidate_index;
-  assign tracker_read_slot = follower_pending;
+
+  // Read the tracker's beat data in B1 from registered selects
+  always_ff @(posedge clk) begin
+    tracker_read_index <= follower_pending ? follower_beat.entry : candidate_index;
+    tracker_read_slot <= follower_pending;
+  end
 
   // Reserve completion slots, from each source's own header to keep the chosen multiplexer off the path
   logic request_books;
   logic tracker_books;
 
   assign request_books = (request_beat.op != OP_WRITE) & request_credit;
-  assign tracker_books = (candidate_beat.op != OP_WRITE) & cpl_free(candidate_beat);
+  assign tracker_books = (candidate_beat.op != OP_WRITE) & tracker_credit;
   assign cpl_reserve = (choose_request & request_books) | (choose_tracker & tracker_books);
   assign cpl_reserve_port = choose_tracker ? candidate_beat.port : request_beat.port;
   assign cpl_reserve_two = choose_tracker ? (candidate_beat.op == OP_READ64) : (request_beat.op == OP_READ64);

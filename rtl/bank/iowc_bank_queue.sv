@@ -16,6 +16,7 @@ module iowc_bank_queue #(
   output logic [WIDTH-1:0] head_data,
   output logic             next_valid,
   output logic [WIDTH-1:0] next_data,
+  output logic [WIDTH-1:0] taken_data,
   output logic             credit
 );
 
@@ -42,6 +43,13 @@ module iowc_bank_queue #(
     next_valid = (count > COUNT_BITS'(1)) | ((count == COUNT_BITS'(1)) & push);
     next_data = (count > COUNT_BITS'(1)) ? entries[POINTER_BITS'(read_pointer + 1'b1)] : push_data;
   end
+
+  // Read the beat that left in the previous cycle. The store of that cycle went to another entry, or,
+  // for a beat passed at once, wrote that same beat into the head's entry. The pointer has its own
+  // register, so this 288-bit select does not load the head's pointer.
+  logic [POINTER_BITS-1:0] taken_pointer;
+
+  assign taken_data = entries[taken_pointer];
 
   // Store every beat from the registered state alone, so the bank's choice of its next beat never
   // reaches the entries' clock gates. A beat that is taken as it arrives is stored and passed at
@@ -97,6 +105,7 @@ module iowc_bank_queue #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_pointer <= '0;
+      taken_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
       spare_valid <= 1'b0;
@@ -106,6 +115,7 @@ module iowc_bank_queue #(
       end
       if (pop) begin
         read_pointer <= POINTER_BITS'(read_pointer + 1'b1);
+        taken_pointer <= read_pointer;
       end
       count <= count + COUNT_BITS'(store) - COUNT_BITS'(pop);
       if (spare_load) begin

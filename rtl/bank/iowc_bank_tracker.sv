@@ -178,14 +178,14 @@ module iowc_bank_tracker
   assign evict_seq = evict_beat.seq;
   assign evict_line = line_of(evict_beat);
 
-  // Compare the pointers one cycle early; B2 checks again before anything is performed
+  // Compare the pointers in the cycle of the pick, which is registered before the issue sees it
   logic [TRACK_ENTRIES-1:0] reached;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int e = 0; e < TRACK_ENTRIES; e++) begin
       beat_t entry_beat;
       entry_beat = beat[e];
-      reached[e] <= pointer_reached(entry_beat.port ? pointer1 : pointer0, entry_beat.seq);
+      reached[e] = pointer_reached(entry_beat.port ? pointer1 : pointer0, entry_beat.seq);
     end
   end
 
@@ -218,20 +218,48 @@ module iowc_bank_tracker
     end
   end
 
-  // Rotate the priority among eligible entries
-  logic [ENTRY_BITS-1:0] turn;
+  // Rotate the priority among eligible entries, once with the offered entry and once without it
+  logic [ENTRY_BITS-1:0]    turn;
+  logic [TRACK_ENTRIES-1:0] others;
+  logic [ENTRY_BITS-1:0]    pick;
+  logic [ENTRY_BITS-1:0]    pick_other;
 
   always_comb begin
-    candidate_valid = |eligible;
-    candidate_index = '0;
+    others = eligible;
+    others[candidate_index] = 1'b0;
+    pick = '0;
+    pick_other = '0;
     for (int k = TRACK_ENTRIES - 1; k >= 0; k--) begin
       logic [ENTRY_BITS-1:0] e;
       e = ENTRY_BITS'(turn + ENTRY_BITS'(k));
       if (eligible[e]) begin
-        candidate_index = e;
+        pick = e;
+      end
+      if (others[e]) begin
+        pick_other = e;
       end
     end
   end
+
+  // Offer the pick in the next cycle, which keeps the priority and the header multiplexer out of the
+  // issue choice. The take selects between the two picks, so a taken entry is not offered again. A
+  // withdraw that starts meanwhile is checked here, and the issue checks the completion slots itself.
+  logic offer_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      offer_valid <= 1'b0;
+    end else begin
+      offer_valid <= take ? |others : |eligible;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_index <= take ? pick_other : pick;
+  end
+
+  assign candidate_valid = offer_valid
+                         & (~withdraw_active | (withdraw_allow & (withdraw_entry == candidate_index)));
 
   always_comb begin
     candidate_beat = beat[candidate_index];

@@ -2278,7 +2278,8 @@ module iowc_bank_tb;
         if (final_slot >= slot_count) final_state = FINAL_DRAIN;
       end
       FINAL_DRAIN: begin
-        if (!quiet()) return;
+        // Wait for a result read in flight as well, since every reset starts it again
+        if (!quiet() || mbist_drive_index >= 0) return;
         compare_image();
         if (epoch_snoop_events != snoops_delivered) begin
           fail($sformatf("evt_snoop pulsed %0d times for %0d snoops since the last reset", epoch_snoop_events,
