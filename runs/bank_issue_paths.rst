@@ -65,4 +65,61 @@ synthesized and final netlists passes all 24 runs, so the pending row is removed
    FAIL  gatesim      24 of 25 items passed, 228 s
          fail pending/*: nothing fails under the pending row iowc_bank:gatesim:*: remove the row
 
-The ``rtl`` check has not run on a bank of this RTL. Its failure on R27 stays listed.
+The ``rtl`` check of R33 below still fails. Its failure on R27 stays listed.
+
+R32 routed and signed (R33)
+---------------------------
+
+R32's route stage, started again with the overflow reported instead of stopping, passed hold
+repair and left 24 congested routing cells after its incremental global route. Detailed routing
+ended with no violation and no antenna, and the whole ``signoff run`` of R33 gave::
+
+   SIGNOFF FAIL iowc_bank (not signed off): 23 passed; failed: slack, electrical, record;
+   open: rtl, ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+   fail setup/func/SS: -0.21338 ns (at least 0), u_control.beat4[62]$_DFF_P_/QN to
+   u_data.u_atomic.result[98]$_DFF_P_/D; 1217 of 32471 endpoints miss, by 97.3 ns in all
+   fail hold/func/FF: -0.00422 ns (at least 0), in_data[13] to beat_data[13]$_DFF_P_/D;
+   20 of 32471 endpoints miss, by 0.0285 ns in all
+   fail fanout/func/SS: 3 pins over; worst clkbuf_6_17_0_clk/Y 32 (at most 24)
+
+The ``record`` check failed only because runs/signoff.csv held R27's figures. A run with
+``--only slack,power,size,routing --record`` wrote R33's figures there. The scan shift
+simulation passes on all eight chains of R33's final netlist.
+
+=============================  ===============================  ===============================
+Check                          R27                              R33
+=============================  ===============================  ===============================
+Setup at SS                    -102.4 ps, 2,371 endpoints       -213.4 ps, 1,217 endpoints
+Hold                           met                              -4.2 ps at FF, 20 endpoints
+Slew at SS                     58 pins, worst 297.9 ps          met
+Clock slew at TT               93 pins, worst 71.7 ps           263 pins, worst 108.0 ps
+Fanout                         met                              3 clock buffers, worst 32
+IR drop, VDD and VSS           1.03% and 0.99%                  0.89% and 0.91%
+Clock skew                     not read                         92.4 ps
+Utilization                    56%                              56.5%
+DRC, LVS, equivalence          pass                             pass
+Gate-level runs                24 of 24 pass after the fix      24 of 24 pass
+RTL against netlist            fails                            fails (6,839 registers)
+Power                          59.7 mW                          57.0 mW
+=============================  ===============================  ===============================
+
+Choice of the next beat (R36)
+-----------------------------
+
+Commit cb9c0f3 gives the choice its own cycle for the wide data (TS-17). B0 registers the chosen
+source, and B1 selects the data from the buffer entry that the beat left, which stays intact for
+that cycle. The tracker picks its replay from registered state a cycle ahead, and the eviction
+buffer registers its compare of a snoop against the fabric head. No latency is added, and the
+top bench still gives 11 cycles for an isolated atomic. R36 is that RTL by make through the tree::
+
+   R36 placement   setup wns +37.9 ps, no failing endpoint
+   R36 tree        setup wns -0.7 ps, 2 failing endpoints, register spread 78.5 ps
+
+   -0.7  120 18 20  set2[*] -> u_evict.g_record[*].line_value[*]
+    2.1  118 22 27  u_control.beat4[*] -> u_data.u_atomic.result[*]
+   33.1    5  7 16  u_tracker.candidate_index[*] -> u_control.beat1[*]
+
+``beat1`` now closes at +33.1 ps in 7 levels, against -129.1 ps in 32 levels on R32, and the data,
+byte-enable and reservation registers have left the list. Six mutants survive in code that the
+change left alone (the issue unit's write-slot prediction, the pseudo-LRU update and its
+constant, the test unit's reset and one tracker line), and the check passes at 27 of 30.

@@ -40,6 +40,10 @@ R29  top, spine 91.584 um            global     -67.1 ps   -9,438 ps    -39.4 ps
 R30  bank at commit a780a2e          tree       -62.0 ps   -16,573 ps   +9.5 ps       not run   not run  75,958 cells
 R31  top on R27's routed views       global     -3.21 ns   -1,278 ns    -34.0 ps      184,410   not run  56,405 cells, 50 iterations
 R32  bank at commit 62863fa          tree       -151.0 ps  -73,199 ps   +9.6 ps       not run   not run  75,506 cells
+R33  bank R32, routed, signed        sign-off   -213.4 ps  -97,300 ps   -4.2 ps       0         0        56.5%, 23 of 34 checks pass
+R34  top, band pins                  placement  -286.2 ps  -18,250 ps   -48.1 ps      not run   not run  58,778 cells
+R35  top R34, no rows below banks    tree       -119.0 ps  -26,405 ps   -68.5 ps      209,871   not run  57,433 cells, 9,982 hold buffers
+R36  bank at commit cb9c0f3          tree       -0.7 ps    -1.0 ps      +9.6 ps       not run   not run  76,282 cells
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the
@@ -52,7 +56,10 @@ ran on the RTL of commit a4e60d4 with the MBIST collars' registers kept, R24 to 
 RTL of commit 90d047f, and R27 on that of commit 8ddf390. R29 placed R28's top netlist on the
 wider die, and R31 took it through the tree and global routing on the views of R27's routed bank.
 R30 ran on the RTL of commit a780a2e and R32 on that of commit 62863fa, each by make through the
-tree. From R19 on, the stages after placement ran one by one from the flow's
+tree. R33 took R32 on through routing, fill, GDS and a whole ``signoff run``. R34 and R35 placed
+the top on R27's routed views, R34 on the RTL of commit b57af9f and R35 on that of commit 2e86b2c;
+R35's overflow is from a one-iteration global route of its tree. R36 ran the RTL of commit cb9c0f3
+by make through the tree. From R19 on, the stages after placement ran one by one from the flow's
 scripts, each from the database of the run before it. Hold figures at the tree and at global
 route are after that stage's hold repair. Records:
 

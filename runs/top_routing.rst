@@ -60,5 +60,69 @@ more congestion iterations came in, and the vertical overflow returned. The cong
 lists its first 20,000 cells only. In those, 95% of the vertical overflow lies within 120 um of
 the west edge or 80 um of the east edge, and 70% within 80 um of the south edge, which is where
 the port and hold buffers legalize into the 5.184 um edge channels beside the pins. Which of the
-three brought the overflow back was not separated. The top is therefore not routed, and its sign-off run, flat timing, the IR sum of both
-levels, the gate-level MBIST run of the final top and the top's views have not run.
+three brought the overflow back was not separated.
+
+Band pins
+---------
+
+In R31 the west and east pins alternated between M4 and M6 and were spread evenly over the die's
+height, so most of them faced a bank on a layer that the bank blocks. Each such signal climbed
+and jogged in the 5.184 um channel to reach a band, and repair put its port buffers there too
+(1,880 BUFx16f and 663 hold buffers in the west channel alone). Every west and east pin now
+stands on an M6 track inside a band (1,242 west pins on 1,848 band tracks, 615 east pins), the
+channels have no rows, each port's buffers are placed at the spine's edge in line with the pin,
+and the port net is kept from repair, so that the wire crosses the channel and the bank column in
+one straight M6 run. The request and completion ports no longer take their flags into the
+entries' load enables (commits b57af9f and 2e86b2c).
+
+R34 placed that top with the south channel still open under the banks. Cells that follow an east
+pin gathered at the channel's far east end, and the fabric outputs crossed the east column twice::
+
+   -286.2     1      1     7  u_fabric_transmit.tx_data[*] -> fab_tx_data[*]
+   _96726_/Y   AND2x4_ASAP7_75t_R   x=473.0 y=6.3
+
+R35 cuts the rows out of the south channel below the banks as well, on the RTL of commit 2e86b2c
+and the views of R27's routed bank. Its cells stand in the spine only (the figure in the
+README)::
+
+   R35 placement   setup wns -26.6 ps, 20 failing endpoints, all on ports
+   R35 tree        setup wns -119.0 ps on cpl0_ready -> g_completion[*].u_port.data[*]
+                   register spread 171.8 ps, 9,982 hold buffers
+
+The banks' clock pins are now driven by a BUFx12 beside the pin with delay stages ahead of it,
+aimed at the top's mean register arrival less the bank's own insertion delay from its view
+(345.2 ps). They arrive at 424.7 to 433.5 ps against an aim of 452.8 ps. The leaf buffer that
+drove them before gave the pin a slew of 350 ps at SS. Most hold buffers still sit on the banks'
+outputs, whose registers the bank clocks at its early branch (241 ps of insertion at the pin's
+minimum path against 345 ps at its maximum).
+
+A one-iteration global route of R35's tree shows the vertical overflow gone and the rest in M6
+over the bank columns::
+
+   M2      1095123    314276    28.70%  2 / 0 / 4731
+   M3      1447577    683533    47.22%  0 / 2 / 78
+   M4      1108601    361808    32.64%  3 / 0 / 29215
+   M6      1363824    743676    54.53%  2 / 0 / 175792
+   M7      1489173    182916    12.28%  0 / 3 / 22
+   Total   7577955    2722117   35.92%  7 / 7 / 209871
+
+Its guides run each port in one straight M6 row, as planned. In the first 10,117 cells of its
+congestion report, 96% of the overflow lies over the west column, and the global router gives a
+routing cell in the middle of a band a capacity of 3, where 8 M6 tracks pass through its
+0.57 um height. About 56 pins share each band, so the bands overflow in the router's model
+although they hold 90 tracks each. Why the router sees a third of the band's tracks is not yet
+found. The bank's abstract leaves the bands free on M6, and no top strap runs in them. The top's
+route stage therefore keeps the router's pattern routes (no rip-up iteration), which run each
+port straight along its band row. With them, R35's global route left 149,501 of overflow in M6,
+its hold repair met hold at both corners, and detailed routing was started on its guides.
+
+=====  ===========================================  ==========  ===============
+Run    Change                                       Placement   Overflow, 1 it.
+=====  ===========================================  ==========  ===============
+R31    pins on M4 and M6, buffers in the channels   -69.9 ps    not run
+R34    band pins, buffers at the spine              -286.2 ps   not run
+R35    R34 with no rows below the banks             -26.6 ps    209,871
+=====  ===========================================  ==========  ===============
+
+The top is therefore not routed, and its sign-off run, flat timing, the IR sum of both levels,
+the gate-level MBIST run of the final top and the top's views have not run.

@@ -8,35 +8,35 @@ atomics (fetch-add, swap and compare-and-swap up to 128 bits). It is built in AS
 top level, `iowc`, with the ports, ordering queues, crossbars, fabric port, AHB-Lite registers,
 TAP and MBIST control.
 
-![Placed top with its four banks, R31](runs/figures/iowc_placed.png)
+![Placed top with its four banks, R35](runs/figures/iowc_placed.png)
 
 The design is not signed off. The table gives each target against its present figure and the run
-that measured it (runs/index.rst). The bank's R27 ran on the RTL of commit 8ddf390, R30 on that of
-commit a780a2e and R32 on that of commit 62863fa. The top's R28, R29 and R31 ran on the top RTL of
-commit 90d047f, which later commits leave unchanged, R31 on the views of R27's routed bank. The
-bench figures are from both benches on commit 62863fa. Timing is at SS with OCV and uncertainty,
+that measured it (runs/index.rst). The bank's R27 ran on the RTL of commit 8ddf390, R32 and R33 on
+that of commit 62863fa, and R36 on that of commit cb9c0f3. The top's R31 ran on the top RTL of
+commit 90d047f and R35 on that of commit 2e86b2c, both on the views of R27's routed bank. The
+bench figures are from both benches on commit cb9c0f3. Timing is at SS with OCV and uncertainty,
 hold at FF.
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| Core clock, bank, placed | WNS no worse than -62 ps | -1.9 ps, ideal clocks, with scan | R27, placement |
-| Core clock, bank, after the tree | WNS 0 | -45.4 ps at commit 8ddf390, -151.0 ps at commit 62863fa, estimated wires, no setup repair | R27, R32, tree |
-| Core clock, bank, routed | WNS 0 | -102.4 ps in `func` and `mbist`, 2,371 endpoints, before any setup repair | R27, `signoff run` |
-| Hold, bank, routed | 0 ps | met in every mode at every corner | R27, `signoff run` |
-| Core clock, top, placed | WNS no worse than -62 ps | -69.9 ps on the 91.584 um spine | R31, placement |
-| Clock skew | 80 ps in a bank, 100 ps across levels | bank registers 84 ps at the tree (69.8 ps in R32); the top's registers 127.4 ps at its tree; across the levels not measured on routed databases | R27, R32, R31 |
-| SLVT share | at most 28% of cells | bank 16.5%, top 16.8% at synthesis | R27, R28 |
-| Bank utilization | 52% routed | 56% routed and filled | R26, R27 |
+| Core clock, bank, after the tree | WNS 0 | -0.7 ps at commit cb9c0f3, 2 endpoints, estimated wires | R36, tree |
+| Core clock, bank, routed | WNS 0 | -213.4 ps in `func` and `mbist` at commit 62863fa, 1,217 endpoints, before any setup repair | R33, `signoff run` |
+| Hold, bank, routed | 0 ps | -4.2 ps at FF on 20 input port paths | R33, `signoff run` |
+| Core clock, top, placed | WNS no worse than -62 ps | -26.6 ps, all on ports | R35, placement |
+| Core clock, top, after the tree | WNS 0 | -119.0 ps, `cpl0_ready` into the completion port registers | R35, tree |
+| Clock skew | 80 ps in a bank, 100 ps across levels | bank 92.4 ps routed (78.5 ps at R36's tree); the top's registers 171.8 ps at its tree; across the levels not measured on routed databases | R33, R36, R35 |
+| SLVT share | at most 28% of cells | bank 16.5%, top 13.8% at synthesis | R27, R35 |
+| Bank utilization | 52% routed | 56.5% routed and filled | R33 |
 | Top channels | at most 12 um | 5.184 um west and east, 8.64 um south | flow/iowc/setup.tcl |
-| Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 1.03% on VDD, 0.99% on VSS at 59.7 mW; top not routed | R27, `signoff run` |
-| DRC and LVS | clean | bank clean; top not routed (global route overflow 184,410) | R27, `signoff run`; R31 |
-| Scan | 32 chains within 5% | 32 chains of 1,939 or 1,940 bank flops and 459 to 462 top flops; shift simulation passes on R27's final bank netlist | R27, R28 |
+| Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.89% on VDD, 0.91% on VSS at 57.0 mW; top not routed | R33, `signoff run` |
+| DRC and LVS | clean | bank clean; top not yet through detailed routing | R33; R35 |
+| Scan | 32 chains within 5% | 32 chains of 1,939 or 1,940 bank flops and 459 to 462 top flops; shift simulation passes on R33's final bank netlist | R33, R35 |
 | MBIST, all 26 macros | under 20,000 cycles | 13,321 cycles through the TAP on RTL | top bench `mbist` |
 | Bank line-write rate | at least 0.95 beats per cycle | 1.000 | bank bench `workload` |
-| Inbound write rate | at least 60 of 64 bytes per cycle | 64.00 (random lines 48.25, plan about 56) | top bench `workload`, `random` |
+| Inbound write rate | at least 60 of 64 bytes per cycle | 64.00 (random lines 48.07, plan about 56) | top bench `workload`, `random` |
 | Atomic latency | at most 14 cycles | 11 | top bench `atomic` |
-| Bank cells | about 24,000 planned | 75,506 synthesized | R32 |
-| Top cells | about 16,000 planned, 48,000 allowed | 56,405 synthesized | R28 |
+| Bank cells | about 24,000 planned | 76,282 synthesized | R36 |
+| Top cells | about 16,000 planned, 48,000 allowed | 57,433 synthesized | R35 |
 
 ## Status
 
@@ -44,40 +44,36 @@ What is closed: the specification, interface and review table in doc/, both Murp
 (`make model`, no error found), the reference model, the full RTL of both levels, a bench for each
 level, constraints for every mode, scan insertion, both levels through placement and clock tree
 on their designed floorplans, and the bank through detailed routing, fill and GDS
-(runs/bank_signoff.rst). All runs of each bench pass on RTL, mutants pass at both levels,
-coverage passes at both levels (90% of lines and branches), the four-state reset check passes at
-both levels, and `signoff --early` passes at both levels. The bank of R27 has had a whole
-`signoff run`, in which 22 checks pass, among them DRC, LVS, equivalence, routing, crossings,
-structure, power, parasitics, corners, constraints, macros and hold in every mode. Its scan shift
-simulation passes on all eight chains of the final netlist.
+(runs/bank_signoff.rst, runs/bank_issue_paths.rst). All runs of each bench pass on RTL, mutants
+pass at both levels, coverage passes at both levels (90% of lines and branches), the four-state
+reset check passes at both levels, and `signoff --early` passes at both levels. The bank of R33
+had a whole `signoff run`, in which 23 checks pass, among them DRC, LVS, equivalence, routing,
+crossings, structure, power, gate-level runs, parasitics, corners, constraints, macros and slew.
+Its scan shift simulation passes on all eight chains of the final netlist.
 
 What is open, each listed in `signoff/pending` with its figure or cause:
 
-- Setup: the routed bank misses by 102.4 ps (R27). Commit a780a2e took the input buffers' entry
-  bits and the atomic loop's compare off the worst paths (runs/bank_issue_paths.rst), but the
-  choice of the next beat still feeds the B1 registers through 22 to 27 levels, 62 ps short at
-  the tree in R30 and 151 ps in R32. That choice needs a pipeline stage of its own, and the routed
-  bank needs the setup and slew ECO, which is written (flow/iowc_bank/eco.tcl) but not yet part of
-  make. RTL freeze is therefore not declared, and CI does not run coverage yet.
-- Slew at 58 pins and clock slew at 93 register clock pins, IR drop in the bank at more than twice
-  its share, the bank's 56% utilization against 52%, and the top's size (TS-2).
-- Clock skew: the bank's registers spread over 84 ps at R27's tree against 80 ps (69.8 ps in
-  R32), and the top's own registers over 127.4 ps at R31's tree. Neither is measured on a routed
-  database, nor is the skew across the levels.
-- The top has not been routed. On the 48.384 um spine its cells filled about 80% of the spine,
-  and a global route overflowed by 544,615. The spine is now 91.584 um wide (TS-16), where the
-  placed top routes globally with no vertical overflow, but after the tree and hold repair R31's
-  global route ran 50 iterations in two hours and left 184,410, most of it in the edge channels
-  near the pins (runs/top_routing.rst). The top's `signoff run`, flat timing, the IR sum of both
-  levels, gate-level MBIST of the top and the hand-off views therefore have not run.
-- The bank at commit 62863fa (R32) has not reached detailed routing or sign-off. Its first
-  attempt stopped at the incremental global route after hold repair (GRT-0116), and the flow now
-  reports that overflow and lets detailed routing judge it. That change has not yet been seen to
-  run, since the second attempt was still in hold repair.
-- The `rtl` check finds 5,700 registers of R27 whose next states differ from the RTL, and 927
-  RTL registers without a partner. The cause is not settled. The gate-level runs with planted
-  macro faults, which failed on R27 because the models missed the netlist's instance names, now
-  pass on R27's netlists.
+- Setup: the routed bank of R33 misses by 213.4 ps, on the choice of the next beat into B1 and on
+  the atomic loop, with no setup repair after routing. Commit cb9c0f3 gives the choice a cycle of
+  its own for the wide data (TS-17), and R36 on that RTL reaches the tree at -0.7 ps, but it has
+  not yet been routed or signed. The routed bank needs the setup and slew ECO, which is written
+  (flow/iowc_bank/eco.tcl) but not yet part of make. RTL freeze is therefore not declared, and CI
+  does not run coverage yet.
+- Hold misses of 4.2 ps on 20 input port paths of the bank, 3 clock buffers over the fanout limit,
+  clock slew at 263 register clock pins, IR drop in the bank at more than twice its share, the
+  bank's 56.5% utilization against 52%, and the top's size (TS-2).
+- Clock skew: the bank's clock skew is 92.4 ps routed against 80 ps, and the top's own registers
+  spread over 171.8 ps at R35's tree. The skew across the levels is not measured on routed
+  databases.
+- The top has not been routed to GDS. Its west and east pins now stand in the M6 bands, its cells
+  stay in the spine, and its vertical overflow is gone, but the global router rates each band at
+  about a third of its tracks and leaves 150,000 to 210,000 of overflow in M6 over the banks
+  (TS-18, runs/top_routing.rst). The flow keeps the router's pattern routes, which run each port
+  straight along its band, and R35's detailed routing was started on them. The top's
+  `signoff run`, flat timing, the IR sum of both levels, gate-level MBIST of the top and the
+  hand-off views therefore have not run.
+- The `rtl` check finds 6,839 registers of R33 whose next states differ from the RTL, and 355
+  RTL registers without a partner. The cause is not settled.
 
 CI took 45 minutes on a clean clone of commit eae69ee, against the aim of 20, mostly for the
 mutants of both levels, the top bench's Verilator build, and the bank's synthesis and placement.
