@@ -114,7 +114,12 @@ although they hold 90 tracks each. Why the router sees a third of the band's tra
 found. The bank's abstract leaves the bands free on M6, and no top strap runs in them. The top's
 route stage therefore keeps the router's pattern routes (no rip-up iteration), which run each
 port straight along its band row. With them, R35's global route left 149,501 of overflow in M6,
-its hold repair met hold at both corners, and detailed routing was started on its guides.
+its hold repair met hold at both corners, and detailed routing was started on its guides. Its
+first pass had reached 20% with 67,362 violations after 12 minutes and 26 GB, where R33's
+whole first pass ended with 32,176, so it was stopped to leave the memory to the bank's detailed
+routing. Where those violations lie was not read, since the router writes its report only at
+the end of a pass. The top needs a global route that sees the bands' real capacity before
+detailed routing is worth its time.
 
 =====  ===========================================  ==========  ===============
 Run    Change                                       Placement   Overflow, 1 it.

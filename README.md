@@ -69,7 +69,8 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   stay in the spine, and its vertical overflow is gone, but the global router rates each band at
   about a third of its tracks and leaves 150,000 to 210,000 of overflow in M6 over the banks
   (TS-18, runs/top_routing.rst). The flow keeps the router's pattern routes, which run each port
-  straight along its band, and R35's detailed routing was started on them. The top's
+  straight along its band, but R35's detailed routing on them had 67,362 violations at a fifth of
+  its first pass and was stopped. The top's
   `signoff run`, flat timing, the IR sum of both levels, gate-level MBIST of the top and the
   hand-off views therefore have not run.
 - The `rtl` check finds 6,839 registers of R33 whose next states differ from the RTL, and 355
