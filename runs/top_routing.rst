@@ -111,20 +111,23 @@ congestion report, 96% of the overflow lies over the west column, and the global
 routing cell in the middle of a band a capacity of 3, where 8 M6 tracks pass through its
 0.57 um height. About 56 pins share each band, so the bands overflow in the router's model
 although they hold 90 tracks each. Why the router sees a third of the band's tracks is not yet
-found. The bank's abstract leaves the bands free on M6, and no top strap runs in them. Two probes
-of the same tree read the router's M6 resources with a changed copy of the abstract:
+found. The bank's abstract leaves the bands free on M6, and no top strap runs in them. Three probes
+of the same tree read the router's M6 resources with a changed copy of the abstract or without
+the top's grid:
 
 ================================================  ====================
-Bank view                                         M6 resources
+Probe                                             M6 resources
 ================================================  ====================
 As written, bands free                            1,627,615
 No M6 obstruction                                 2,668,571
 No M6 obstruction and no M6 supply shapes         2,845,137
+As written, with the top's power grid left out    1,706,612
 ================================================  ====================
 
 At 8 tracks a routing cell, the die holds about 4.6 million, so even a bank with nothing on M6
-gives the router about half of its tracks. The reduction therefore does not come from the bands'
-obstructions alone, and its source is still to be found. The top's
+gives the router about half of its tracks, and the top's own grid takes little. The reduction
+therefore does not come from the bands' obstructions or the straps, and its source is still to
+be found. The top's
 route stage therefore keeps the router's pattern routes (no rip-up iteration), which run each
 port straight along its band row. With them, R35's global route left 149,501 of overflow in M6,
 its hold repair met hold at both corners, and detailed routing was started on its guides. Its
