@@ -44,8 +44,8 @@ What is closed: the specification, interface and review table in doc/, both Murp
 (`make model`, no error found), the reference model, the full RTL of both levels, a bench for each
 level, constraints for every mode, scan insertion, both levels through placement and clock tree
 on their designed floorplans, and the bank through detailed routing, fill and GDS
-(runs/bank_signoff.rst, runs/bank_issue_paths.rst). All runs of each bench pass on RTL, mutants
-pass at both levels, coverage passes at both levels (90% of lines and branches), the four-state
+(runs/bank_signoff.rst, runs/bank_issue_paths.rst). All runs of each bench pass on RTL, the bank's mutants
+pass, coverage passes at both levels (90% of lines and branches), the four-state
 reset check passes at both levels, and `signoff --early` passes at both levels. The bank of R33
 had a whole `signoff run`, in which 23 checks pass, among them DRC, LVS, equivalence, routing,
 crossings, structure, power, gate-level runs, parasitics, corners, constraints, macros and slew.
@@ -73,6 +73,10 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   its first pass and was stopped. The top's
   `signoff run`, flat timing, the IR sum of both levels, gate-level MBIST of the top and the
   hand-off views therefore have not run.
+- The top's mutants: on the RTL of commit cb9c0f3 the draw changed, and the top bench catches 13
+  of its 20 control mutants (65% against 70%). The survivors need bench cases for the MBIST
+  backgrounds, the owned reports of one bank, the replacement order, the tracker's tail and the
+  snoop take-over of a writeback.
 - The `rtl` check finds 6,839 registers of R33 whose next states differ from the RTL, and 355
   RTL registers without a partner. The cause is not settled.
 
