@@ -112,7 +112,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model and memory wrapper tests, the four-state reset check and the scan
-shift self-test, `signoff run --only lock,design,bench` at both levels with mutants at both levels,
+shift self-test, `signoff run --only lock,design,bench,mutants` at both levels,
 the bank flow through placement with its floorplan and scan check, and `signoff run --early` on
 the placed bank and on the synthesized top. Other targets:
 
