@@ -24,9 +24,9 @@ test-mem:
 	MEM_BUILD_DIR=$(abspath $(BUILD))/tests/mem tests/mem/run.sh
 
 # Sign-off groups that need only the sources
-# Mutants join a level's checks once its bench passes
-BANK_FUNCTION_CHECKS ?= lock,design,bench,mutants
-TOP_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Mutants join a level's checks once its bench passes, and coverage from the RTL freeze on
+BANK_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+TOP_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function-bank:
 	$(SIGNOFF) run signoff/iowc_bank.toml -j $(JOBS) --only $(BANK_FUNCTION_CHECKS) --out $(BUILD)/signoff/iowc_bank-function

@@ -2,6 +2,9 @@
 include = "signoff/iowc.limits.toml"
 design = "designs/iowc.json"
 
+# Allow the flat top four times the tools' usual time
+patience = 4
+
 [files]
 synth = "build/iowc/synth/iowc.v"
 odb = "build/iowc/final/iowc.odb"

@@ -52,6 +52,11 @@ equivalence, routing, crossings, structure, power, gate-level runs, parasitics, 
 constraints and macros. Its scan shift simulation passes on all eight chains of the final netlist.
 The top's global route now has no overflow (TS-18, runs/top_routing.rst).
 
+The RTL is frozen at commit cb9c0f3. The misses that remain in both levels come from the clock
+tree, routing and power grid, not from the RTL, so they are worked in the flow. Any later RTL
+change must name its reason (a report, a review finding or a failing test), and CI runs coverage
+at both levels from the freeze on.
+
 What is open, each listed in `signoff/pending` with its figure or cause:
 
 - Setup and hold in the bank: R37 misses setup by 201.8 ps and hold by 95.8 ps. The global router
@@ -61,7 +66,7 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   (`make iowc_bank-eco`) repairs it on the extracted wires (-95.8 to -54.0 ps on R37, the rest on
   scan paths across the channel) and then routes the whole bank again, but that route has not yet
   run, so the default flow fills the detailed route. Setup repair after the tree made no pass in
-  the time given. RTL freeze is therefore not declared, and CI does not run coverage yet.
+  the time given.
 - Signal slew at 69 pins in the bank, one clock buffer over the fanout limit, clock slew at 435
   register clock pins, one port register 102.9 ps from the others, IR drop in the bank at two to
   three times its share, the bank's 55.07% utilization against 52%, and the top's size (TS-2).
@@ -113,7 +118,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model and memory wrapper tests, the four-state reset check and the scan
-shift self-test, `signoff run --only lock,design,bench,mutants` at both levels,
+shift self-test, `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the bank flow through placement with its floorplan and scan check, and `signoff run --early` on
 the placed bank and on the synthesized top. Other targets:
 
