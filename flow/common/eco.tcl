@@ -14,7 +14,7 @@ apply_dont_use
 # Without its own routes, the router's callbacks crash on the first cell that repair changes.
 file mkdir $out_dir/eco
 set_routing_resources
-global_route -guide_file $out_dir/eco/route.guide -congestion_iterations $route_congestion_iterations -allow_congestion
+global_route -guide_file $out_dir/eco/route.guide -congestion_iterations $route_congestion_iterations -allow_congestion -resistance_aware
 
 # Extract the routed wires
 # Nets that repair changes are estimated from their placement until they are routed again.

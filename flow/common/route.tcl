@@ -13,8 +13,10 @@ apply_dont_use
 # Route signals from M2 and clocks from M4 up to the level's top layer
 set_routing_resources
 # Overflow left after the iterations is reported, and detailed routing shows what it costs
+# Resistance-aware mode also puts clock nets first in every rip-up order. Without it the router took the bank's
+# channel clocks around the north memories, up to 29 fF more a net (runs/bank_clock_detours.rst).
 global_route -guide_file $out_dir/route.guide -congestion_iterations $route_congestion_iterations -allow_congestion \
-  -congestion_report_file $out_dir/reports/congestion.rpt -verbose
+  -resistance_aware -congestion_report_file $out_dir/reports/congestion.rpt -verbose
 write_db $out_dir/grouted.odb
 estimate_parasitics -global_routing
 report_stage grouted
