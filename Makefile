@@ -54,7 +54,7 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift-iowc_bank"; \
 	$(MAKE) --no-print-directory $(FINAL_ABSTRACT) iowc-gds || failed="$$failed iowc-gds"; \
 	$(SIGNOFF) run signoff/iowc.toml -j $(JOBS) || failed="$$failed signoff-iowc"; \
-	$(MAKE) --no-print-directory scan-shift SCAN_TOP=iowc SCAN_NETLIST=$(TOP)/final/iowc.v SCAN_DEF=$(TOP)/final/iowc.scandef \
+	$(MAKE) --no-print-directory scan-shift SCAN_TOP=iowc SCAN_CLOCK=scan_clk SCAN_NETLIST=$(TOP)/final/iowc.v SCAN_DEF=$(TOP)/final/iowc.scandef \
 		SCAN_BLOCKS=iowc_bank=$(BANK)/final/iowc_bank.v:$(BANK)/final/iowc_bank.scandef || failed="$$failed scan-shift-iowc"; \
 	$(MAKE) --no-print-directory $(FINAL_ABSTRACT) checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \

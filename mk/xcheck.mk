@@ -48,6 +48,7 @@ xcheck-top:
 SCAN_NETLIST ?= $(BUILD)/iowc_bank/final/iowc_bank.v
 SCAN_DEF ?= $(BUILD)/iowc_bank/final/iowc_bank.scandef
 SCAN_TOP ?= iowc_bank
+SCAN_CLOCK ?= clk
 SCAN_DIR ?= $(BUILD)/scan_shift/$(SCAN_TOP)
 SCAN_SIMULATOR ?= icarus
 SCAN_JOBS ?= 2
@@ -56,7 +57,7 @@ SCAN_BLOCKS ?=
 
 scan-shift:
 	@command -v $(PYTHON) > /dev/null || { echo "scan: $(PYTHON) not found"; echo "SCAN FAIL"; exit 1; }
-	@$(PYTHON) tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --scandef $(SCAN_DEF) --top $(SCAN_TOP) \
+	@$(PYTHON) tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --scandef $(SCAN_DEF) --top $(SCAN_TOP) --clock $(SCAN_CLOCK) \
 		--simulator $(SCAN_SIMULATOR) --jobs $(SCAN_JOBS) --iverilog $(IVERILOG) --vvp $(VVP) \
 		--models $(STDCELL_MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v $(MACRO_MODELS) \
 		$(addprefix --block ,$(SCAN_BLOCKS)) --out $(SCAN_DIR)

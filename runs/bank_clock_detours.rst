@@ -91,3 +91,40 @@ Utilization                    56.5%                            55.07%
 DRC, LVS, routing              pass                             pass
 Power                          57.0 mW                          55.9 mW
 =============================  ===============================  ===============================
+
+Clock nets first (R39)
+----------------------
+
+OpenROAD's global router sorts its nets for every rip-up pass by pin order, and in its
+resistance-aware mode it puts clock nets ahead of all others in that order. Two other ways of
+routing the clocks first were tried on R36's tree and given up. A route of the clock nets alone
+(``set_nets_to_route``) is cleared by the next ``global_route``, which starts from an empty
+grid, and the incremental mode reroutes only nets that a cell move has marked, and crashed on a
+net that the first route had left out (a segmentation fault in ``GlobalRouter::addDirtyNet``).
+Blockages under the clock wires, with the signals routed in a second pass, kept the clocks
+short, but that pass routed the nets of the later repair without the other nets' usage.
+
+The route stage now gives ``-resistance_aware`` to its first ``global_route`` (and the ECO to
+its own). R39 ran that stage on R36's tree, the same database as R37, from the worktree of
+commit c89a055::
+
+   measure: clknet_4_10_0_clk wire 13.31 fF
+   measure: clknet_6_10__leaf_clk wire 16.18 fF
+   measure: clknet_6_8__leaf_clk wire 13.57 fF
+   measure: u_data1.u_macro/clk arrives 370.7 ps      (529.6 ps without the option)
+
+=============================  =====================  =====================
+After the route stage          Without it (R37)       R39
+=============================  =====================  =====================
+Three clock nets               41.5, 34.2, 28.8 fF    13.3, 16.2, 13.6 fF
+Setup at SS                    -182.0 ps              -46.1 ps, 3.6 ns TNS
+Hold at FF                     -106.8 ps              -1.3 ps
+Clock skew                     260.0 ps               130.9 ps
+Overflow                       0                      0
+Wire length                    796,632 um             792,953 um
+Route stage time, 4 threads    6 min                  7 min
+=============================  =====================  =====================
+
+More of the wire goes to M5 and M6 (88.0 against 76.4 mm on M5), and the router puts about 4%
+more vias. The skew that is left (130.9 ps, against 129.3 ps with placement wires) is the tree's
+own, and it is measured here from global routes only.

@@ -218,10 +218,28 @@ inserted 12 buffers and stopped at -28.0 ps at FF on scan inputs (RSZ-0064).
 
 Detailed routing of R38 at 6 threads ended its first pass with 49,865 violations after 46
 minutes, at a peak of 35 GB. A first attempt at 8 threads beside a sign-off run was stopped by
-the kernel for memory at 40% of its first pass. The counts after each pass were::
+the kernel for memory at 40% of its first pass, and the second, at 6 threads, ended with the
+session after its 14th pass. The third ran alone at 8 threads from the same database and gave
+the same count after every pass as the second, in 2 h 42 min with a peak of 38.3 GB::
 
-   49865 16471 15888 3152 1297 936 672 536 454 333 253 151 94 52
+   49865 16471 15888 3152 1297 936 672 536 454 333 253 151 94 52 48 32 20 19 5 4 4 2 2 2 2 2 2
+   1 1 1 1 1 0
+   [INFO ANT-0002] Found 0 net violations.
+   Total wire length = 1583482 um.
+   Total number of vias = 1127507.
 
-The 14th pass ended 3 h 4 min after the stage started, and the route was still running when this
-record was written, so the top has no routed database, GDS or sign-off run yet. The DRC column of
-R38 in runs/index.rst is the count after the 14th pass.
+Fill and the final stage's extraction then took 2 minutes and the GDS 26 seconds. With the
+extracted wires read back at both corners, the final stage reads at SS::
+
+   -341.4     1  0   1  scan_in[*] -> u_ahb_slave.hrdata[*]
+   -146.4     8  3   7  cpl0_ready -> g_completion[*].u_port.tag[*]
+   -140.1   256  3   7  cpl0_ready -> g_completion[*].u_port.data[*]
+   -122.8     2  5   7  req0_first -> u_request0.u_buffer.count[*]
+    -63.5   126  3   7  cpl1_ready -> g_completion[*].u_port.data[*]
+    -63.0     1  2   8  u_request0.ready -> req0_ready
+
+The west port paths lost about 90 ps from global to detailed routing. Each of them crosses a
+bank column in an M6 band, which holds no buffer, so its wire delay grows with the band's
+routed length and coupling. Hold reads -16.0 ps at SS and -13.6 ps at FF. The worst at FF is a
+scan shift path between two register buffers of the bank interfaces, which the flow times with
+``scan_en`` free.

@@ -68,7 +68,7 @@ reason = "AHB request and acknowledge of the four-phase handshake, and the MBIST
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.core_write_data*", "u_ahb_slave.core_index", "u_ahb_slave.core_write"]
-to = ["u_core_registers.counter", "u_core_registers.read_data", "u_core_registers.read_unique"]
+to = ["u_core_registers.counter_low", "u_core_registers.counter_high", "u_core_registers.read_data", "u_core_registers.read_unique"]
 reason = "the AHB slave holds the access until the core acknowledges it"
 
 [[crossing]]
@@ -116,6 +116,22 @@ reason = "the flow swaps the flops for scan flops before placement and stitches 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each holds a chain's data for half a cycle where the chain enters or leaves a bank or changes clock tree"
+
+# AHB inputs that the register slave does not read
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]",
+  "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]",
+  "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]",
+  "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]",
+  "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]",
+  "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
+  "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
+  "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+  "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"
+]
+reason = "the slave decodes a 4 KiB window that hsel selects, tells a transfer from IDLE and BUSY by htrans[1] alone, and keeps one writable bit (read_unique, bit 0 of its control register), since a write of any value clears a counter"
 
 # Bank views at the top, written by make iowc_bank-abstract (from the routed bank for make signoff)
 [[macro]]

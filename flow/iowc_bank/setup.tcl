@@ -46,6 +46,6 @@ set pin_order {
 }
 
 # Leave hold repair to the ECO on the extracted wires (make iowc_bank-eco), not global route
-# At global route the router's detours of three clock nets into the west channel clock the north
-# memories up to 145 ps late, and hold repair there took an hour on R33 and had not ended after two on R36.
+# Hold repair there took an hour on R33 and had not ended after two on R36. With the clock nets routed
+# first, global route reads -1.3 ps of hold at FF (R39).
 set route_hold_repair 0

@@ -8,7 +8,7 @@ atomics (fetch-add, swap and compare-and-swap up to 128 bits). It is built in AS
 top level, `iowc`, with the ports, ordering queues, crossbars, fabric port, AHB-Lite registers,
 TAP and MBIST control.
 
-![Placed top with its four banks, R35](runs/figures/iowc_placed.png)
+![Routed top with its four banks, R38](runs/figures/iowc_routed.png)
 
 The design is not signed off. The table gives each target against its present figure and the run
 that measured it (runs/index.rst). The bank's R27 ran on the RTL of commit 8ddf390, R32 and R33 on
