@@ -173,8 +173,19 @@ TS-18  The global router rates an M6 band over a bank at about a third of its   
        banks block, and overflow stays between 150,000 and 210,000.                           0.8 of its pitch (VIA67 on M6). The top's floorplan marks
                                                                                               every other default via, so M6 has none, and the top's
                                                                                               global route runs its rip-up passes again.
-TS-19  Three clock nets into the bank's west channel are routed around the north    medium    Open. The bank repairs hold in the ECO on extracted wires,   bank global route (R37)
-       memories at global route (41.5 fF where a route of the clock nets alone                after detailed routing, instead of at global route.
-       takes 13.6 fF), so the north memories are clocked up to 145 ps late and
-       miss hold on their data inputs by up to 106.8 ps at FF.
+TS-19  Three clock nets into the bank's west channel are routed around the north    medium    Fixed. The route stage gives the global router its           bank global route and
+       memories at global route (41.5 fF where a route of the clock nets alone                resistance-aware order, which routes clock nets ahead of     sign-off (R39)
+       takes 13.6 fF), so the north memories are clocked up to 145 ps late and                all others in every pass. The three nets take 13.3, 16.2
+       miss hold on their data inputs by up to 106.8 ps at FF.                                and 13.6 fF, and the routed bank misses hold by 0.3 ps.
+TS-20  The top's static IR drop at workload power reaches 9.2% on VDD and 9.9%      high      Open. The M7 to M9 grid must be made denser or wider, or     top sign-off (R38)
+       on VSS against a share of 2.0%, and a quarter of the die's nodes are over              the bump sources brought closer, and the top routed again.
+       that share, in the banks and in the spine alike.
+TS-21  In ``shift`` and ``capture`` the top's ``clk`` and ``fclk`` trees both       high      Open. The top's tree must balance the two trees against      top sign-off (R38)
+       carry ``scan_clk`` but were balanced only within themselves, so paths                  each other in the test modes, and chain 0 must start on a
+       between them miss hold by up to 547.6 ps. Chain 0 also starts on an                    ``clk`` register.
+       ``fclk`` register, whose scan input is timed against the crossing's
+       maximum delay in ``func`` (-363.9 ps).
+TS-22  One tie cell drives many pins across the top: a single TIEHIx1 holds the     medium    Open. The top's placement stage now gives each tie pin a     top sign-off (R38)
+       core reset synchronizer's set pins and every write-mask bit of a fabric                tie cell of its own (``repair_tie_fanout``), which has not
+       receive buffer, with a slew of 23.7 ns at SS.                                          yet run.
 =====  ===========================================================================  ========  ===========================================================  ===========================

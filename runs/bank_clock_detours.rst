@@ -128,3 +128,39 @@ Route stage time, 4 threads    6 min                  7 min
 More of the wire goes to M5 and M6 (88.0 against 76.4 mm on M5), and the router puts about 4%
 more vias. The skew that is left (130.9 ps, against 129.3 ps with placement wires) is the tree's
 own, and it is measured here from global routes only.
+
+Detailed routing took 58 min at 6 threads and ended with no violation after 12 passes (29,594
+after the first) and no antenna. Fill, GDS and ``signoff run`` followed, with the function group
+left out, since it passed in CI on the same RTL::
+
+   SIGNOFF FAIL iowc_bank (not signed off): 19 passed; failed: clocks, goals; open: rtl, ir,
+   slack, electrical
+   fail setup/func/SS: -0.090481 ns, u_control.beat4[62]$_DFF_P_/QN to
+   u_data.u_atomic.result[125]$_DFF_P_/D; 128 of 31905 endpoints miss, by 6.874 ns in all
+   fail hold/func/FF: -0.000316 ns, ... to u_tracker.g_entry[1].g_slot[1].be_value[5]$_DFF_P_/SI
+
+The ``goals`` check fails only because the bench, which prints the goals' figures, was left out
+of the run. The setup miss that is left is a logic path and not a clock one. The beat register's
+bits fan out to the atomic unit of every column through a tree of five buffers (about 330 ps)
+ahead of the unit's own logic, 17 levels in all, and setup is not repaired after the tree.
+
+=============================  ===============================  ===============================
+Check                          R37                              R39
+=============================  ===============================  ===============================
+Setup at SS                    -201.8 ps, 231 endpoints         -90.5 ps, 128 endpoints
+Setup TNS                      -20.2 ns                         -6.9 ns
+Hold at FF                     -95.8 ps, 383 endpoints          -0.3 ps, 1 endpoint
+Clock skew, sign-off           150.8 ps                         67.3 ps
+Clock skew, final stage        245.8 ps                         127.7 ps
+Port skew                      102.9 ps (fail)                  24.6 ps (pass)
+Slew at SS                     69 pins, worst 470.4 ps          34 pins, worst 319.7 ps
+Clock slew at TT               435 pins, worst 105.4 ps         367 pins, worst 101.2 ps
+IR drop, VDD and VSS           0.84% and 1.20%                  0.70% and 0.95%
+Utilization                    55.07%                           55.06%
+DRC, LVS, routing              pass                             pass
+Power                          55.9 mW                          55.8 mW
+=============================  ===============================  ===============================
+
+The ECO's full route of every net again, and the scan shift simulation of R39's final netlist,
+are given in runs/index.rst when they have run. R39 still routes R36's tree, whose clock
+buffer ``clkbuf_6_6__f_clk`` drives 34 pins against 24.

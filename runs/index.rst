@@ -45,7 +45,8 @@ R34  top, band pins                  placement  -286.2 ps  -18,250 ps   -48.1 ps
 R35  top R34, no rows below banks    tree       -119.0 ps  -26,405 ps   -68.5 ps      209,871   not run  57,433 cells, 9,982 hold buffers
 R36  bank at commit cb9c0f3          tree       -0.7 ps    -1.0 ps      +9.6 ps       not run   not run  76,282 cells
 R37  bank R36, routed, signed        sign-off   -201.8 ps  -20,175 ps   -95.8 ps      0         0        55.07%, 23 of 34 checks pass
-R38  top, default vias marked        global     -369.9 ps  -2,907 ps    -28.0 ps      0         52       57,433 cells, 12 hold buffers
+R38  top, default vias marked        sign-off   -363.9 ps  -35,710 ps   -13.6 ps      0         0        52,875 cells, 10 of 15 checks pass
+R39  bank R36, clock nets first      sign-off   -90.5 ps   -6,874 ps    -0.3 ps       0         0        55.06%, 19 of 26 checks pass
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the
@@ -64,8 +65,13 @@ R35's overflow is from a one-iteration global route of its tree. R36 ran the RTL
 by make through the tree. R37 took R36's tree on through routing with no hold repair, fill, GDS
 and a whole ``signoff run``, and R38 ran the top's stages again from R35's netlist on R27's
 routed views, with the default vias marked; both ran the stages one by one from the flow's
-scripts of the commit that records them. From R19 on, the stages after placement ran one by one from the flow's
-scripts, each from the database of the run before it. Hold figures at the tree and at global
+scripts of the commit that records them. R38's detailed route ended with no violation on a
+third attempt, and its sign-off run left out DRC and the function group, which passed in CI on
+the same RTL (runs/top_signoff.rst). R39 took R36's tree again through the route stage with the
+clock nets routed first, then detailed routing, fill, GDS and a sign-off run with the same
+groups left out, from the worktree of commit c89a055 (runs/bank_clock_detours.rst). From R19
+on, the stages after placement ran one by one from the flow's scripts, each from the database of
+the run before it. Hold figures at the tree and at global
 route are after that stage's hold repair. Records:
 
 .. toctree::
@@ -81,3 +87,4 @@ route are after that stage's hold repair. Records:
    bank_issue_paths
    top_routing
    bank_clock_detours
+   top_signoff

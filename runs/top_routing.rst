@@ -212,7 +212,8 @@ After slew repair (229 buffers) and hold repair, the route stage read at SS::
 The first path is a scan input into the first register of its chain, which is clocked by
 ``fclk``. The flow leaves ``scan_en`` free, so this shift path is timed under the functional
 maximum delay between ``clk`` and ``fclk``, with the input budget counted from the core tree's
-arrival; sign-off's functional modes hold ``scan_en`` at 0 and do not time it. The others are
+arrival. Sign-off times it too, since holding ``scan_en`` at 0 leaves the scan flop's setup check
+on its scan input in place (-363.9 ps in R38's sign-off run, runs/top_signoff.rst). The others are
 the completion port inputs that R35's tree already showed. Hold repair found 1,759 endpoints,
 inserted 12 buffers and stopped at -28.0 ps at FF on scan inputs (RSZ-0064).
 

@@ -115,6 +115,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "placement: $edge_buffers west and east ports have their buffers at the spine"
 
+# Give each tie pin a tie cell of its own beside it
+# Synthesis leaves one tie cell for many pins, and R38's single TIEHIx1 held the core reset synchronizer's
+# set pins and every write-mask bit of a fabric receive buffer, with 23.7 ns of slew at SS.
+repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+
 # Repair slew, load and fanout
 repair_design
 

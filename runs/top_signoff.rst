@@ -1,0 +1,110 @@
+First sign-off run of the routed top
+====================================
+
+R38 is the top's RTL of commit 2e86b2c, placed and routed on the views of R27's routed bank
+(runs/top_routing.rst). Its detailed route ended with no violation and no antenna, and fill, the
+final stage and the GDS followed. ``signoff run`` then ran on it from the flow's files of commit
+b82df7c, with every check but the function group and DRC::
+
+   signoff run signoff/iowc.toml -j 4 --only lock,design,gatesim,size,equiv,rtl,structure,
+      crossings,placement,macros,grid,routing,power,ir,lvs,corners,parasitics,slack,clocks,
+      electrical,sdc,constrained,exceptions,levels,goals
+
+The function group (bench, coverage and mutants) passed on the same RTL in the CI run of commit
+ebc43f0. DRC was left out because it cuts the top into 375 windows, and a first run that had it
+was stopped by the kernel for memory beside the bank's detailed route, at 8 of them. The first
+run also showed two faults of the configuration, both mended before this one. Fifty-two AHB
+inputs that the slave does not read (address bits above its 4 KiB window, ``htrans[0]`` and
+write data above the one writable bit) were not listed, and the crossing entry from the AHB
+slave named a register ``counter`` where the RTL has ``counter_low`` and ``counter_high``.
+
+Results
+-------
+
+=============  ==========================================================================
+Check          Result
+=============  ==========================================================================
+lock, design   pass
+placement      pass
+grid           pass
+structure      pass, with the 52 unread inputs and 65 latches listed
+crossings      pass, 13 items
+lvs            pass; the banks are traced to their pins and not checked inside
+gatesim        pass, 24 of 24 runs, the banks as RTL; the MBIST run through the TAP ends
+               after 13,321 cycles on the final netlist
+routing        pass
+macros         pass
+power          pass
+corners        pass
+parasitics     pass
+size           open, 52,875 cells against 48,000 (TS-2)
+equiv, rtl     fail, 32 of 2,468 macro inputs differ (each bank's ``scan_in``)
+slack          fail, 60 of 90 items
+electrical     fail, 0 of 37 items
+ir             fail, 9.19% on VDD and 9.94% on VSS against 2%
+=============  ==========================================================================
+
+Timing
+------
+
+The worst setup path in ``func`` and ``mbist`` is the scan path that the flow's own reports
+showed (runs/top_routing.rst)::
+
+   fail setup/func/SS: -0.36387 ns, scan_in[0] to u_ahb_slave.hrdata[27]$_SDFFE_PN0P_/SI;
+   499 of 32445 endpoints miss, by 35.71 ns in all
+
+Holding ``scan_en`` at 0 does not remove the setup check of a scan flop's scan input, so the
+input budget of ``scan_in[0]``, counted on ``clk``, meets the maximum delay between ``clk`` and
+``fclk`` at the first register of chain 0, which is clocked by ``fclk``. A chain that starts on
+a ``clk`` register would remove it. The 498 other endpoints are the west port paths, worst
+``cpl0_ready`` into ``g_completion[0].u_port.tag[4]`` at -168.8 ps, and one output,
+``req0_ready`` at -40.5 ps.
+
+Hold misses by 13.6 ps at FF on 76 endpoints in ``func``, on scan inputs between the bank
+interfaces' response buffers. In ``shift`` and ``capture`` the ``clk`` and ``fclk`` trees both
+carry ``scan_clk``, and the paths from the AHB slave into the core's synchronizers
+miss hold by up to 547.6 ps (185 endpoints at SS), since the two trees were balanced only
+against their own registers::
+
+   fail hold/shift/SS: -0.54756 ns, u_ahb_slave.core_request$_SDFFE_PN0P_/QN to
+   u_core_registers.u_sync.stage1$_DFF_P_/D; 185 of 32436 endpoints miss, by 63.05 ns in all
+   fail output_hold/shift/SS: -0.48258 ns, u_ahb_slave.hrdata[15]$_SDFFE_PN0P_/QN to ahb_hrdata[15]
+   fail removal/shift/SS: -0.06065 ns, tap_trst_n to u_tap_reset_sync.stage2$_DFF_PN0_/RESETN
+
+Electrical
+----------
+
+The worst slews are on tie nets. One TIEHIx1 holds the set pins of the core's reset synchronizer
+and every write-mask bit of the fabric receive buffer ``u_fab_rxd0`` (23.7 ns at SS), and other
+tie cells hold the write masks of the other memories (15.3 ns at ``u_ordq1``). In all, 2,491
+pins are over 250 ps. The top's placement stage now gives each tie pin a
+tie cell of its own, which has not yet run. Two clock buffers exceed the fanout of 24
+(``clkbuf_leaf_628_core_clock_regs`` with 49 and ``clkbuf_2_2__f_tck`` with 26), and one gate
+and one scan output gate are over their capacitance limits.
+
+Static IR drop
+--------------
+
+With the supplies at the 128 and 124 bump points of ``[power]`` and each bank at the power of
+its own workload run, the drop reaches 64.3 mV (9.19%) on VDD and 69.6 mV (9.94%) on VSS, worst
+at the fabric receive buffers (``u_fab_rxd0`` to ``u_fab_rxd2``) at x = 277 um. A quarter of
+the analysed nodes, in the banks and the spine alike, are below the 2% share, so the top's
+M7 to M9 grid is too weak for the whole die and not only near the memories. The design review
+had estimated about 2%.
+
+Scan shift
+----------
+
+The scan shift simulation of the final top netlist, with R27's bank netlist on its chains,
+passes on all 32 chains (2,398 to 2,401 cells each, 2,465 shift cycles in Icarus)::
+
+   chain 31 length 2400 PASS (chain31, scan_in[31] to scan_out[31], 2400 inverting, expected not inverted)
+   SCAN PASS
+
+A first run shifted on ``clk``, which the clock multiplexers do not pass in test mode, so every
+output stayed unknown. ``make signoff`` now gives the top's run ``SCAN_CLOCK=scan_clk``.
+
+Not run
+-------
+
+DRC of the top's GDS and the project's IR sum check did not run.

@@ -11,83 +11,75 @@ TAP and MBIST control.
 ![Routed top with its four banks, R38](runs/figures/iowc_routed.png)
 
 The design is not signed off. The table gives each target against its present figure and the run
-that measured it (runs/index.rst). The bank's R27 ran on the RTL of commit 8ddf390, R32 and R33 on
-that of commit 62863fa, and R36 and R37 on that of commit cb9c0f3. The top's R31 ran on the top
-RTL of commit 90d047f, and R35 and R38 on that of commit 2e86b2c, all on the views of R27's
-routed bank. The bench figures are from both benches on commit c1c1daf. Timing is at SS with OCV
-and uncertainty, hold at FF.
+that measured it (runs/index.rst). The bank's R36, R37 and R39 ran on the RTL of commit cb9c0f3,
+R39 with the flow of commit c89a055. The top's R35 and R38 ran on the top RTL of commit 2e86b2c
+(the same as at the freeze), on the views of R27's routed bank (RTL of commit 8ddf390). The bench
+figures are from both benches on commit c1c1daf. Timing is at SS with OCV and uncertainty, hold
+at FF.
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| Core clock, bank, after the tree | WNS 0 | -0.7 ps, 2 endpoints, estimated wires | R36, tree |
-| Core clock, bank, routed | WNS 0 | -201.8 ps in `func` and `mbist`, 231 endpoints, with no setup repair after the tree | R37, `signoff run` |
-| Hold, bank, routed | 0 ps | -95.8 ps at FF on 383 endpoints, with no hold repair after the tree | R37, `signoff run` |
-| Core clock, top, placed | WNS no worse than -62 ps | -26.6 ps, all on ports | R35, R38, placement |
-| Core clock, top, global route | WNS 0 | -56.3 ps on `cpl0_ready` into the completion port registers, after a -369.9 ps shift path that sign-off's functional modes do not time; no overflow | R38, route stage |
-| Clock skew | 80 ps in a bank, 100 ps across levels | bank 245.8 ps routed (78.5 ps at R36's tree); the top's registers 171.8 ps at its tree; across the levels not measured on routed databases | R37, R36, R38 |
+| Core clock, bank, routed | WNS 0 | -90.5 ps in `func` and `mbist`, 128 endpoints, all from the beat register into the atomic result, with no setup repair after the tree | R39, `signoff run` |
+| Hold, bank, routed | 0 ps | -0.3 ps at FF on one scan input, with no hold repair after the tree | R39, `signoff run` |
+| Core clock, top, routed | WNS 0 | -363.9 ps on the scan input of chain 0 (TS-21), -168.8 ps on the west port inputs, 499 endpoints | R38, `signoff run` |
+| Hold, top, routed | 0 ps | -13.6 ps at FF in `func`; -547.6 ps in `shift` and `capture` between the core and fabric clock trees (TS-21) | R38, `signoff run` |
+| Clock skew | 80 ps in a bank, 100 ps across levels | bank 67.3 ps by sign-off's measure, 127.7 ps by the final stage's report_clock_skew; FLATSKEW | R39, R38 |
 | SLVT share | at most 28% of cells | bank 16.5%, top 13.8% at synthesis | R27, R35 |
-| Bank utilization | 52% routed | 55.07% routed and filled | R37 |
+| Bank utilization | 52% routed | 55.06% routed and filled | R39 |
 | Top channels | at most 12 um | 5.184 um west and east, 8.64 um south | flow/iowc/setup.tcl |
-| Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.84% on VDD, 1.20% on VSS at 55.9 mW; top not measured | R37, `signoff run` |
-| DRC and LVS | clean | bank clean; top in detailed routing, 52 violations after its 14th pass | R37; R38 |
-| Scan | 32 chains within 5% | 32 chains of 1,939 or 1,940 bank flops and 459 to 462 top flops; shift simulation passes on R37's final bank netlist | R37, R35 |
-| MBIST, all 26 macros | under 20,000 cycles | 13,321 cycles through the TAP on RTL | top bench `mbist` |
+| Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.70% on VDD, 0.95% on VSS at 55.8 mW; top 9.19% and 9.94% (TS-20) | R39, R38, `signoff run` |
+| DRC and LVS | clean | bank clean; top routed with no router violation and LVS passes, its DRC deck not yet run | R39, R38 |
+| Scan | 32 chains within 5% | 32 chains of 2,398 to 2,401 cells; shift simulation passes on every chain of R38's final top netlist and BANKSCAN | R38, R39 |
+| MBIST, all 26 macros | under 20,000 cycles | 13,321 cycles through the TAP, on RTL and on R38's final top netlist with the banks as RTL (`gatesim`, 24 of 24 runs) | top bench `mbist`, R38 |
 | Bank line-write rate | at least 0.95 beats per cycle | 1.000 | bank bench `workload` |
 | Inbound write rate | at least 60 of 64 bytes per cycle | 64.00 (random lines 48.07, plan about 56) | top bench `workload`, `random` |
 | Atomic latency | at most 14 cycles | 11 | top bench `atomic` |
 | Bank cells | about 24,000 planned | 76,282 synthesized | R36 |
-| Top cells | about 16,000 planned, 48,000 allowed | 57,433 synthesized | R35 |
+| Top cells | about 16,000 planned, 48,000 allowed | 57,433 synthesized, 52,875 by sign-off's count | R35, R38 |
 
 ## Status
 
 What is closed: the specification, interface and review table in doc/, both Murphi models
 (`make model`, no error found), the reference model, the full RTL of both levels, a bench for each
-level, constraints for every mode, scan insertion, both levels through placement and clock tree
-on their designed floorplans, and the bank through detailed routing, fill and GDS
-(runs/bank_clock_detours.rst). All runs of each bench pass on RTL, the mutants of both levels
+level, constraints for every mode, scan insertion, and both levels through placement, clock tree,
+detailed routing, fill and GDS. All runs of each bench pass on RTL, the mutants of both levels
 pass (the top's control mutants 17 of 20), coverage passes at both levels (90% of lines and
 branches), the four-state reset check passes at both levels, and `signoff --early` passes at both
-levels. The bank of R37 had a whole `signoff run`, in which 23 checks pass, among them DRC, LVS,
-equivalence, routing, crossings, structure, power, gate-level runs, parasitics, corners,
-constraints and macros. Its scan shift simulation passes on all eight chains of the final netlist.
-The top's global route now has no overflow (TS-18, runs/top_routing.rst).
+levels. The bank of R39 passes 19 checks of `signoff run`, among them DRC, LVS, equivalence,
+routing, crossings, structure, power, gate-level runs, parasitics and corners
+(runs/bank_clock_detours.rst). The top of R38 had its first `signoff run`: placement, grid,
+structure, crossings, LVS, routing, macros, power, corners and parasitics pass
+(runs/top_signoff.rst), and its scan shift simulation passes on all 32 chains.
 
 The RTL is frozen at commit cb9c0f3. The misses that remain in both levels come from the clock
-tree, routing and power grid, not from the RTL, so they are worked in the flow. Any later RTL
-change must name its reason (a report, a review finding or a failing test), and CI runs coverage
-at both levels from the freeze on.
+tree, routing, scan order and power grid, not from the RTL, so they are worked in the flow. Any
+later RTL change must name its reason (a report, a review finding or a failing test), and CI runs
+coverage at both levels from the freeze on.
 
 What is open, each listed in `signoff/pending` with its figure or cause:
 
-- Setup and hold in the bank: R37 misses setup by 201.8 ps and hold by 95.8 ps. The global router
-  takes three clock nets into the channel between the memory columns around the north memories,
-  so the channel's registers and the north memories are clocked up to 167 ps late (TS-19). Hold
-  is no longer repaired at global route, where it ran for hours. The ECO stage
-  (`make iowc_bank-eco`) repairs it on the extracted wires (-95.8 to -54.0 ps on R37, the rest on
-  scan paths across the channel) and then routes the whole bank again, but that route has not yet
-  run, so the default flow fills the detailed route. Setup repair after the tree made no pass in
-  the time given.
-- Signal slew at 69 pins in the bank, one clock buffer over the fanout limit, clock slew at 435
-  register clock pins, one port register 102.9 ps from the others, IR drop in the bank at two to
-  three times its share, the bank's 55.07% utilization against 52%, and the top's size (TS-2).
-- Clock skew: the bank's clock skew is 245.8 ps routed against 80 ps, from the same detours, and
-  the top's own registers spread over 171.8 ps at its tree. The skew across the levels is not
-  measured on routed databases.
-- The top is not yet routed to GDS. With the default vias marked, its global route has no
-  overflow (R38), and its detailed routing went from 49,865 violations after its first pass to
-  52 after its 14th, in 3 hours at 33 GB; it was still running when these figures were written.
-  The top's `signoff run`, flat timing, the IR sum of both levels, gate-level MBIST of the top
-  and the hand-off views have not run. The top's hold after its route stage is -28.0 ps at FF on
-  scan inputs.
+- Bank: setup misses by 90.5 ps on the path from the beat register through a five-buffer fanout
+  tree into the atomic result, and setup is not repaired after the tree. Routing the clock nets
+  first (TS-19, R39) took the miss from 201.8 ps and hold from -95.8 ps to -0.3 ps. Signal slew at
+  34 pins, one clock buffer over the fanout limit, clock slew at 367 register clock pins, IR drop
+  at about twice its share, 55.06% utilization against 52%, and the `rtl` check's 6,867 registers
+  whose next states differ (cause not settled) remain.
+- Top: the scan input of chain 0 lands on a fabric-clock register and the clock trees are not
+  balanced against each other in the test modes (TS-21); the west port inputs miss by up to
+  168.8 ps across the bank columns; one tie cell drives pins across the die (TS-22, the fix is in
+  the placement stage and has not yet run); static IR drop is 9.19% and 9.94% against 2.0%
+  (TS-20); `equiv` and `rtl` find each bank's `scan_in` pins driven by lockup latches that
+  synthesis does not have; and the top's cell count (TS-2). The top has not run its DRC deck,
+  and it still stands on R27's bank views.
+- The IR sum of both levels and the hand-off views have not run on the routed top. CHECKSNOTE
 - Three of the top's control mutants survive: the MBIST result load outside its gather state,
   the park compare of a snoop against a replayed write, and a tail term of the tracker that
   another term covers. Each was reasoned to change nothing that the ports show, which is not
   proved.
-- The `rtl` check finds 6,867 registers of R37 whose next states differ from the RTL, and 364
-  RTL registers without a partner. The cause is not settled.
 
-CI took 57 minutes on a clean clone of commit 3d8c19b, beside a detailed routing run,, against the aim of 20, mostly for the
-mutants of both levels, the top bench's Verilator build, and the bank's synthesis and placement.
+CI took 119 minutes on a clean clone of commit ebc43f0 with three jobs, beside detailed routing
+runs, against the aim of 20, mostly for the mutants and coverage of both levels, the top bench's
+Verilator build, and the bank's synthesis and placement.
 
 ## Layout of the repository
 
