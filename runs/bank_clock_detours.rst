@@ -161,6 +161,6 @@ DRC, LVS, routing              pass                             pass
 Power                          55.9 mW                          55.8 mW
 =============================  ===============================  ===============================
 
-The ECO's full route of every net again, and the scan shift simulation of R39's final netlist,
-are given in runs/index.rst when they have run. R39 still routes R36's tree, whose clock
-buffer ``clkbuf_6_6__f_clk`` drives 34 pins against 24.
+The scan shift simulation passes on all eight chains of R39's final netlist (1,903 or 1,904
+cells each). The ECO's route of every net again has not run. R39 still routes R36's tree, whose
+clock buffer ``clkbuf_6_6__f_clk`` drives 34 pins against 24.

@@ -104,7 +104,26 @@ passes on all 32 chains (2,398 to 2,401 cells each, 2,465 shift cycles in Icarus
 A first run shifted on ``clk``, which the clock multiplexers do not pass in test mode, so every
 output stayed unknown. ``make signoff`` now gives the top's run ``SCAN_CLOCK=scan_clk``.
 
+Flat timing
+-----------
+
+The project's flat timing check read R38's final netlist and R27's bank netlist for each copy,
+with sign-off's extracted wires of both levels, in ``func`` at both corners
+(the make targets ``flat-timing-func-slow`` and ``flat-timing-func-fast``)::
+
+   FAIL setup/func/slow: WNS -300.2 ps, TNS -331265.9 ps (WNS at least 0 ps)
+   FAIL hold/func/slow: WNS -58.8 ps, TNS -7667.5 ps (WNS at least 0 ps)
+   PASS skew/u_bank0/func/slow: 15513 registers, latest rising arrival 763.2 ps, earliest 685.5 ps, skew 77.7 ps (at most 80 ps)
+   FAIL skew/design/func/slow: 76775 registers of the top and banks, skew 281.3 ps (at most 100 ps)
+   PASS setup/func/fast: WNS 30.2 ps, TNS 0.0 ps (WNS at least 0 ps)
+   FAIL hold/func/fast: WNS -38.8 ps, TNS -4789.6 ps (WNS at least 0 ps)
+   FAIL skew/design/func/fast: 76775 registers of the top and banks, skew 193.6 ps (at most 100 ps)
+
+The setup total includes R27's own misses inside each bank copy. The other three modes were not
+run.
+
 Not run
 -------
 
-DRC of the top's GDS and the project's IR sum check did not run.
+DRC of the top's GDS, the project's IR sum check and flat timing in ``shift``, ``capture`` and
+``mbist`` did not run.

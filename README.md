@@ -23,13 +23,13 @@ at FF.
 | Hold, bank, routed | 0 ps | -0.3 ps at FF on one scan input, with no hold repair after the tree | R39, `signoff run` |
 | Core clock, top, routed | WNS 0 | -363.9 ps on the scan input of chain 0 (TS-21), -168.8 ps on the west port inputs, 499 endpoints | R38, `signoff run` |
 | Hold, top, routed | 0 ps | -13.6 ps at FF in `func`; -547.6 ps in `shift` and `capture` between the core and fabric clock trees (TS-21) | R38, `signoff run` |
-| Clock skew | 80 ps in a bank, 100 ps across levels | bank 67.3 ps by sign-off's measure, 127.7 ps by the final stage's report_clock_skew; FLATSKEW | R39, R38 |
+| Clock skew | 80 ps in a bank, 100 ps across levels | bank 67.3 ps by sign-off's measure, 127.7 ps by the final stage's report_clock_skew; flat, R27's bank copies 77.7 ps and across the levels 281.3 ps at SS | R39, R38 flat timing |
 | SLVT share | at most 28% of cells | bank 16.5%, top 13.8% at synthesis | R27, R35 |
 | Bank utilization | 52% routed | 55.06% routed and filled | R39 |
 | Top channels | at most 12 um | 5.184 um west and east, 8.64 um south | flow/iowc/setup.tcl |
 | Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.70% on VDD, 0.95% on VSS at 55.8 mW; top 9.19% and 9.94% (TS-20) | R39, R38, `signoff run` |
 | DRC and LVS | clean | bank clean; top routed with no router violation and LVS passes, its DRC deck not yet run | R39, R38 |
-| Scan | 32 chains within 5% | 32 chains of 2,398 to 2,401 cells; shift simulation passes on every chain of R38's final top netlist and BANKSCAN | R38, R39 |
+| Scan | 32 chains within 5% | 32 chains of 2,398 to 2,401 cells; shift simulation passes on every chain of R38's final top netlist and of R39's final bank netlist | R38, R39 |
 | MBIST, all 26 macros | under 20,000 cycles | 13,321 cycles through the TAP, on RTL and on R38's final top netlist with the banks as RTL (`gatesim`, 24 of 24 runs) | top bench `mbist`, R38 |
 | Bank line-write rate | at least 0.95 beats per cycle | 1.000 | bank bench `workload` |
 | Inbound write rate | at least 60 of 64 bytes per cycle | 64.00 (random lines 48.07, plan about 56) | top bench `workload`, `random` |
@@ -71,7 +71,9 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   (TS-20); `equiv` and `rtl` find each bank's `scan_in` pins driven by lockup latches that
   synthesis does not have; and the top's cell count (TS-2). The top has not run its DRC deck,
   and it still stands on R27's bank views.
-- The IR sum of both levels and the hand-off views have not run on the routed top. CHECKSNOTE
+- Flat timing of R38 with R27's bank netlists ran in `func` only: setup -300.2 ps at SS, hold
+  -58.8 ps at SS and -38.8 ps at FF, and 281.3 ps of skew across the levels. The other modes, the
+  IR sum of both levels and the hand-off views have not run on the routed top.
 - Three of the top's control mutants survive: the MBIST result load outside its gather state,
   the park compare of a snoop against a replayed write, and a tail term of the tracker that
   another term covers. Each was reasoned to change nothing that the ports show, which is not
