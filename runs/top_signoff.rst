@@ -18,6 +18,9 @@ inputs that the slave does not read (address bits above its 4 KiB window, ``htra
 write data above the one writable bit) were not listed, and the crossing entry from the AHB
 slave named a register ``counter`` where the RTL has ``counter_low`` and ``counter_high``.
 
+The picture runs/figures/iowc_routed.png is drawn by flow/layout_image.py from R38's final DEF,
+with the bank's abstract for the four copies.
+
 Results
 -------
 
