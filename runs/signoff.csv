@@ -1,14 +1,14 @@
 name,figure,value
 iowc_bank,bench_bank_beats_per_cycle,1
-iowc_bank,cell_area_um2,12303.5
+iowc_bank,cell_area_um2,12299
 iowc_bank,core_area_um2,35598.5
 iowc_bank,die_area_um2,35801.9
 iowc_bank,excepted_endpoints,0
 iowc_bank,exceptions,8
-iowc_bank,hold_slack_ns,-0.095831
+iowc_bank,hold_slack_ns,-0.000316
 iowc_bank,period_ns,1.25
-iowc_bank,power_mw,55.9168
-iowc_bank,setup_slack_ns,-0.201752
+iowc_bank,power_mw,55.7583
+iowc_bank,setup_slack_ns,-0.090481
 iowc_bank,synth_cells,76282
 iowc_bank,timed_endpoints,129076
-iowc_bank,wire_length_um,640358
+iowc_bank,wire_length_um,637407
