@@ -45,7 +45,7 @@ R34  top, band pins                  placement  -286.2 ps  -18,250 ps   -48.1 ps
 R35  top R34, no rows below banks    tree       -119.0 ps  -26,405 ps   -68.5 ps      209,871   not run  57,433 cells, 9,982 hold buffers
 R36  bank at commit cb9c0f3          tree       -0.7 ps    -1.0 ps      +9.6 ps       not run   not run  76,282 cells
 R37  bank R36, routed, signed        sign-off   -201.8 ps  -20,175 ps   -95.8 ps      0         0        55.07%, 23 of 34 checks pass
-R38  top, default vias marked        sign-off   -363.9 ps  -35,710 ps   -13.6 ps      0         0        52,875 cells, 10 of 15 checks pass
+R38  top, default vias marked        sign-off   -363.9 ps  -35,710 ps   -13.6 ps      0         0        52,875 cells, 16 of 25 checks pass
 R39  bank R36, clock nets first      sign-off   -90.5 ps   -6,874 ps    -0.3 ps       0         0        55.06%, 19 of 26 checks pass
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 

@@ -45,6 +45,12 @@ equiv, rtl     fail, 32 of 2,468 macro inputs differ (each bank's ``scan_in``)
 slack          fail, 60 of 90 items
 electrical     fail, 0 of 37 items
 ir             fail, 9.19% on VDD and 9.94% on VSS against 2%
+clocks         fail, 32 of 38 items: clock slew and port skew in the test modes
+sdc            pass
+constrained    pass
+exceptions     pass
+levels         fail, the bank's views are R27's, older than the RTL
+goals          error, since the bench that prints the goals' figures was left out
 =============  ==========================================================================
 
 Timing
@@ -73,6 +79,18 @@ against their own registers::
    u_core_registers.u_sync.stage1$_DFF_P_/D; 185 of 32436 endpoints miss, by 63.05 ns in all
    fail output_hold/shift/SS: -0.48258 ns, u_ahb_slave.hrdata[15]$_SDFFE_PN0P_/QN to ahb_hrdata[15]
    fail removal/shift/SS: -0.06065 ns, tap_trst_n to u_tap_reset_sync.stage2$_DFF_PN0_/RESETN
+
+The ``clocks`` check finds register clock pins over the 60 ps slew limit at TT (866, worst
+386.3 ps at the TAP's reset synchronizer), and in ``shift`` and ``capture`` a port register of the
+AHB slave clocked 628 ps before the mean of the port registers, against 500 ps::
+
+   fail port_skew/shift/SS/scan_clk: 0.62788 ns (at most 0.5), u_ahb_slave.hrdata[0]$_SDFFE_PN0P_/CLK
+   at 0.1638, mean 0.7917; 48 of 3579 port registers over
+
+The run ended after 1 h 42 min at 4 jobs::
+
+   SIGNOFF FAIL iowc (not signed off): 16 passed; failed: equiv, rtl, ir, slack, clocks,
+   electrical, levels, goals; open: size
 
 Electrical
 ----------

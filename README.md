@@ -47,9 +47,10 @@ pass (the top's control mutants 17 of 20), coverage passes at both levels (90% o
 branches), the four-state reset check passes at both levels, and `signoff --early` passes at both
 levels. The bank of R39 passes 19 checks of `signoff run`, among them DRC, LVS, equivalence,
 routing, crossings, structure, power, gate-level runs, parasitics and corners
-(runs/bank_clock_detours.rst). The top of R38 had its first `signoff run`: placement, grid,
-structure, crossings, LVS, routing, macros, power, corners and parasitics pass
-(runs/top_signoff.rst), and its scan shift simulation passes on all 32 chains.
+(runs/bank_clock_detours.rst). The top of R38 had its first `signoff run`, in which 16 checks
+pass, among them LVS, routing, crossings, structure, power, gate-level runs with MBIST through the
+TAP, constraints and parasitics (runs/top_signoff.rst), and its scan shift simulation passes on
+all 32 chains.
 
 The RTL is frozen at commit cb9c0f3. The misses that remain in both levels come from the clock
 tree, routing, scan order and power grid, not from the RTL, so they are worked in the flow. Any
@@ -68,8 +69,8 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   balanced against each other in the test modes (TS-21); the west port inputs miss by up to
   168.8 ps across the bank columns; one tie cell drives pins across the die (TS-22, the fix is in
   the placement stage and has not yet run); static IR drop is 9.19% and 9.94% against 2.0%
-  (TS-20); `equiv` and `rtl` find each bank's `scan_in` pins driven by lockup latches that
-  synthesis does not have; and the top's cell count (TS-2). The top has not run its DRC deck,
+  (TS-20); clock slew on 866 register clock pins; `equiv` and `rtl` find each bank's `scan_in`
+  pins driven by lockup latches that synthesis does not have; and the top's cell count (TS-2). The top has not run its DRC deck,
   and it still stands on R27's bank views.
 - Flat timing of R38 with R27's bank netlists ran in `func` only: setup -300.2 ps at SS, hold
   -58.8 ps at SS and -38.8 ps at FF, and 281.3 ps of skew across the levels. The other modes, the
