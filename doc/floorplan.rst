@@ -26,14 +26,18 @@ The bank contains four 256x128 data macros, one 64x256 tag macro and about 24,00
 macros take 7,174 um2 and the cells with scan about 3,700 um2. At 52% utilization, counted over
 macros and cells, the bank needs (7,174 + 3,700) / 0.52 = 20,900 um2.
 
-The first outline is 110.59 x 190.08 um (21,021 um2). The width is 64 rows of the 1.728 um grid
-and the height 22 times 8.64 um, so that rows, the M4 and M6 pin tracks and the M6 bands of the
-mirrored copy line up. Hold buffers on the 820 macro inputs and scan add 8 to 24% of cell area
-after placement, which would put the routed bank at 53 to 56%. The outline is therefore set again
-after the first routed run so that the routed bank comes to 52% within one point. With the height
-kept, this means a width of 114.05 to 119.23 um (66 to 69 grid steps). The vertical tracks of the
-mirrored copy are offset by half a pitch, which does not matter because no top wire connects to a
-bank on a vertical layer.
+The first outline was 110.59 x 190.08 um (21,021 um2). The width is a whole number of 1.728 um
+grid steps and the height 22 times 8.64 um, so that rows, the M4 and M6 pin tracks and the M6 bands
+of the mirrored copy line up. The outline is set from the routed bank, so that it comes to 52%
+within one point, with the height kept. The vertical tracks of the mirrored copy are offset by half
+a pitch, which does not matter because no top wire connects to a bank on a vertical layer.
+
+The bank synthesized to about 76,000 cells, three times the estimate, and its outline grew
+to 188.352 um. On that outline the routed bank of R44 came to 55.08%, and 55.33% with the hold
+buffers of its ECO (12,522 um2 of cells and 7,174 um2 of macros). Synthesis that keeps every
+register apart adds 1.4% of cell area. The width is therefore 205.632 um (119 grid steps), which
+gives a core of about 38,900 um2 and about 51.5%, and keeps the east column's origin on the
+8.64 um grid at the top.
 
 In the bank as placed in the west column, every pin is on the east edge, on M4 and M6. The four
 data macros stand in two face-to-face columns near the west edge, with the merge, ALU and MBIST
@@ -78,7 +82,7 @@ wires too many per routing cell on M3, M5 and M7. The spine is therefore 91.584 
 keeps the east column's origin on the 8.64 um grid, and the same global route of a placement on
 it (R29) left 9 vertical overflows (TS-16).
 
-The die is 478.656 x 389.34 um: two banks of 188.352 um and the spine across, with the 5.184 um
+The die is 513.216 x 389.34 um: two banks of 205.632 um and the spine across, with the 5.184 um
 west and east channels, and two banks of 190.08 um above the 8.64 um south channel. Every
 channel is at most 12 um wide. When the bank outline grows, the die grows with it by twice the
 width step.

@@ -47,17 +47,25 @@ read_slang {*}$slang_args {*}$sources
 setattr -unset init
 hierarchy -check -top $design
 
-# Mark the flops of registers that the RTL declares keep, which opt_merge would fold into an equal twin
+# Keep every register and its RTL name through generic synthesis
+# Otherwise opt_merge folds a register into an equal twin (u_tracker.pending_data into u_data.data3),
+# opt_mem_widen joins the words of small arrays and fsm recodes state registers, and sign-off's rtl
+# check then finds no partner for them. The RTL's own keep registers stay apart after the release.
 yosys proc
-setattr -set keep 1 a:keep {%ci1:+$dff[Q]} {t:$dff} %i
+memory -nordff -nowiden
+setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffsr} {t:$aldff} {t:$dlatch}
 
 # Map generic logic without ABC, with fast carry chains
-synth -flatten -top $design -noabc -run :fine -extra-map $fast_adders
+synth -flatten -top $design -noabc -nofsm -run :fine -extra-map $fast_adders
 synth -top $design -noabc -run fine: -extra-map $fast_adders
 chformal -remove
 delete t:\$print
 renames -wire
 opt -purge
+
+# Release the registers, so that unread ones go
+setattr -unset keep {t:$_*DFF*} {t:$_DLATCH*}
+opt_clean -purge
 
 # Map latches and flops
 # Leave full adders to ABC, since the kit's adder cells are slow at 800 MHz.
