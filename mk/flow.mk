@@ -24,9 +24,10 @@ define fingerprint
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "flow: inputs of $(notdir $(1)) changed"; fi
 endef
 
-# Fill from the detailed route, or from the ECO with FINAL_SOURCE=eco
-FINAL_SOURCE ?= routed
-export FINAL_SOURCE
+# Fill the bank from its ECO and the top from its detailed route
+# The top's ECO routes the whole top again, which takes about three hours, so it runs only on request.
+BANK_FINAL_SOURCE ?= eco
+TOP_FINAL_SOURCE ?= routed
 
 # Run one OpenROAD stage script for a level, with its log; common stages read the level's setup
 # A stage fails on a constraint that matches nothing and on an unconstrained endpoint.
@@ -101,9 +102,10 @@ $(BANK)/eco.odb: $(BANK)/stamps/eco
 	$(call openroad_stage,iowc_bank,eco)
 
 # Fill the bank and write its database, netlist, parasitics and scan chains
-$(BANK)/stamps/final: flow-force | $(BANK)/$(FINAL_SOURCE).odb
-	$(call fingerprint,$@,$(BANK)/$(FINAL_SOURCE).odb $(BANK_SETUP) flow/common/final.tcl,$(FINAL_SOURCE))
+$(BANK)/stamps/final: flow-force | $(BANK)/$(BANK_FINAL_SOURCE).odb
+	$(call fingerprint,$@,$(BANK)/$(BANK_FINAL_SOURCE).odb $(BANK_SETUP) flow/common/final.tcl,$(BANK_FINAL_SOURCE))
 
+$(BANK)/final/iowc_bank.odb: export FINAL_SOURCE = $(BANK_FINAL_SOURCE)
 $(BANK)/final/iowc_bank.odb: $(BANK)/stamps/final
 	$(call openroad_stage,iowc_bank,final)
 
@@ -222,9 +224,10 @@ $(TOP)/eco.odb: $(TOP)/stamps/eco
 	$(call openroad_stage,iowc,eco)
 
 # Fill the top and write its database, netlist, parasitics and scan chains
-$(TOP)/stamps/final: flow-force | $(TOP)/$(FINAL_SOURCE).odb
-	$(call fingerprint,$@,$(TOP)/$(FINAL_SOURCE).odb $(TOP_SETUP) flow/common/final.tcl,$(FINAL_SOURCE))
+$(TOP)/stamps/final: flow-force | $(TOP)/$(TOP_FINAL_SOURCE).odb
+	$(call fingerprint,$@,$(TOP)/$(TOP_FINAL_SOURCE).odb $(TOP_SETUP) flow/common/final.tcl,$(TOP_FINAL_SOURCE))
 
+$(TOP)/final/iowc.odb: export FINAL_SOURCE = $(TOP_FINAL_SOURCE)
 $(TOP)/final/iowc.odb: $(TOP)/stamps/final
 	$(call openroad_stage,iowc,final)
 

@@ -34,7 +34,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Repair setup by sizing and threshold swaps where the level asks for it, then hold, on the extracted wires
-# Moves that change a net build their trees from the global routes and stopped on a net whose route missed a pin (RSZ-0074).
+# Moves that change a net build their trees from the global routes and stopped on a net whose route missed a pin
+# (RSZ-0074). repair_design stopped there too on R44, so slew is left to the route stage.
 global_route -start_incremental
 if {$eco_setup_repair} {
   repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns $eco_setup_share

@@ -91,11 +91,13 @@ set route_hold_repair 1
 set route_setup_margin 20
 
 # Set up the ECO on the routed database
-# Setup repair on the routed bank made no pass in 12 minutes, even on the worst fifth of its failing
-# endpoints, so it is off until a level needs it and has the time.
-set eco_setup_repair 0
+# Setup repair swaps and sizes cells only. On R44's 9 failing endpoints it swapped two threshold
+# flavours in under a minute (-21.8 to +7.3 ps), where on R33's thousands it made no pass in 12.
+# A block's hold reads 4 to 6 ps worse in flat timing than alone, hence the 6 ps hold margin. At
+# 10 ps R44 took 1,234 hold buffers where sign-off found 2 endpoints that miss.
+set eco_setup_repair 1
 set eco_setup_share 20
-set eco_hold_margin 10
+set eco_hold_margin 6
 
 # The placer fills each gap with cells of its neighbours' threshold flavour, so every flavour needs its own
 set fill_cells {}
