@@ -90,8 +90,10 @@ width step.
 Power grid
 ----------
 
-The bank has M1 and M2 followpins, M5 straps at 2.7 um pitch and M6 straps, and its supply pins
-are its M6 straps outside the bands. The top adds M7 straps at 10.8 um pitch, which drop onto the
+The bank has M1 and M2 followpins, M5 straps 0.216 um wide at 2.7 um pitch and M6 straps, and
+its supply pins are its M6 straps outside the bands. The memories' grid keeps a halo of 2.0 um
+above and below each memory, inside the rows' 2.16 um, because pdngen sets no via stack on a rail
+that lies on the halo's edge. The top adds M7 straps at 10.8 um pitch, which drop onto the
 banks' M6 straps, and a power-only mesh on M8 and M9 under a bump array at 50 um pitch, with
 eight 1.6 um strap pairs a bump pitch on each layer. Each memory in the spine has its own M5, M6
 and M7 straps, dropped from M8. VDD and VSS bumps alternate in a checkerboard, so bumps of one
