@@ -737,8 +737,8 @@ module iowc_bank
   );
 
   // Chaining tracker
-  logic [255:0] stage2_data;
-  logic [31:0]  stage2_be;
+  logic [255:0] stage3_data;
+  logic [31:0]  stage3_be;
   logic withdraw_allow;
   logic [ENTRY_BITS-1:0] withdraw_allow_entry;
   logic withdraw_clear;
@@ -779,8 +779,8 @@ module iowc_bank
     .store              (track_store),
     .store_index        (track_store_index),
     .store_slot         (track_store_slot),
-    .store_data         (stage2_data),
-    .store_be           (stage2_be),
+    .store_data         (stage3_data),
+    .store_be           (stage3_be),
     .fill_done          (fill_done),
     .fill_miss          (fill_miss),
     .release_event      (fill_done | evict_freed | (track_update & ~track_update_wait) | withdraw_finish),
@@ -855,8 +855,8 @@ module iowc_bank
     .fabric_data    (fabric_taken_data),
     .tracker_data   (track_read_data),
     .tracker_be     (track_read_be),
-    .stage2_data    (stage2_data),
-    .stage2_be      (stage2_be),
+    .stage3_data    (stage3_data),
+    .stage3_be      (stage3_be),
     .read_cols      (read_cols),
     .read_address   (read_address),
     .write_cols     (write_cols),

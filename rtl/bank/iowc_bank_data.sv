@@ -14,9 +14,9 @@ module iowc_bank_data
   input  logic [255:0]        tracker_data,
   input  logic [31:0]         tracker_be,
 
-  // Beat data at B2
-  output logic [255:0]        stage2_data,
-  output logic [31:0]         stage2_be,
+  // Beat data at B3
+  output logic [255:0]        stage3_data,
+  output logic [31:0]         stage3_be,
 
   // Macro access
   input  logic [3:0]          read_cols,
@@ -98,8 +98,8 @@ module iowc_bank_data
     be4 <= be3;
   end
 
-  assign stage2_data = data2;
-  assign stage2_be = be2;
+  assign stage3_data = data3;
+  assign stage3_be = be3;
 
   // Columns
   logic [3:0][127:0] captured;

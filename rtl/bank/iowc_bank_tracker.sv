@@ -44,7 +44,7 @@ module iowc_bank_tracker
   input  logic                     update_owned,
   input  logic [1:0]               update_way,
 
-  // Beat data at B2
+  // Beat to store, at B2, and its data a cycle later at B3
   input  logic                     store,
   input  logic [ENTRY_BITS-1:0]    store_index,
   input  logic                     store_slot,
@@ -270,14 +270,13 @@ module iowc_bank_tracker
     candidate_need_read = need_read[candidate_index];
   end
 
-  // Register each stored beat for a cycle before it is written
+  // Register each store for a cycle before its beat is written
   // The slot's clock gate then takes its enable from flops. The decision to park a beat is made
-  // late in B2, too late for a gate's enable, so the beat waits here and is read from here meanwhile.
+  // late in B2, too late for a gate's enable, so the beat waits a cycle and is read meanwhile from
+  // the data path's B3 register, which holds it in that cycle.
   logic                  pending_store;
   logic [ENTRY_BITS-1:0] pending_index;
   logic                  pending_slot;
-  logic [255:0]          pending_data;
-  logic [31:0]           pending_be;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -290,16 +289,14 @@ module iowc_bank_tracker
   always_ff @(posedge clk) begin
     pending_index <= store_index;
     pending_slot <= store_slot;
-    pending_data <= store_data;
-    pending_be <= store_be;
   end
 
   // Read a stored beat, from the pending beat while it waits to be written
   logic read_pending;
 
   assign read_pending = pending_store & (pending_index == read_index) & (pending_slot == read_slot);
-  assign read_data = read_pending ? pending_data : data[read_index][read_slot];
-  assign read_be = read_pending ? pending_be : be[read_index][read_slot];
+  assign read_data = read_pending ? store_data : data[read_index][read_slot];
+  assign read_be = read_pending ? store_be : be[read_index][read_slot];
 
   // Update entry state
   always_ff @(posedge clk) begin
@@ -405,8 +402,8 @@ module iowc_bank_tracker
       logic [31:0]  be_value;
 
       always_ff @(posedge slot_clk) begin
-        data_value <= pending_data;
-        be_value <= pending_be;
+        data_value <= store_data;
+        be_value <= store_be;
       end
 
       assign data[e][k] = data_value;
