@@ -51,7 +51,8 @@ R40  bank at commit 502e5b1          global     -39.0 ps   -2,997 ps    +3.0 ps 
 R41  bank at commit 30ea016          sign-off   -8.3 ps    -33 ps       -13.0 ps      0         0        55.29%, 18 of 26 checks pass
 R42  top on R39's views, new grid    global     -418.9 ps  -1,122 ps    -0.8 ps       0         not run  reset path, 9,065 hold buffers
 R43  top on R41's views, by make     route      +3.6 ps    0            -8.9 ps       0         not run  9,617 hold buffers
-R44  bank at commit 5212cbd          final      -21.8 ps   -80 ps       -9.9 ps       0         not run  55%, no sign-off run yet
+R44  bank at commit 5212cbd          sign-off   -21.8 ps   -80 ps       -9.9 ps       0         0        55.08%, 20 of 26 checks pass
+R46  bank at commit a22b32c          route      +18.4 ps   0            -2.2 ps       0         not run  77,993 cells, 48.0% placed
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the
@@ -78,8 +79,10 @@ groups left out, from the worktree of commit c89a055 (runs/bank_clock_detours.rs
 built the bank by make from synthesis on, at commits 502e5b1 and 30ea016, and R42 ran the top's
 stages one by one on R39's views with the flow of commit 679a83a, up to global route. R43 took
 the top by make at commit 8a4bd43 on R41's views through the route stage, and R44 the bank by
-make at commit 5212cbd from synthesis to GDS and its views, with the final stage's own report
-and no sign-off run yet (runs/bank_setup_repair.rst, runs/top_grid_and_test_clocks.rst). From R19
+make at commit 5212cbd from synthesis to GDS and its views, and then through a sign-off run
+without the function group (runs/bank_setup_repair.rst, runs/top_grid_and_test_clocks.rst,
+runs/bank_register_names.rst). R46 built the bank by make at commit a22b32c through the route
+stage, for the rtl check on its placed database. From R19
 on, the stages after placement ran one by one from the flow's scripts, each from the database of
 the run before it. Hold figures at the tree and at global
 route are after that stage's hold repair. Records:
@@ -100,3 +103,4 @@ route are after that stage's hold repair. Records:
    top_signoff
    bank_setup_repair
    top_grid_and_test_clocks
+   bank_register_names
