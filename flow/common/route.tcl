@@ -25,7 +25,7 @@ report_stage grouted
 # then route the changes again
 # R39's bank lost 44 ps of setup from global route to its extracted wires. Legalization runs inside the
 # incremental route, so that the router sees every cell it moves.
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_design
 repair_timing -setup -skip_last_gasp -setup_margin $route_setup_margin
 if {$route_hold_repair} {
   repair_timing -hold -hold_margin 10

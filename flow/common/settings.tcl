@@ -89,11 +89,6 @@ set route_layer_adjustments {}
 set route_congestion_iterations 50
 set route_hold_repair 1
 set route_setup_margin 20
-# R44's route stage left no slew miss on global routes, and its extracted wires had 128 pins over the
-# 250 ps limit at SS, up to 478 ps on a 60 um net of six loads. Slew and capacitance are repaired to
-# these margins, in percent, to cover the difference.
-set route_slew_margin 30
-set route_cap_margin 20
 
 # Set up the ECO on the routed database
 # Setup repair swaps and sizes cells only. On R44's 9 failing endpoints it swapped two threshold
