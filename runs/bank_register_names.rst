@@ -72,8 +72,15 @@ without the incremental router::
 
 Slew is therefore repaired at the route stage only. R44's route stage fixed 148 slew misses on
 global routes, and its extracted wires had 128 pins over the limit, the worst behind
-``wire19045``, a BUFx16f that drives six buffers spread over 60 by 64 um. The route stage now
-repairs slew to a 30% margin and capacitance to 20%. The bank's final stage reads the ECO's
+``wire19045``, a BUFx16f that drives six buffers spread over 60 by 64 um. R47 (commit 5e51ad5)
+repaired slew at the route stage to a 30% margin and capacitance to 20%::
+
+   [INFO RSZ-0034] Found 1081 slew violations.
+   [INFO RSZ-0038] Inserted 1490 buffers in 699 nets.
+
+That took 55 minutes on one thread, and after the incremental global route of those buffers
+setup read -147.9 ps, where R46 without margins read +18.4 ps. Commit e02aa27 takes the margins
+out again, so R44's extracted slew misses stay open. The bank's final stage reads the ECO's
 database from commit 3eadf4f on, and the ECO's detailed route has not yet run on any bank.
 
 Power grid

@@ -53,6 +53,7 @@ R42  top on R39's views, new grid    global     -418.9 ps  -1,122 ps    -0.8 ps 
 R43  top on R41's views, by make     route      +3.6 ps    0            -8.9 ps       0         not run  9,617 hold buffers
 R44  bank at commit 5212cbd          sign-off   -21.8 ps   -80 ps       -9.9 ps       0         0        55.08%, 20 of 26 checks pass
 R46  bank at commit a22b32c          route      +18.4 ps   0            -2.2 ps       0         not run  77,993 cells, 48.0% placed
+R47  bank at commit 5e51ad5          route      -147.9 ps  -4,396 ps    -12.0 ps      0         not run  77,692 cells, slew margins
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the
@@ -82,7 +83,8 @@ the top by make at commit 8a4bd43 on R41's views through the route stage, and R4
 make at commit 5212cbd from synthesis to GDS and its views, and then through a sign-off run
 without the function group (runs/bank_setup_repair.rst, runs/top_grid_and_test_clocks.rst,
 runs/bank_register_names.rst). R46 built the bank by make at commit a22b32c through the route
-stage, for the rtl check on its placed database. From R19
+stage, for the rtl check on its placed database, and R47 at commit 5e51ad5 with slew and
+capacitance margins at the route stage. From R19
 on, the stages after placement ran one by one from the flow's scripts, each from the database of
 the run before it. Hold figures at the tree and at global
 route are after that stage's hold repair. Records:
