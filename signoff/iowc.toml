@@ -141,261 +141,289 @@ gds = "build/iowc_bank/final/iowc_bank.gds"
 lib = { slow = "build/iowc_bank/abstract/iowc_bank_slow.lib", typical = "build/iowc_bank/abstract/iowc_bank_typical.lib", fast = "build/iowc_bank/abstract/iowc_bank_fast.lib" }
 
 # Supply sources under the bumps, written by flow/iowc/pdn.tcl to build/iowc/reports/bump_sources.toml
-# for the die of 478.656 x 389.34 um (bumps at 50 um pitch, VDD and VSS in a checkerboard); copy it again when the die or the mesh changes
+# for the die of 513.216 x 389.34 um (bumps at 50 um pitch, VDD and VSS in a checkerboard); copy it again when the die or the mesh changes
 [power]
 sources.VDD = [
-  ["M9", 37.766, 38.670],
-  ["M9", 37.766, 42.670],
-  ["M9", 37.766, 46.670],
-  ["M9", 37.766, 50.670],
-  ["M9", 37.766, 138.670],
-  ["M9", 37.766, 142.670],
-  ["M9", 37.766, 146.670],
-  ["M9", 37.766, 150.670],
-  ["M9", 37.766, 238.670],
-  ["M9", 37.766, 242.670],
-  ["M9", 37.766, 246.670],
-  ["M9", 37.766, 250.670],
-  ["M9", 37.766, 338.670],
-  ["M9", 37.766, 342.670],
-  ["M9", 37.766, 346.670],
-  ["M9", 37.766, 350.670],
-  ["M9", 87.766, 88.670],
-  ["M9", 87.766, 92.670],
-  ["M9", 87.766, 96.670],
-  ["M9", 87.766, 100.670],
-  ["M9", 87.766, 188.670],
-  ["M9", 87.766, 192.670],
-  ["M9", 87.766, 196.670],
-  ["M9", 87.766, 200.670],
-  ["M9", 87.766, 288.670],
-  ["M9", 87.766, 292.670],
-  ["M9", 87.766, 296.670],
-  ["M9", 87.766, 300.670],
-  ["M9", 137.766, 38.670],
-  ["M9", 137.766, 42.670],
-  ["M9", 137.766, 46.670],
-  ["M9", 137.766, 50.670],
-  ["M9", 137.766, 138.670],
-  ["M9", 137.766, 142.670],
-  ["M9", 137.766, 146.670],
-  ["M9", 137.766, 150.670],
-  ["M9", 137.766, 238.670],
-  ["M9", 137.766, 242.670],
-  ["M9", 137.766, 246.670],
-  ["M9", 137.766, 250.670],
-  ["M9", 137.766, 338.670],
-  ["M9", 137.766, 342.670],
-  ["M9", 137.766, 346.670],
-  ["M9", 137.766, 350.670],
-  ["M9", 187.766, 88.670],
-  ["M9", 187.766, 92.670],
-  ["M9", 187.766, 96.670],
-  ["M9", 187.766, 100.670],
-  ["M9", 187.766, 188.670],
-  ["M9", 187.766, 192.670],
-  ["M9", 187.766, 196.670],
-  ["M9", 187.766, 200.670],
-  ["M9", 187.766, 288.670],
-  ["M9", 187.766, 292.670],
-  ["M9", 187.766, 296.670],
-  ["M9", 187.766, 300.670],
-  ["M9", 237.766, 38.670],
-  ["M9", 237.766, 42.670],
-  ["M9", 237.766, 46.670],
-  ["M9", 237.766, 50.670],
-  ["M9", 237.766, 138.670],
-  ["M9", 237.766, 142.670],
-  ["M9", 237.766, 146.670],
-  ["M9", 237.766, 150.670],
-  ["M9", 237.766, 238.670],
-  ["M9", 237.766, 242.670],
-  ["M9", 237.766, 246.670],
-  ["M9", 237.766, 250.670],
-  ["M9", 237.766, 338.670],
-  ["M9", 237.766, 342.670],
-  ["M9", 237.766, 346.670],
-  ["M9", 237.766, 350.670],
-  ["M9", 287.765, 88.670],
-  ["M9", 287.765, 92.670],
-  ["M9", 287.765, 96.670],
-  ["M9", 287.765, 100.670],
-  ["M9", 287.765, 188.670],
-  ["M9", 287.765, 192.670],
-  ["M9", 287.765, 196.670],
-  ["M9", 287.765, 200.670],
-  ["M9", 287.765, 288.670],
-  ["M9", 287.765, 292.670],
-  ["M9", 287.765, 296.670],
-  ["M9", 287.765, 300.670],
-  ["M9", 337.765, 38.670],
-  ["M9", 337.765, 42.670],
-  ["M9", 337.765, 46.670],
-  ["M9", 337.765, 50.670],
-  ["M9", 337.765, 138.670],
-  ["M9", 337.765, 142.670],
-  ["M9", 337.765, 146.670],
-  ["M9", 337.765, 150.670],
-  ["M9", 337.765, 238.670],
-  ["M9", 337.765, 242.670],
-  ["M9", 337.765, 246.670],
-  ["M9", 337.765, 250.670],
-  ["M9", 337.765, 338.670],
-  ["M9", 337.765, 342.670],
-  ["M9", 337.765, 346.670],
-  ["M9", 337.765, 350.670],
-  ["M9", 387.765, 88.670],
-  ["M9", 387.765, 92.670],
-  ["M9", 387.765, 96.670],
-  ["M9", 387.765, 100.670],
-  ["M9", 387.765, 188.670],
-  ["M9", 387.765, 192.670],
-  ["M9", 387.765, 196.670],
-  ["M9", 387.765, 200.670],
-  ["M9", 387.765, 288.670],
-  ["M9", 387.765, 292.670],
-  ["M9", 387.765, 296.670],
-  ["M9", 387.765, 300.670],
-  ["M9", 437.765, 38.670],
-  ["M9", 437.765, 42.670],
-  ["M9", 437.765, 46.670],
-  ["M9", 437.765, 50.670],
-  ["M9", 437.765, 138.670],
-  ["M9", 437.765, 142.670],
-  ["M9", 437.765, 146.670],
-  ["M9", 437.765, 150.670],
-  ["M9", 437.765, 238.670],
-  ["M9", 437.765, 242.670],
-  ["M9", 437.765, 246.670],
-  ["M9", 437.765, 250.670],
-  ["M9", 437.765, 338.670],
-  ["M9", 437.765, 342.670],
-  ["M9", 437.765, 346.670],
-  ["M9", 437.765, 350.670]
+  ["M9", 30.046, 38.670],
+  ["M9", 30.046, 42.670],
+  ["M9", 30.046, 46.670],
+  ["M9", 30.046, 50.670],
+  ["M9", 30.046, 138.670],
+  ["M9", 30.046, 142.670],
+  ["M9", 30.046, 146.670],
+  ["M9", 30.046, 150.670],
+  ["M9", 30.046, 238.670],
+  ["M9", 30.046, 242.670],
+  ["M9", 30.046, 246.670],
+  ["M9", 30.046, 250.670],
+  ["M9", 30.046, 338.670],
+  ["M9", 30.046, 342.670],
+  ["M9", 30.046, 346.670],
+  ["M9", 30.046, 350.670],
+  ["M9", 80.046, 88.670],
+  ["M9", 80.046, 92.670],
+  ["M9", 80.046, 96.670],
+  ["M9", 80.046, 100.670],
+  ["M9", 80.046, 188.670],
+  ["M9", 80.046, 192.670],
+  ["M9", 80.046, 196.670],
+  ["M9", 80.046, 200.670],
+  ["M9", 80.046, 288.670],
+  ["M9", 80.046, 292.670],
+  ["M9", 80.046, 296.670],
+  ["M9", 80.046, 300.670],
+  ["M9", 130.046, 38.670],
+  ["M9", 130.046, 42.670],
+  ["M9", 130.046, 46.670],
+  ["M9", 130.046, 50.670],
+  ["M9", 130.046, 138.670],
+  ["M9", 130.046, 142.670],
+  ["M9", 130.046, 146.670],
+  ["M9", 130.046, 150.670],
+  ["M9", 130.046, 238.670],
+  ["M9", 130.046, 242.670],
+  ["M9", 130.046, 246.670],
+  ["M9", 130.046, 250.670],
+  ["M9", 130.046, 338.670],
+  ["M9", 130.046, 342.670],
+  ["M9", 130.046, 346.670],
+  ["M9", 130.046, 350.670],
+  ["M9", 180.046, 88.670],
+  ["M9", 180.046, 92.670],
+  ["M9", 180.046, 96.670],
+  ["M9", 180.046, 100.670],
+  ["M9", 180.046, 188.670],
+  ["M9", 180.046, 192.670],
+  ["M9", 180.046, 196.670],
+  ["M9", 180.046, 200.670],
+  ["M9", 180.046, 288.670],
+  ["M9", 180.046, 292.670],
+  ["M9", 180.046, 296.670],
+  ["M9", 180.046, 300.670],
+  ["M9", 230.046, 38.670],
+  ["M9", 230.046, 42.670],
+  ["M9", 230.046, 46.670],
+  ["M9", 230.046, 50.670],
+  ["M9", 230.046, 138.670],
+  ["M9", 230.046, 142.670],
+  ["M9", 230.046, 146.670],
+  ["M9", 230.046, 150.670],
+  ["M9", 230.046, 238.670],
+  ["M9", 230.046, 242.670],
+  ["M9", 230.046, 246.670],
+  ["M9", 230.046, 250.670],
+  ["M9", 230.046, 338.670],
+  ["M9", 230.046, 342.670],
+  ["M9", 230.046, 346.670],
+  ["M9", 230.046, 350.670],
+  ["M9", 280.046, 88.670],
+  ["M9", 280.046, 92.670],
+  ["M9", 280.046, 96.670],
+  ["M9", 280.046, 100.670],
+  ["M9", 280.046, 188.670],
+  ["M9", 280.046, 192.670],
+  ["M9", 280.046, 196.670],
+  ["M9", 280.046, 200.670],
+  ["M9", 280.046, 288.670],
+  ["M9", 280.046, 292.670],
+  ["M9", 280.046, 296.670],
+  ["M9", 280.046, 300.670],
+  ["M9", 330.046, 38.670],
+  ["M9", 330.046, 42.670],
+  ["M9", 330.046, 46.670],
+  ["M9", 330.046, 50.670],
+  ["M9", 330.046, 138.670],
+  ["M9", 330.046, 142.670],
+  ["M9", 330.046, 146.670],
+  ["M9", 330.046, 150.670],
+  ["M9", 330.046, 238.670],
+  ["M9", 330.046, 242.670],
+  ["M9", 330.046, 246.670],
+  ["M9", 330.046, 250.670],
+  ["M9", 330.046, 338.670],
+  ["M9", 330.046, 342.670],
+  ["M9", 330.046, 346.670],
+  ["M9", 330.046, 350.670],
+  ["M9", 380.046, 88.670],
+  ["M9", 380.046, 92.670],
+  ["M9", 380.046, 96.670],
+  ["M9", 380.046, 100.670],
+  ["M9", 380.046, 188.670],
+  ["M9", 380.046, 192.670],
+  ["M9", 380.046, 196.670],
+  ["M9", 380.046, 200.670],
+  ["M9", 380.046, 288.670],
+  ["M9", 380.046, 292.670],
+  ["M9", 380.046, 296.670],
+  ["M9", 380.046, 300.670],
+  ["M9", 430.046, 38.670],
+  ["M9", 430.046, 42.670],
+  ["M9", 430.046, 46.670],
+  ["M9", 430.046, 50.670],
+  ["M9", 430.046, 138.670],
+  ["M9", 430.046, 142.670],
+  ["M9", 430.046, 146.670],
+  ["M9", 430.046, 150.670],
+  ["M9", 430.046, 238.670],
+  ["M9", 430.046, 242.670],
+  ["M9", 430.046, 246.670],
+  ["M9", 430.046, 250.670],
+  ["M9", 430.046, 338.670],
+  ["M9", 430.046, 342.670],
+  ["M9", 430.046, 346.670],
+  ["M9", 430.046, 350.670],
+  ["M9", 480.046, 88.670],
+  ["M9", 480.046, 92.670],
+  ["M9", 480.046, 96.670],
+  ["M9", 480.046, 100.670],
+  ["M9", 480.046, 188.670],
+  ["M9", 480.046, 192.670],
+  ["M9", 480.046, 196.670],
+  ["M9", 480.046, 200.670],
+  ["M9", 480.046, 288.670],
+  ["M9", 480.046, 292.670],
+  ["M9", 480.046, 296.670],
+  ["M9", 480.046, 300.670]
 ]
 sources.VSS = [
-  ["M9", 40.891, 88.670],
-  ["M9", 40.891, 92.670],
-  ["M9", 40.891, 96.670],
-  ["M9", 40.891, 100.670],
-  ["M9", 40.891, 188.670],
-  ["M9", 40.891, 192.670],
-  ["M9", 40.891, 196.670],
-  ["M9", 40.891, 200.670],
-  ["M9", 40.891, 288.670],
-  ["M9", 40.891, 292.670],
-  ["M9", 40.891, 296.670],
-  ["M9", 40.891, 300.670],
-  ["M9", 90.891, 38.670],
-  ["M9", 90.891, 42.670],
-  ["M9", 90.891, 46.670],
-  ["M9", 90.891, 50.670],
-  ["M9", 90.891, 138.670],
-  ["M9", 90.891, 142.670],
-  ["M9", 90.891, 146.670],
-  ["M9", 90.891, 150.670],
-  ["M9", 90.891, 238.670],
-  ["M9", 90.891, 242.670],
-  ["M9", 90.891, 246.670],
-  ["M9", 90.891, 250.670],
-  ["M9", 90.891, 338.670],
-  ["M9", 90.891, 342.670],
-  ["M9", 90.891, 346.670],
-  ["M9", 90.891, 350.670],
-  ["M9", 140.891, 88.670],
-  ["M9", 140.891, 92.670],
-  ["M9", 140.891, 96.670],
-  ["M9", 140.891, 100.670],
-  ["M9", 140.891, 188.670],
-  ["M9", 140.891, 192.670],
-  ["M9", 140.891, 196.670],
-  ["M9", 140.891, 200.670],
-  ["M9", 140.891, 288.670],
-  ["M9", 140.891, 292.670],
-  ["M9", 140.891, 296.670],
-  ["M9", 140.891, 300.670],
-  ["M9", 190.891, 38.670],
-  ["M9", 190.891, 42.670],
-  ["M9", 190.891, 46.670],
-  ["M9", 190.891, 50.670],
-  ["M9", 190.891, 138.670],
-  ["M9", 190.891, 142.670],
-  ["M9", 190.891, 146.670],
-  ["M9", 190.891, 150.670],
-  ["M9", 190.891, 238.670],
-  ["M9", 190.891, 242.670],
-  ["M9", 190.891, 246.670],
-  ["M9", 190.891, 250.670],
-  ["M9", 190.891, 338.670],
-  ["M9", 190.891, 342.670],
-  ["M9", 190.891, 346.670],
-  ["M9", 190.891, 350.670],
-  ["M9", 240.891, 88.670],
-  ["M9", 240.891, 92.670],
-  ["M9", 240.891, 96.670],
-  ["M9", 240.891, 100.670],
-  ["M9", 240.891, 188.670],
-  ["M9", 240.891, 192.670],
-  ["M9", 240.891, 196.670],
-  ["M9", 240.891, 200.670],
-  ["M9", 240.891, 288.670],
-  ["M9", 240.891, 292.670],
-  ["M9", 240.891, 296.670],
-  ["M9", 240.891, 300.670],
-  ["M9", 290.890, 38.670],
-  ["M9", 290.890, 42.670],
-  ["M9", 290.890, 46.670],
-  ["M9", 290.890, 50.670],
-  ["M9", 290.890, 138.670],
-  ["M9", 290.890, 142.670],
-  ["M9", 290.890, 146.670],
-  ["M9", 290.890, 150.670],
-  ["M9", 290.890, 238.670],
-  ["M9", 290.890, 242.670],
-  ["M9", 290.890, 246.670],
-  ["M9", 290.890, 250.670],
-  ["M9", 290.890, 338.670],
-  ["M9", 290.890, 342.670],
-  ["M9", 290.890, 346.670],
-  ["M9", 290.890, 350.670],
-  ["M9", 340.890, 88.670],
-  ["M9", 340.890, 92.670],
-  ["M9", 340.890, 96.670],
-  ["M9", 340.890, 100.670],
-  ["M9", 340.890, 188.670],
-  ["M9", 340.890, 192.670],
-  ["M9", 340.890, 196.670],
-  ["M9", 340.890, 200.670],
-  ["M9", 340.890, 288.670],
-  ["M9", 340.890, 292.670],
-  ["M9", 340.890, 296.670],
-  ["M9", 340.890, 300.670],
-  ["M9", 390.890, 38.670],
-  ["M9", 390.890, 42.670],
-  ["M9", 390.890, 46.670],
-  ["M9", 390.890, 50.670],
-  ["M9", 390.890, 138.670],
-  ["M9", 390.890, 142.670],
-  ["M9", 390.890, 146.670],
-  ["M9", 390.890, 150.670],
-  ["M9", 390.890, 238.670],
-  ["M9", 390.890, 242.670],
-  ["M9", 390.890, 246.670],
-  ["M9", 390.890, 250.670],
-  ["M9", 390.890, 338.670],
-  ["M9", 390.890, 342.670],
-  ["M9", 390.890, 346.670],
-  ["M9", 390.890, 350.670],
-  ["M9", 440.890, 88.670],
-  ["M9", 440.890, 92.670],
-  ["M9", 440.890, 96.670],
-  ["M9", 440.890, 100.670],
-  ["M9", 440.890, 188.670],
-  ["M9", 440.890, 192.670],
-  ["M9", 440.890, 196.670],
-  ["M9", 440.890, 200.670],
-  ["M9", 440.890, 288.670],
-  ["M9", 440.890, 292.670],
-  ["M9", 440.890, 296.670],
-  ["M9", 440.890, 300.670]
+  ["M9", 33.171, 88.670],
+  ["M9", 33.171, 92.670],
+  ["M9", 33.171, 96.670],
+  ["M9", 33.171, 100.670],
+  ["M9", 33.171, 188.670],
+  ["M9", 33.171, 192.670],
+  ["M9", 33.171, 196.670],
+  ["M9", 33.171, 200.670],
+  ["M9", 33.171, 288.670],
+  ["M9", 33.171, 292.670],
+  ["M9", 33.171, 296.670],
+  ["M9", 33.171, 300.670],
+  ["M9", 83.171, 38.670],
+  ["M9", 83.171, 42.670],
+  ["M9", 83.171, 46.670],
+  ["M9", 83.171, 50.670],
+  ["M9", 83.171, 138.670],
+  ["M9", 83.171, 142.670],
+  ["M9", 83.171, 146.670],
+  ["M9", 83.171, 150.670],
+  ["M9", 83.171, 238.670],
+  ["M9", 83.171, 242.670],
+  ["M9", 83.171, 246.670],
+  ["M9", 83.171, 250.670],
+  ["M9", 83.171, 338.670],
+  ["M9", 83.171, 342.670],
+  ["M9", 83.171, 346.670],
+  ["M9", 83.171, 350.670],
+  ["M9", 133.171, 88.670],
+  ["M9", 133.171, 92.670],
+  ["M9", 133.171, 96.670],
+  ["M9", 133.171, 100.670],
+  ["M9", 133.171, 188.670],
+  ["M9", 133.171, 192.670],
+  ["M9", 133.171, 196.670],
+  ["M9", 133.171, 200.670],
+  ["M9", 133.171, 288.670],
+  ["M9", 133.171, 292.670],
+  ["M9", 133.171, 296.670],
+  ["M9", 133.171, 300.670],
+  ["M9", 183.171, 38.670],
+  ["M9", 183.171, 42.670],
+  ["M9", 183.171, 46.670],
+  ["M9", 183.171, 50.670],
+  ["M9", 183.171, 138.670],
+  ["M9", 183.171, 142.670],
+  ["M9", 183.171, 146.670],
+  ["M9", 183.171, 150.670],
+  ["M9", 183.171, 238.670],
+  ["M9", 183.171, 242.670],
+  ["M9", 183.171, 246.670],
+  ["M9", 183.171, 250.670],
+  ["M9", 183.171, 338.670],
+  ["M9", 183.171, 342.670],
+  ["M9", 183.171, 346.670],
+  ["M9", 183.171, 350.670],
+  ["M9", 233.171, 88.670],
+  ["M9", 233.171, 92.670],
+  ["M9", 233.171, 96.670],
+  ["M9", 233.171, 100.670],
+  ["M9", 233.171, 188.670],
+  ["M9", 233.171, 192.670],
+  ["M9", 233.171, 196.670],
+  ["M9", 233.171, 200.670],
+  ["M9", 233.171, 288.670],
+  ["M9", 233.171, 292.670],
+  ["M9", 233.171, 296.670],
+  ["M9", 233.171, 300.670],
+  ["M9", 283.171, 38.670],
+  ["M9", 283.171, 42.670],
+  ["M9", 283.171, 46.670],
+  ["M9", 283.171, 50.670],
+  ["M9", 283.171, 138.670],
+  ["M9", 283.171, 142.670],
+  ["M9", 283.171, 146.670],
+  ["M9", 283.171, 150.670],
+  ["M9", 283.171, 238.670],
+  ["M9", 283.171, 242.670],
+  ["M9", 283.171, 246.670],
+  ["M9", 283.171, 250.670],
+  ["M9", 283.171, 338.670],
+  ["M9", 283.171, 342.670],
+  ["M9", 283.171, 346.670],
+  ["M9", 283.171, 350.670],
+  ["M9", 333.171, 88.670],
+  ["M9", 333.171, 92.670],
+  ["M9", 333.171, 96.670],
+  ["M9", 333.171, 100.670],
+  ["M9", 333.171, 188.670],
+  ["M9", 333.171, 192.670],
+  ["M9", 333.171, 196.670],
+  ["M9", 333.171, 200.670],
+  ["M9", 333.171, 288.670],
+  ["M9", 333.171, 292.670],
+  ["M9", 333.171, 296.670],
+  ["M9", 333.171, 300.670],
+  ["M9", 383.171, 38.670],
+  ["M9", 383.171, 42.670],
+  ["M9", 383.171, 46.670],
+  ["M9", 383.171, 50.670],
+  ["M9", 383.171, 138.670],
+  ["M9", 383.171, 142.670],
+  ["M9", 383.171, 146.670],
+  ["M9", 383.171, 150.670],
+  ["M9", 383.171, 238.670],
+  ["M9", 383.171, 242.670],
+  ["M9", 383.171, 246.670],
+  ["M9", 383.171, 250.670],
+  ["M9", 383.171, 338.670],
+  ["M9", 383.171, 342.670],
+  ["M9", 383.171, 346.670],
+  ["M9", 383.171, 350.670],
+  ["M9", 433.171, 88.670],
+  ["M9", 433.171, 92.670],
+  ["M9", 433.171, 96.670],
+  ["M9", 433.171, 100.670],
+  ["M9", 433.171, 188.670],
+  ["M9", 433.171, 192.670],
+  ["M9", 433.171, 196.670],
+  ["M9", 433.171, 200.670],
+  ["M9", 433.171, 288.670],
+  ["M9", 433.171, 292.670],
+  ["M9", 433.171, 296.670],
+  ["M9", 433.171, 300.670],
+  ["M9", 483.171, 38.670],
+  ["M9", 483.171, 42.670],
+  ["M9", 483.171, 46.670],
+  ["M9", 483.171, 50.670],
+  ["M9", 483.171, 138.670],
+  ["M9", 483.171, 142.670],
+  ["M9", 483.171, 146.670],
+  ["M9", 483.171, 150.670],
+  ["M9", 483.171, 238.670],
+  ["M9", 483.171, 242.670],
+  ["M9", 483.171, 246.670],
+  ["M9", 483.171, 250.670],
+  ["M9", 483.171, 338.670],
+  ["M9", 483.171, 342.670],
+  ["M9", 483.171, 346.670],
+  ["M9", 483.171, 350.670]
 ]
