@@ -52,6 +52,7 @@ R41  bank at commit 30ea016          sign-off   -8.3 ps    -33 ps       -13.0 ps
 R42  top on R39's views, new grid    global     -418.9 ps  -1,122 ps    -0.8 ps       0         not run  reset path, 9,065 hold buffers
 R43  top on R41's views, by make     route      +3.6 ps    0            -8.9 ps       0         not run  9,617 hold buffers
 R44  bank at commit 5212cbd          sign-off   -21.8 ps   -80 ps       -9.9 ps       0         0        55.08%, 20 of 26 checks pass
+R45  top on R44's views, by make     detail     +12.2 ps   0            -6.9 ps       0         not run  stopped with 509 router violations
 R46  bank at commit a22b32c          route      +18.4 ps   0            -2.2 ps       0         not run  77,993 cells, 48.0% placed
 R47  bank at commit 5e51ad5          route      -147.9 ps  -4,396 ps    -12.0 ps      0         not run  77,692 cells, slew margins
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
@@ -60,34 +61,35 @@ R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 971048
 CI run of commit eb9e3e7. R7 to R10 ran the flow stage by stage while it was written toward
 commit 37c55b8, on the RTL of commit 1670aea. R11 to R18 ran on the RTL of commit 11bf2be, the
 bank's stages by make. R13 ran the top's placement stage by itself on the view of the bank's
-tree, and its legalization of the repair buffers that stood over the banks had not ended after
-35 minutes, so it was stopped. R15 to R17 have the memories against the bank's edges. R19 to R23
-ran on the RTL of commit a4e60d4 with the MBIST collars' registers kept, R24 to R26 and R28 on the
+tree, and its legalization of the repair buffers that stood over the banks had not ended after 35
+minutes, so it was stopped. R15 to R17 have the memories against the bank's edges. R19 to R23 ran
+on the RTL of commit a4e60d4 with the MBIST collars' registers kept, R24 to R26 and R28 on the
 RTL of commit 90d047f, and R27 on that of commit 8ddf390. R29 placed R28's top netlist on the
 wider die, and R31 took it through the tree and global routing on the views of R27's routed bank.
 R30 ran on the RTL of commit a780a2e and R32 on that of commit 62863fa, each by make through the
 tree. R33 took R32 on through routing, fill, GDS and a whole ``signoff run``. R34 and R35 placed
-the top on R27's routed views, R34 on the RTL of commit b57af9f and R35 on that of commit 2e86b2c;
-R35's overflow is from a one-iteration global route of its tree. R36 ran the RTL of commit cb9c0f3
-by make through the tree. R37 took R36's tree on through routing with no hold repair, fill, GDS
-and a whole ``signoff run``, and R38 ran the top's stages again from R35's netlist on R27's
-routed views, with the default vias marked; both ran the stages one by one from the flow's
-scripts of the commit that records them. R38's detailed route ended with no violation on a
-third attempt, and its sign-off run left out DRC and the function group, which passed in CI on
-the same RTL (runs/top_signoff.rst). R39 took R36's tree again through the route stage with the
-clock nets routed first, then detailed routing, fill, GDS and a sign-off run with the same
+the top on R27's routed views, R34 on the RTL of commit b57af9f and R35 on that of commit
+2e86b2c; R35's overflow is from a one-iteration global route of its tree. R36 ran the RTL of
+commit cb9c0f3 by make through the tree. R37 took R36's tree on through routing with no hold
+repair, fill, GDS and a whole ``signoff run``, and R38 ran the top's stages again from R35's
+netlist on R27's routed views, with the default vias marked; both ran the stages one by one from
+the flow's scripts of the commit that records them. R38's detailed route ended with no violation
+on a third attempt, and its sign-off run left out DRC and the function group, which passed in CI
+on the same RTL (runs/top_signoff.rst). R39 took R36's tree again through the route stage with
+the clock nets routed first, then detailed routing, fill, GDS and a sign-off run with the same
 groups left out, from the worktree of commit c89a055 (runs/bank_clock_detours.rst). R40 and R41
 built the bank by make from synthesis on, at commits 502e5b1 and 30ea016, and R42 ran the top's
 stages one by one on R39's views with the flow of commit 679a83a, up to global route. R43 took
 the top by make at commit 8a4bd43 on R41's views through the route stage, and R44 the bank by
 make at commit 5212cbd from synthesis to GDS and its views, and then through a sign-off run
 without the function group (runs/bank_setup_repair.rst, runs/top_grid_and_test_clocks.rst,
-runs/bank_register_names.rst). R46 built the bank by make at commit a22b32c through the route
-stage, for the rtl check on its placed database, and R47 at commit 5e51ad5 with slew and
-capacitance margins at the route stage. From R19
-on, the stages after placement ran one by one from the flow's scripts, each from the database of
-the run before it. Hold figures at the tree and at global
-route are after that stage's hold repair. Records:
+runs/bank_register_names.rst). R45 took the top by make at commit 7794729 on R44's views into
+detailed routing, which was stopped after 16 iterations (runs/top_detail_route.rst). R46 built
+the bank by make at commit a22b32c through the route stage, for the rtl check on its placed
+database, and R47 at commit 5e51ad5 with slew and capacitance margins at the route stage. From
+R19 on, the stages after placement ran one by one from the flow's scripts, each from the database
+of the run before it. Hold figures at the tree and at global route are after that stage's hold
+repair. Records:
 
 .. toctree::
 
@@ -106,3 +108,4 @@ route are after that stage's hold repair. Records:
    bank_setup_repair
    top_grid_and_test_clocks
    bank_register_names
+   top_detail_route

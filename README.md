@@ -20,23 +20,23 @@ is at SS with OCV and uncertainty, hold at FF.
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| Core clock, bank, routed | WNS 0 | -8.3 ps in `func` and `mbist`, 7 endpoints, from the beat register into the atomic result | R41, `signoff run` |
-| Hold, bank, routed | 0 ps | -13.0 ps at FF on 133 endpoints, input ports and scan inputs, with no hold repair after the tree | R41, `signoff run` |
+| Core clock, bank, routed | WNS 0 | -21.8 ps in `func` and `mbist`, 9 endpoints, from the atomic unit's operand copies into its result; the ECO's sizing read +7.3 ps on the same database | R44, `signoff run` |
+| Hold, bank, routed | 0 ps | -9.9 ps at FF on 2 endpoints, with no hold repair after the tree | R44, `signoff run` |
 | Core clock, top, routed | WNS 0 | -363.9 ps on the scan input of chain 0 (TS-21), -168.8 ps on the west port inputs, 499 endpoints; R43 reads +3.6 ps after its route stage, with no detailed route yet | R38, `signoff run`; R43 |
 | Hold, top, routed | 0 ps | -13.6 ps at FF in `func`; -547.6 ps in `shift` and `capture` between the core and fabric clock trees (TS-21) | R38, `signoff run` |
-| Clock skew | 80 ps in a bank, 100 ps across levels | bank 66.6 ps by sign-off's measure, 136.9 ps by the final stage's report_clock_skew; flat, R27's bank copies 77.7 ps and across the levels 281.3 ps at SS | R41, R38 flat timing |
-| SLVT share | at most 28% of cells | bank 11.7%, top 13.8% at synthesis | R41, R43 |
-| Bank utilization | 52% routed | 55.29% routed and filled | R41 |
+| Clock skew | 80 ps in a bank, 100 ps across levels | bank 65.0 ps by sign-off's measure; flat, R27's bank copies 77.7 ps and across the levels 281.3 ps at SS | R44, R38 flat timing |
+| SLVT share | at most 28% of cells | bank 11.8%, top 13.8% at synthesis | R44, R43 |
+| Bank utilization | 52% routed | 55.08% routed and filled; the wider outline of commit a22b32c is at 47.8% after placement | R44, R47 |
 | Top channels | at most 12 um | 5.184 um west and east, 8.64 um south | flow/iowc/setup.tcl |
-| Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.37% on VDD, 0.76% on VSS at 56.1 mW; top 9.19% and 9.94% on R38's grid (TS-20), not yet measured on the new grid | R41, R38, `signoff run` |
+| Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.37% on VDD, 0.48% on VSS at 55.8 mW; top 9.19% and 9.94% on R38's grid (TS-20), not yet measured on the new grid | R44, R38, `signoff run` |
 | IR drop of both levels added | 3% per rail at 1.25 times | workload 14.19% on VDD and 15.18% on VSS, MBIST 3.88% and 4.21% | R38 with R27's bank, `make check-ir-sum` |
-| DRC and LVS | clean | bank clean; top routed with no router violation and LVS passes, its DRC deck not yet run | R41, R38 |
-| Scan | 32 chains within 5% | 32 chains of 2,398 to 2,401 cells; shift simulation passes on every chain of R38's final top netlist and of R41's final bank netlist | R38, R41 |
+| DRC and LVS | clean | bank clean; top routed with no router violation and LVS passes, its DRC deck not yet run | R44, R38 |
+| Scan | 32 chains within 5% | 32 chains of 2,398 to 2,401 cells; shift simulation passes on every chain of R38's final top netlist and of R44's final bank netlist | R38, R44 |
 | MBIST, all 26 macros | under 20,000 cycles | 13,321 cycles through the TAP, on RTL and on R38's final top netlist with the banks as RTL (`gatesim`, 24 of 24 runs) | top bench `mbist`, R38 |
 | Bank line-write rate | at least 0.95 beats per cycle | 1.000 | bank bench `workload` |
 | Inbound write rate | at least 60 of 64 bytes per cycle | 64.00 (random lines 48.07, plan about 56) | top bench `workload`, `random` |
 | Atomic latency | at most 14 cycles | 11 | top bench `atomic` |
-| Bank cells | about 24,000 planned | 76,701 synthesized | R41 |
+| Bank cells | about 24,000 planned | 76,198 synthesized, 77,692 from commit 5e51ad5 on | R44, R47 |
 | Top cells | about 16,000 planned, 48,000 allowed | 57,433 synthesized, 52,875 by sign-off's count | R35, R38 |
 
 ## Status
