@@ -111,3 +111,35 @@ R44 routed at 55.08% and 55.33% with the ECO's hold buffers, against 52% within 
 Commit a22b32c widens the bank to 205.632 um (doc/floorplan.rst). R46's placement on it is at
 48.0% with +50.1 ps of setup, where R44's read +30.0 ps on the old outline, and the floorplan
 script passes all 28 of its items.
+
+R48
+---
+
+R48 built the bank by make at commit 6e0db85, with the wider outline, the new grid, the synthesis
+that keeps registers apart and the tracker change. Its detailed route ended with no violation in
+67 minutes at eight threads. It was filled from the detailed route (``BANK_FINAL_SOURCE=routed``),
+since the ECO's second detailed route did not fit the time, and 13 checks of ``signoff run`` ran
+on it. DRC, LVS, the gate-level runs and the constraint checks were not run on R48.
+
+=====================  ============================  ====================================
+Check                  R44                           R48
+=====================  ============================  ====================================
+setup                  -21.8 ps, 9 endpoints         -30.5 ps, 34 endpoints (390.8 ps)
+hold                   -9.9 ps, 2 endpoints          -7.2 ps, 16 endpoints
+clock slew             3 pins over 60 ps             passes, 49.2 ps
+clock skew             65.0 ps                       58.1 ps
+signal slew            128 pins                      154 pins, 428.4 ps
+fanout                 1 clock buffer (27)           1 clock buffer (29)
+IR drop, VDD and VSS   0.37% and 0.48%               0.26% and 0.35%, both pass
+rtl                    7,105 registers differ        passes
+utilization            55.08%                        51.11%, passes
+power                  55.8 mW                       56.8 mW
+=====================  ============================  ====================================
+
+``rtl``, ``ir`` and ``clocks`` are reported as failed only because their pending rows found
+nothing to fail, and those rows are removed::
+
+   fail pending/*: nothing fails under the pending row iowc_bank:rtl:*: remove the row
+
+The setup misses run from ``u_control.beat4[63]`` into ``u_data.u_atomic.result``, and the hold
+misses end at scan inputs. Both are the ECO's work, which has not yet run to its end.

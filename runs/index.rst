@@ -55,6 +55,7 @@ R44  bank at commit 5212cbd          sign-off   -21.8 ps   -80 ps       -9.9 ps 
 R45  top on R44's views, by make     detail     +12.2 ps   0            -6.9 ps       0         not run  stopped with 509 router violations
 R46  bank at commit a22b32c          route      +18.4 ps   0            -2.2 ps       0         not run  77,993 cells, 48.0% placed
 R47  bank at commit 5e51ad5          route      -147.9 ps  -4,396 ps    -12.0 ps      0         not run  77,692 cells, slew margins
+R48  bank at commit 6e0db85          sign-off   -30.5 ps   -391 ps      -7.2 ps       0         not run  51.11%, 13 checks run, 10 pass
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the
@@ -86,10 +87,11 @@ without the function group (runs/bank_setup_repair.rst, runs/top_grid_and_test_c
 runs/bank_register_names.rst). R45 took the top by make at commit 7794729 on R44's views into
 detailed routing, which was stopped after 16 iterations (runs/top_detail_route.rst). R46 built
 the bank by make at commit a22b32c through the route stage, for the rtl check on its placed
-database, and R47 at commit 5e51ad5 with slew and capacitance margins at the route stage. From
-R19 on, the stages after placement ran one by one from the flow's scripts, each from the database
-of the run before it. Hold figures at the tree and at global route are after that stage's hold
-repair. Records:
+database, and R47 at commit 5e51ad5 with slew and capacitance margins at the route stage. R48
+built the bank by make at commit 6e0db85 to GDS, filled from its detailed route rather than the
+ECO, and ran 13 checks of ``signoff run``. From R19 on, the stages after placement ran one by one
+from the flow's scripts, each from the database of the run before it. Hold figures at the tree
+and at global route are after that stage's hold repair. Records:
 
 .. toctree::
 
