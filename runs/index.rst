@@ -55,7 +55,7 @@ R44  bank at commit 5212cbd          sign-off   -21.8 ps   -80 ps       -9.9 ps 
 R45  top on R44's views, by make     detail     +12.2 ps   0            -6.9 ps       0         not run  stopped with 509 router violations
 R46  bank at commit a22b32c          route      +18.4 ps   0            -2.2 ps       0         not run  77,993 cells, 48.0% placed
 R47  bank at commit 5e51ad5          route      -147.9 ps  -4,396 ps    -12.0 ps      0         not run  77,692 cells, slew margins
-R48  bank at commit 6e0db85          sign-off   -30.5 ps   -391 ps      -7.2 ps       0         not run  51.11%, 13 checks run, 10 pass
+R48  bank at commit 6e0db85          sign-off   -30.5 ps   -391 ps      -7.2 ps       0         not run  51.11%, 8 of 13 checks pass
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the
