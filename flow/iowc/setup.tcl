@@ -48,6 +48,11 @@ set bank_clock_stage_delay 46.0
 # Drive each west and east output's wire across its bank column
 set edge_output_buffer BUFx12f_ASAP7_75t_L
 
+# Spread the spine's cells to half the free rows
+# At 0.62, tree and hold repair packed the register rows in the spine's middle to 90-100% in 4.32 um bins
+# (42 bins over 90% on R45), and detailed routing stalled there near 500 violations on M2 to M4.
+set place_density 0.50
+
 # Let legalization move the buffers that repair puts over a bank to the spine or a channel
 set legal_displacement {120 40}
 
