@@ -41,6 +41,29 @@ if {$eco_setup_repair} {
   repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns $eco_setup_share
 }
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Buffer each endpoint that hold repair leaves short, at its own pin
+# On R48 hold repair stopped at -3.8 ps on a scan input fed straight from its neighbour's output (RSZ-0064),
+# where setup had 1.1 ns to spare.
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+set hold_buffers 0
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_property $path endpoint]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $hold_buffer_cell -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+  incr hold_buffers
+}
+puts "eco: $hold_buffers hold buffers at endpoints that repair left"
+
+# Free the resized cells, which repair leaves locked
+# An AND4x1 sized up to AND4x2 stayed in place over its neighbour on R48 (DPL-0005).
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/eco_congestion.rpt
 foreach inst $locked {
