@@ -280,8 +280,10 @@ evt_snoop
 evt_ready                              Level, tags initialized
 =====================================  ==============================================================
 
-After reset, and after a run of MBIST, the bank writes its 64 tag words invalid, then sends 4
-pulses on each of ``in_credit_req`` and ``in_credit_fab`` and raises ``evt_ready``. The top grants
+After reset, and after a run of MBIST, the bank writes its 64 tag words invalid and raises
+``evt_ready``. The first time that this ends after a reset, the bank also sends 4 pulses on each of
+``in_credit_req`` and ``in_credit_fab``. A run of MBIST without a reset sends no pulses, since the
+top still holds the credits of the reset. The top grants
 2 credits per ``out_`` class by pulses after reset. The bank sends a beat of a class only while it
 holds a credit of that class, and beats of a two-beat message leave in consecutive cycles.
 

@@ -59,6 +59,9 @@ test=tables            More misses than miss entries to one bank with dirty vict
                        request replayed into B1 with a new request to its line behind it. New
                        requests to a line that waits for its fill, and chains whose younger
                        requests take lower tracker entries, after all eight entries were taken.
+                       A lone miss in each of entries 0 to 6 beside a chain of another line in
+                       the rest, then a new request to the lone line, which must join its chain
+                       with no second fill request.
 test=snoop             Snoops against a waiting fill (line I, and S for an upgrade), against a
                        line in the eviction buffer before and after its writeback left, before the
                        victim's data reached the buffer, and two snoops to one buffered line (DR-2,
@@ -84,12 +87,16 @@ test=mbist             Bank engine through ``mbist_`` with read faults in column
 test=reset             MBIST with read faults in columns 1 and 3, checked as in test=mbist. Then
                        ``rst_n`` in mid-traffic, in every cycle of a two-beat write and of a fill,
                        an access in the first cycle after initialization.
-test=replacement       Accesses one at a time to eight fresh sets, with six lines per set, and
-                       line writes that mix full, partial and untouched columns. Each access is
-                       checked for its fill request, its writeback and its ``evt_hit``,
-                       ``evt_miss`` and ``evt_evict`` pulses against the pseudo-LRU order. Then
-                       writes of single columns, line writes, reads and atomics back to back to
-                       three lines.
+test=replacement       In every set, four fills, a hit on the first line and a fifth miss, whose
+                       victim is judged against the pseudo-LRU order, then snoops that empty the
+                       set. Then accesses one at a time to eight fresh sets, with six lines per
+                       set, and line writes that mix full, partial and untouched columns. Each
+                       access is checked for its fill request, its writeback and its
+                       ``evt_hit``, ``evt_miss`` and ``evt_evict`` pulses against the pseudo-LRU
+                       order. Then writes of single columns, line writes, reads and atomics back
+                       to back to three lines. Last, writes of a single column, each followed
+                       after 0 to 4 other writes by a 64-byte read and a fetch-add of another
+                       line.
 test=random,seed=2     As test=random with another seed.
 =====================  ===========================================================================
 
@@ -157,9 +164,11 @@ test=ordering               Port 0 posts data to a missing line then a flag to a
                             before that fill.
 test=coherence              Snoop against a waiting fill, snoop during a writeback, and the
                             second agent posting to both lines in the opposite order (DR-2,
-                            second review, cases 1 and 5). Then four writes fill a fresh set of
-                            bank 2 and two reads hit its first two lines, so the next miss must
-                            write back the third or fourth line. Last, in two trials, bank 3
+                            second review, cases 1 and 5). Then, in three rounds, four writes
+                            fill a fresh set of bank 2 and reads hit two of its lines (the first
+                            and second, the second and third, the fourth and first). The next
+                            miss must write back a line that the pseudo-LRU order allows for
+                            some pairing of the ways. Last, in two trials, bank 3
                             holds a dirty victim in its eviction buffer while the fabric
                             withholds response credits, and a snoop of the first or second line
                             of the set must take the writeback over. The victim is one of those

@@ -927,7 +927,7 @@ module iowc_tb;
     u_fabric.snoop_before_fill_percent = 40;
     u_fabric.snoop_neighbour_percent = 60;
     start_ports(70);
-    pair_barrier = last_barrier() - 6;
+    pair_barrier = last_barrier() - 10;
     run_barriers_from(1, pair_barrier);
     read_pairs(pairs);
 
@@ -968,8 +968,8 @@ module iowc_tb;
     end
     calm_fabric();
     wait_quiet(32, 20000, "the agent writes");
-    check_replacement(pair_barrier + 1);
-    for (int trial = 0; trial < 2; trial++) check_take_over(pair_barrier + 3 + 2 * trial, trial);
+    for (int round = 0; round < 3; round++) check_replacement(pair_barrier + 1 + 2 * round);
+    for (int trial = 0; trial < 2; trial++) check_take_over(pair_barrier + 7 + 2 * trial, trial);
     finish_test(60000);
     check_pairs(pairs);
   endtask
@@ -991,24 +991,82 @@ module iowc_tb;
     u_fabric.rx_idle_percent = 0;
   endtask
 
-  // Four writes fill a fresh set and the first two lines are read again. The two lines used last are
-  // never the pseudo-LRU victim, so the next miss must write back the third or fourth line.
+  // Line of every request at a barrier of port 0, in program order
+  task automatic barrier_accesses(input int barrier, output logic [41:0] lines [$]);
+    request_t record;
+    lines = {};
+    for (int i = 0; i < u_port0.record_count; i++) begin
+      record = u_port0.record_at(i);
+      if (int'(record.barrier) == barrier && record.first) lines.push_back(record.addr[47:6]);
+    end
+  endtask
+
+  // Partner of a way in each of the three ways to pair four ways
+  function automatic int pair_partner(input int pairing, input int way);
+    case (pairing)
+      0: return way ^ 1;
+      1: return way ^ 2;
+      default: return 3 - way;
+    endcase
+  endfunction
+
+  // Four writes fill a fresh set and reads hit some of its lines. The next miss must write back the
+  // older line of the pair that was not used last. Ways are not seen at the ports, so the check
+  // numbers the ways in fill order and accepts the victim of any way to pair them.
   task automatic check_replacement(input int barrier);
     logic [41:0] ways [$];
     logic [41:0] evicted [$];
+    int stamp [4];
+    int newest;
+    int victim;
+    bit allowed [4];
+    string expected;
     int writebacks_before;
 
-    barrier_writes(barrier, ways);
-    $display("tb: pseudo-LRU victim in the set of line %h", ways[0]);
+    // Order the uses of the four lines
+    barrier_accesses(barrier, ways);
+    if (ways.size() < 4) begin
+      fail($sformatf("replacement round at barrier %0d has %0d requests, expected at least 4", barrier, ways.size()));
+      return;
+    end
+    for (int way = 0; way < 4; way++) stamp[way] = way;
+    newest = 3;
+    for (int i = 4; i < ways.size(); i++) begin
+      for (int way = 0; way < 4; way++) begin
+        if (ways[way] == ways[i]) begin
+          stamp[way] = i;
+          newest = way;
+        end
+      end
+    end
+
+    // Victim of each pairing
+    expected = "";
+    for (int way = 0; way < 4; way++) allowed[way] = 0;
+    for (int pairing = 0; pairing < 3; pairing++) begin
+      victim = -1;
+      for (int way = 0; way < 4; way++) begin
+        if (way == newest || way == pair_partner(pairing, newest)) continue;
+        if (victim < 0 || stamp[way] < stamp[victim]) victim = way;
+      end
+      if (!allowed[victim]) expected = {expected, expected == "" ? "" : " or ", $sformatf("%h", ways[victim])};
+      allowed[victim] = 1;
+    end
+
+    $display("tb: pseudo-LRU victim in the set of line %h after %0d hits", ways[0], ways.size() - 4);
     release_barrier(barrier);
     run_until_barrier(barrier + 1, 20000);
     writebacks_before = u_fabric.writeback_lines.size();
     release_barrier(barrier + 1);
     run_until_barrier(barrier + 2, 20000);
     evicted = u_fabric.writeback_lines[writebacks_before:$];
-    if (evicted.size() != 1 || (evicted[0] != ways[2] && evicted[0] != ways[3]))
-      fail($sformatf("%0d writebacks after hits on lines %h and %h, expected one of line %h or %h", evicted.size(),
-                     ways[0], ways[1], ways[2], ways[3]));
+    victim = -1;
+    for (int way = 0; way < 4; way++) begin
+      if (evicted.size() == 1 && evicted[0] == ways[way]) victim = way;
+    end
+    if (victim < 0 || !allowed[victim])
+      fail($sformatf("%0d writebacks (first of line %h) after the fills and hits of the set of line %h, expected one of line %s",
+                     evicted.size(), evicted.size() > 0 ? evicted[0] : '0, ways[0], expected));
     else $display("tb: the miss wrote back line %h", evicted[0]);
   endtask
 

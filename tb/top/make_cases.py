@@ -554,15 +554,17 @@ def coherence_case(seed):
             content[0:32] = model.beat_bytes(new[index])
             case.model.agent_write(line, bytes(content), (1 << 32) - 1)
 
-    # Four writes fill a fresh set of bank 2, two reads hit, and a fifth write evicts
-    case.barrier += 1
-    ways = case.fresh_lines(5, bank=2, set_index=case.unused_set(2), snoop_pool=False)
-    for line in ways[:4]:
-        case.settled_write(0, line)
-    for line in ways[:2]:
-        case.settled_read(0, line)
-    case.barrier += 1
-    case.settled_write(0, ways[4])
+    # Four writes fill a fresh set of bank 2, reads hit some of its lines, and a fifth write evicts.
+    # The later rounds leave the victim in either pair of ways.
+    for hits in ((0, 1), (1, 2), (3, 0)):
+        case.barrier += 1
+        ways = case.fresh_lines(5, bank=2, set_index=case.unused_set(2), snoop_pool=False)
+        for line in ways[:4]:
+            case.settled_write(0, line)
+        for way in hits:
+            case.settled_read(0, ways[way])
+        case.barrier += 1
+        case.settled_write(0, ways[4])
 
     # Dirty victims of bank 3 held in the eviction buffer while a snoop of their line waits
     for trial in range(2):

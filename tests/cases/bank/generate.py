@@ -674,6 +674,7 @@ def make_tables():
     case.credit_limit(FRSP, UNLIMITED, 0)
     case.config(snoop_rate=0, fill=FILL_EITHER, credit_delay=2)
     tracker_rounds(case)
+    lone_waiter_rounds(case)
     return case
 
 
@@ -757,6 +758,30 @@ def tracker_rounds(case):
         for miss in misses:
             case.release_fill(miss)
         case.release(held)
+        case.quiet()
+
+
+# A lone miss in one tracker entry while a chain of another line takes the other entries, then a new
+# request to the lone line. It must join that line's chain and send no second fill request.
+def lone_waiter_rounds(case):
+    case.config(fill=FILL_UNIQUE, fill_latency=(4, 10), credit_delay=2)
+    for lone in range(7):
+        chained = line_address(20 + lone % 4, 0x180 + lone)
+        single = line_address(24 + lone % 4, 0x190 + lone)
+        case.phase("lone miss in entry %d" % lone)
+        case.hold_fill(chained)
+        case.hold_fill(single)
+        for entry in range(7):
+            if entry == lone:
+                case.write(entry % 2, byte_address(single), enables=0xF)
+            else:
+                case.write(entry % 2, byte_address(chained, 4 * entry), enables=0xF)
+        case.wait_miss(single)
+        case.wait(10)
+        case.write(1, byte_address(single, 8), enables=0xFF)
+        case.wait(20)
+        case.release_fill(chained)
+        case.release_fill(single)
         case.quiet()
 
 
@@ -1274,6 +1299,7 @@ def single_access(case, port, line):
 def make_replacement():
     case = Case("replacement", 909)
     case.config(fill=FILL_UNIQUE, fill_latency=(4, 12), credit_delay=2)
+    set_sweep(case)
     for round_index, set_index in enumerate(range(1, 9)):
         lines = [line_address(set_index, 0x30 + 8 * round_index + way) for way in range(6)]
         case.phase("set %d: accesses one at a time" % set_index)
@@ -1303,7 +1329,51 @@ def make_replacement():
             case.read32(port, byte_address(line, 32 * case.random.randrange(2)))
         else:
             case.atomic(port, m.FADD, byte_address(line, 8 * case.random.randrange(8)), 1)
+    case.quiet()
+    column_write_rounds(case, lines)
     return case
+
+
+# Four fills, a hit on the first line and a fifth miss in every set, judged against the pseudo-LRU order.
+# Snoops then empty the set again for the later parts.
+def set_sweep(case):
+    for set_index in range(64):
+        lines = [line_address(set_index, 0x200 + way) for way in range(5)]
+        case.phase("set %d: hit after four fills" % set_index)
+        case.watch(set_index)
+        for index, line in enumerate(lines[:4]):
+            case.write_line(index % 2, line)
+            case.quiet()
+        case.read32(0, byte_address(lines[0]))
+        case.quiet()
+        case.write_line(1, lines[4])
+        case.quiet()
+        case.unwatch()
+        for line in lines:
+            case.snoop(line, invalidate=True)
+        case.wait_snoops()
+
+
+# Writes of a single column, each followed after 0 to 4 spacers by a read and an atomic of another line.
+# One of them reads its columns in B2 while the write is in B5.
+COLUMN_WRITES = [(32, (0xFFFF0000,)), (0, (0x00000000, 0xFFFF0000)), (32, (0x0000FFFF,)), (0, (0xFFFF0000,)),
+                 (0, (0x0000FFFF, 0x00000000))]
+
+
+def column_write_rounds(case, lines):
+    for round_index, (offset, enables) in enumerate(COLUMN_WRITES):
+        written, other = lines[round_index % 3], lines[(round_index + 1) % 3]
+        case.phase("single column write %d" % round_index)
+        for spacers in range(5):
+            if len(enables) == 1:
+                case.write(0, byte_address(written, offset), enables=enables[0])
+            else:
+                case.write_line(0, written, enables)
+            for _ in range(spacers):
+                case.write(1, byte_address(other), enables=0xFFFF)
+            case.read64(1, byte_address(other))
+            case.atomic(0, m.FADD, byte_address(other, 56), 1)
+            case.quiet()
 
 
 CASES = [make_workload, lambda: make_random(202), make_tagword, make_tables, make_snoop, make_pointer, make_atomic,
