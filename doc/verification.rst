@@ -84,6 +84,10 @@ test=mbist             Bank engine through ``mbist_`` with read faults in column
                        must fail, each with its own address and read data as listed below. Data
                        columns must read zero above bit 135. Every result must be unchanged after
                        traffic and after a reset without MBIST, and the fail flags after traffic.
+                       Last, dirty lines, then MBIST through ``mbist_start`` without a reset. No
+                       input credit may follow, ``evt_ready`` must rise again after tag
+                       initialization, and later traffic must miss on every line and use only
+                       the credits of the reset.
 test=reset             MBIST with read faults in columns 1 and 3, checked as in test=mbist. Then
                        ``rst_n`` in mid-traffic, in every cycle of a two-beat write and of a fill,
                        an access in the first cycle after initialization.

@@ -56,6 +56,7 @@ module iowc_bank_tb;
   localparam int MBIST_COMPARE = 26;
   localparam int WATCH = 27;
   localparam int EXPECT_OUTCOME = 28;
+  localparam int MBIST_RUN = 29;
 
   // Phantom release modes
   localparam int AFTER_DELAY = 0;
@@ -73,6 +74,8 @@ module iowc_bank_tb;
   localparam int MBIST_RESULT_BITS = 264;
   localparam int MBIST_DATA_RESULT_BITS = 136;
   localparam int MBIST_RESULT_LATENCY = 3;
+  localparam int MBIST_START_CYCLES = 4;
+  localparam int GRANT_WATCH_CYCLES = 16;
 
   // Ways and pairings of the pseudo-LRU tree
   localparam int WAYS = 4;
@@ -397,10 +400,12 @@ module iowc_bank_tb;
   int   mbist_start_cycle;
   int   mbist_done_cycle;
   logic mbist_ran;
+  logic mbist_without_reset;
   logic init_waiting;
   int   init_credits;
   int   first_credit_cycle;
   logic ready_seen;
+  int   ready_cycle;
   int   mbist_drive_index;
   int   mbist_sample_index;
   int   mbist_sample_due [$];
@@ -758,10 +763,12 @@ module iowc_bank_tb;
     mbist_start_cycle = 0;
     mbist_done_cycle = 0;
     mbist_ran = 1'b0;
+    mbist_without_reset = 1'b0;
     init_waiting = 1'b0;
     init_credits = 0;
     first_credit_cycle = -1;
     ready_seen = 1'b0;
+    ready_cycle = 0;
     mbist_drive_index = -1;
     mbist_sample_index = -1;
     mbist_sample_due.delete();
@@ -936,6 +943,7 @@ module iowc_bank_tb;
     rst_n <= 1'b1;
     reset_active = 1'b0;
     release_cycle = cycle;
+    mbist_without_reset = 1'b0;
     init_waiting = 1'b1;
     init_credits = 0;
     first_credit_cycle = -1;
@@ -957,11 +965,29 @@ module iowc_bank_tb;
     end
   endtask
 
+  // MBIST on a running bank, whose lines are lost as in a reset while the top keeps its input credits
+  task automatic start_mbist_run();
+    mbist_start <= 1'b1;
+    mbist_waiting = 1'b1;
+    mbist_ran = 1'b0;
+    mbist_without_reset = 1'b1;
+    mbist_start_cycle = cycle;
+    init_waiting = 1'b1;
+    ready_seen = 1'b0;
+    for (int slot = 0; slot < SLOT_LIMIT; slot++) grant[slot] = GRANT_NONE;
+    $display("cycle %0d: MBIST started without a reset, top holds %0d request and %0d fabric credits", cycle,
+             request_credit, fabric_credit);
+  endtask
+
   // Tag initialization and MBIST after a release
   task automatic init_step();
     int base;
     if (mbist_waiting) begin
-      if (in_credit_req || in_credit_fab || out_valid || evt_ready) fail("bank active while MBIST runs");
+      if (in_credit_req || in_credit_fab || out_valid) fail("bank active while MBIST runs");
+
+      // The pulse passes the bank's input register, so ready and done of the last run fall a few cycles later
+      if (mbist_without_reset && cycle - mbist_start_cycle <= MBIST_START_CYCLES) return;
+      if (evt_ready) fail("bank active while MBIST runs");
       if (mbist_done) begin
         mbist_waiting = 1'b0;
         mbist_ran = 1'b1;
@@ -981,6 +1007,10 @@ module iowc_bank_tb;
     if (!init_waiting) return;
 
     base = mbist_ran ? mbist_done_cycle - 1 : release_cycle;
+    if (mbist_without_reset) begin
+      no_grant_step(base);
+      return;
+    end
     if (in_credit_req || in_credit_fab) begin
       if (first_credit_cycle < 0) begin
         first_credit_cycle = cycle;
@@ -1002,6 +1032,28 @@ module iowc_bank_tb;
     end
     if (cycle - base > 4 * TAG_INIT_CYCLES && first_credit_cycle < 0) begin
       fail("no input credit after tag initialization");
+      init_waiting = 1'b0;
+    end
+  endtask
+
+  // Tag initialization after a run without a reset ends with evt_ready alone
+  task automatic no_grant_step(int base);
+    if (in_credit_req || in_credit_fab) begin
+      fail($sformatf("input credit %0d cycles after an MBIST run without a reset, whose credits the top still holds",
+                     cycle - base));
+    end
+    if (evt_ready && !ready_seen) begin
+      ready_seen = 1'b1;
+      ready_cycle = cycle;
+      if (cycle - base < TAG_INIT_CYCLES) fail("evt_ready high before tag initialization can end");
+      $display("cycle %0d: evt_ready after the MBIST run, %0d cycles after done", cycle, cycle - mbist_done_cycle);
+    end
+    if (ready_seen && cycle - ready_cycle >= GRANT_WATCH_CYCLES) begin
+      $display("cycle %0d: no input credit %0d cycles after evt_ready", cycle, GRANT_WATCH_CYCLES);
+      init_waiting = 1'b0;
+    end
+    if (cycle - base > 4 * TAG_INIT_CYCLES && !ready_seen) begin
+      fail("evt_ready still low after tag initialization");
       init_waiting = 1'b0;
     end
   endtask
@@ -1967,6 +2019,16 @@ module iowc_bank_tb;
             return;
           end
           if (mbist_drive_index >= 0) return;
+          next_event();
+        end
+        MBIST_RUN: begin
+          if (event_state == 0) begin
+            if (!quiet() || mbist_drive_index >= 0) return;
+            start_mbist_run();
+            event_state = 1;
+            return;
+          end
+          if (mbist_waiting || init_waiting) return;
           next_event();
         end
         EXPECT_OUTCOME: begin

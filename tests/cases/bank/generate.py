@@ -43,6 +43,7 @@ CREDIT_HOLD = 25
 MBIST_COMPARE = 26
 WATCH = 27
 EXPECT_OUTCOME = 28
+MBIST_RUN = 29
 
 # Phantom release modes
 AFTER_DELAY = 0
@@ -266,6 +267,18 @@ class Case:
 
     def mbist_compare(self):
         return self.add(MBIST_COMPARE)
+
+    # MBIST on a running bank, which loses every line as a reset does but opens no input credits
+    def mbist_run(self):
+        before = {line: len(versions) for line, versions in self.model.history.items()}
+        self.model.reset()
+        index = self.add(MBIST_RUN)
+        for local, slot in self.slots.items():
+            global_line = m.global_line(local, BANK)
+            history = self.model.versions(global_line)
+            if len(history) != before[global_line]:
+                self.add(RESET_VERSION, arg0=slot, arg1=len(history) - 1, fold=m.fold(history[-1].data))
+        return index
 
     # Judge every access to one set against the pseudo-LRU order, one access at a time
     def watch(self, set_index):
@@ -1222,6 +1235,23 @@ def make_mbist():
     case.mbist_compare()
     case.phase("MBIST results after a reset")
     case.reset()
+    case.mbist_compare()
+
+    # A run without a reset must keep the credits of the reset and drop the dirty lines
+    dirty = lines[::2]
+    case.phase(f"dirty {len(dirty)} lines before MBIST")
+    for index, line in enumerate(dirty):
+        case.write_line(index % 2, line)
+    case.quiet()
+    case.phase("MBIST without a reset")
+    case.mbist_run()
+    case.phase("traffic after MBIST, no reset")
+    for index, line in enumerate(lines):
+        if index % 3 == 2:
+            case.atomic(index % 2, m.SWAP, byte_address(line, 16), 1)
+        else:
+            case.read64(index % 2, byte_address(line))
+    case.quiet()
     case.mbist_compare()
     return case
 
