@@ -35,10 +35,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Repair setup by sizing and threshold swaps where the level asks for it, then hold, on the extracted wires
 # Moves that change a net build their trees from the global routes and stopped on a net whose route missed a pin
-# (RSZ-0074). repair_design stopped there too on R44, so slew is left to the route stage.
+# (RSZ-0074). repair_design stopped there too on R44, so slew is left to the route stage. Setup is repaired
+# to a margin, since the routes that the ECO lays again read slower than the estimates that repair sees
+# (R50: +0.4 ps estimated, -7.5 ps once routed).
 global_route -start_incremental
+set setup_margin 10
 if {$eco_setup_repair} {
-  repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns $eco_setup_share
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns $eco_setup_share
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 
