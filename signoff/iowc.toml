@@ -104,6 +104,14 @@ from = ["rst_n", "ahb_hresetn", "tap_trst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode passes each reset pin straight to its registers, so that the tester controls it"
 
+# Lockup latch from a chain's fabric-clock part into a bank's scan input
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_fabric_*"]
+to = ["scan_lockup_in_*"]
+modes = ["func", "mbist"]
+reason = "the pair of lockup latches carries only scan data, which the bank's first scan flop takes only while scan_en is 1, and func and mbist hold scan_en at 0"
+
 # Scan flops, chains, lockup latches and the test-mode gates of the scan outputs come after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "u_bank*/scan_in*" = 0 }
