@@ -56,6 +56,7 @@ R45  top on R44's views, by make     detail     +12.2 ps   0            -6.9 ps 
 R46  bank at commit a22b32c          route      +18.4 ps   0            -2.2 ps       0         not run  77,993 cells, 48.0% placed
 R47  bank at commit 5e51ad5          route      -147.9 ps  -4,396 ps    -12.0 ps      0         not run  77,692 cells, slew margins
 R48  bank at commit 6e0db85          sign-off   -30.5 ps   -391 ps      -7.2 ps       0         not run  51.11%, 8 of 13 checks pass
+R49  top on R48's views, by make     sign-off   -95.7 ps   -14,230 ps   -9.9 ps       0         0        53,253 cells, 17 checks pass
 R50  bank R48 through the ECO        sign-off   -7.5 ps    -34 ps       met           0         0        17 checks pass, run cut short
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
@@ -90,7 +91,10 @@ detailed routing, which was stopped after 16 iterations (runs/top_detail_route.r
 the bank by make at commit a22b32c through the route stage, for the rtl check on its placed
 database, and R47 at commit 5e51ad5 with slew and capacitance margins at the route stage. R48
 built the bank by make at commit 6e0db85 to GDS, filled from its detailed route rather than the
-ECO, and ran 13 checks of ``signoff run``. R50 took R48's routed database through the ECO stage
+ECO, and ran 13 checks of ``signoff run``. R49 took the top by make at commit 9b2d420 on R48's views
+to GDS, then through a ``signoff run`` without the function group and DRC, with its gate-level
+runs and its DRC deck in runs of their own (runs/top_detail_route.rst, runs/top_signoff_r49.rst).
+R50 took R48's routed database through the ECO stage
 by make at commit 9f7e9a2, then fill, GDS, views and most of a ``signoff run``
 (runs/bank_eco.rst). From R19 on, the stages after placement ran one by one
 from the flow's scripts, each from the database of the run before it. Hold figures at the tree
@@ -115,3 +119,4 @@ and at global route are after that stage's hold repair. Records:
    bank_register_names
    top_detail_route
    bank_eco
+   top_signoff_r49

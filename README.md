@@ -8,52 +8,53 @@ atomics (fetch-add, swap and compare-and-swap up to 128 bits). It is built in AS
 top level, `iowc`, with the ports, ordering queues, crossbars, fabric port, AHB-Lite registers,
 TAP and MBIST control.
 
-![Routed top with its four banks, R38](runs/figures/iowc_routed.png)
+![Routed top with its four banks, R49](runs/figures/iowc_routed.png)
 
 The design is not signed off. The table gives each target against its present figure and the run
-that measured it (runs/index.rst). The bank's R44 was built by make at commit 5212cbd and signed
-with the sign-off command from the configuration of commit 7794729. The top's R38 ran on the top
-RTL of commit 2e86b2c (the same as at the freeze), on the views of R27's routed bank (RTL of
-commit 8ddf390). R42, R43 and R45 took the top's new grid, test clocks and tie cells through
-global route, R45 by make on R44's views, and R45's detailed route was stopped unfinished. The
-bench figures are from both benches on commit c1c1daf. Timing is at SS with OCV and uncertainty,
-hold at FF.
+that measured it (runs/index.rst). The top's R49 was built by make at commit 9b2d420 on the views
+of R48's bank (commit 6e0db85, filled from its detailed route), and signed with the sign-off
+command from the configuration of commit 9b2d420. Its crossings check failed there on one scan
+lockup pair, and passed by itself on R49 once commit c154dd6 listed that pair. The bank's R50 is
+R48's routed database taken through the ECO stage at commit 9f7e9a2. The bench figures are from both benches on commit
+c1c1daf. Timing is at SS with OCV and uncertainty, hold at FF unless named.
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| Core clock, bank, routed | WNS 0 | -21.8 ps in `func` and `mbist`, 9 endpoints, from the atomic unit's operand copies into its result; the ECO's sizing read +7.3 ps on the same database | R44, `signoff run` |
-| Hold, bank, routed | 0 ps | -9.9 ps at FF on 2 endpoints, with no hold repair after the tree | R44, `signoff run` |
-| Core clock, top, routed | WNS 0 | -363.9 ps on the scan input of chain 0 (TS-21), -168.8 ps on the west port inputs, 499 endpoints; R45 reads +12.2 ps after its route stage, and its detailed route did not finish | R38, `signoff run`; R45 |
-| Hold, top, routed | 0 ps | -13.6 ps at FF in `func`; -547.6 ps in `shift` and `capture` between the core and fabric clock trees (TS-21) | R38, `signoff run` |
-| Clock skew | 80 ps in a bank, 100 ps across levels | bank 58.1 ps by sign-off's measure (R44 65.0 ps); flat, R27's bank copies 77.7 ps and across the levels 281.3 ps at SS | R48, R38 flat timing |
-| SLVT share | at most 28% of cells | bank 11.8%, top 13.8% at synthesis | R44, R43 |
-| Bank utilization | 52% routed | 51.11% routed and filled on the wider outline (55.08% on R44's) | R48, R44 |
-| Top channels | at most 12 um | 5.184 um west and east, 8.64 um south | flow/iowc/setup.tcl |
-| Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.26% on VDD, 0.35% on VSS at 56.8 mW (R44 0.37% and 0.48%); top 9.19% and 9.94% on R38's grid (TS-20), not yet measured on the new grid | R48, R44, R38, `signoff run` |
-| IR drop of both levels added | 3% per rail at 1.25 times | workload 14.19% on VDD and 15.18% on VSS, MBIST 3.88% and 4.21% | R38 with R27's bank, `make check-ir-sum` |
-| DRC and LVS | clean | bank clean; top routed with no router violation and LVS passes, its DRC deck not yet run | R44, R38 |
-| Scan | 32 chains within 5% | 32 chains of 2,398 to 2,401 cells; shift simulation passes on every chain of R38's final top netlist and of R44's final bank netlist | R38, R44 |
-| MBIST, all 26 macros | under 20,000 cycles | 13,321 cycles through the TAP, on RTL and on R38's final top netlist with the banks as RTL (`gatesim`, 24 of 24 runs) | top bench `mbist`, R38 |
+| Core clock, bank, routed | WNS 0 | -7.5 ps in `func` and `mbist`, 8 endpoints, from B4's beat into the atomic unit's result (R48 before the ECO: -30.5 ps, 34 endpoints) | R50, `signoff run` |
+| Hold, bank, routed | 0 ps | met at every corner (R48: -7.2 ps) | R50, `signoff run` |
+| Core clock, top, routed | WNS 0 | -95.7 ps in `func` and `mbist`, 288 endpoints, on the west port inputs (`req0_valid`, `cpl0_ready`) and the request crossbar | R49, `signoff run` |
+| Hold, top, routed | 0 ps | -9.9 ps at FF and -38.5 ps at SS in `func` on fabric receive inputs, -53.1 ps at SS in `shift`; removal -137.3 ps on `ahb_hresetn` in `shift` | R49, `signoff run` |
+| Clock skew | 80 ps in a bank, 100 ps across levels | each bank copy 68.2 ps and across the levels 123.2 ps at SS, flat | R49 with R48's bank, `make check-flat-timing` |
+| SLVT share | at most 28% of cells | bank 6.0%, top 10.2%, in all 6.8%, as placed | R49 with R48's bank, `make check-cells` |
+| Bank utilization | 52% routed | 51.11% routed and filled (R50: 51.14% by sign-off's count) | R48, `make check-utilization`; R50 |
+| Top channels | at most 12 um | 5.184 um west and east, 8.64 um south | R49, `make check-channels` |
+| Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.26% on VDD, 0.35% on VSS; top 1.53% and 1.48% | R50, R49, `signoff run` |
+| IR drop of both levels added | 3% per rail at 1.25 times | workload 2.48% on VDD and 2.55% on VSS, MBIST on all 26 memories 1.33% and 1.16% | R49 with R48's bank, `make check-ir-sum` |
+| DRC and LVS | clean | bank clean (84 of 420 windows); top routed with no router violation and LVS passes; the top's DRC deck (406 windows) had not finished when these figures were taken | R50, R49 |
+| Scan | 32 chains within 5% | 32 chains of 2,370 to 2,374 cells; shift simulation passes on the 8 chains of R50's final bank netlist, and on the 32 chains of R38's final top | R49, R50, R38 |
+| MBIST, all 26 macros | under 20,000 cycles | 13,321 cycles through the TAP, on RTL and on R49's final top netlist with the banks as RTL (`gatesim`, 24 of 24 runs) | top bench `mbist`, R49 |
 | Bank line-write rate | at least 0.95 beats per cycle | 1.000 | bank bench `workload` |
 | Inbound write rate | at least 60 of 64 bytes per cycle | 64.00 (random lines 48.07, plan about 56) | top bench `workload`, `random` |
 | Atomic latency | at most 14 cycles | 11 | top bench `atomic` |
-| Bank cells | about 24,000 planned | 76,198 synthesized, 77,692 from commit 5e51ad5 on | R44, R47 |
-| Top cells | about 16,000 planned, 48,000 allowed | 57,433 synthesized, 52,875 by sign-off's count | R35, R38 |
+| Bank cells | about 24,000 planned | 71,716 synthesized, 90,118 as placed with buffers | commit 5e51ad5, R48 |
+| Top cells | about 16,000 planned, 48,000 allowed | 57,778 synthesized, 53,253 by sign-off's count | R49 |
 
 ## Status
 
 What is closed: the specification, interface and review table in doc/, both Murphi models
 (`make model`, no error found), the reference model, the full RTL of both levels, a bench for each
 level, constraints for every mode, scan insertion, and both levels through placement, clock tree,
-detailed routing, fill and GDS. All runs of each bench pass on RTL, the mutants of both levels
-pass (the top's control mutants 17 of 20), coverage passes at both levels (90% of lines and
-branches), the four-state reset check passes at both levels, and `signoff --early` passes at both
-levels. The bank of R44, built by make from synthesis to GDS, passes 20 checks of `signoff run`,
-among them DRC, LVS, equivalence, crossings, routing, gate-level runs, parasitics and corners,
-and its scan shift simulation passes on all eight chains (runs/bank_register_names.rst). The top of
-R38 had its first `signoff run`, in which 16 checks pass, among them LVS, routing, crossings,
-structure, power, gate-level runs with MBIST through the TAP, constraints and parasitics
-(runs/top_signoff.rst), and its scan shift simulation passes on all 32 chains.
+detailed routing, fill and GDS by make. All runs of each bench pass on RTL, the mutants of both
+levels pass (bank 29 of 30 and 19 of 20 in control logic, top 29 of 30 and 17 of 20), coverage
+passes at both levels (90% of lines and branches), the four-state reset check passes at both
+levels, and `signoff --early` passes at both levels. The bank of R50, R48's routed database taken
+through the ECO, passes DRC, LVS, equivalence, `rtl`, crossings, routing, gate-level runs, IR
+drop, power, parasitics and corners, meets hold, and its scan shift simulation passes on all
+eight chains (runs/bank_eco.rst). The top of R49, built by make, routed with no violation in
+1 h 40 min where R45 stalled (runs/top_detail_route.rst). Its `signoff run` passes LVS, routing,
+equivalence, `rtl`, structure, grid, IR drop (1.53% and 1.48% against 2.0%), power, parasitics,
+corners, macros, SDC, constraints and exceptions, and its gate-level runs with MBIST through the
+TAP pass on its final netlist (24 of 24). Its output budgets and port skew are met in every mode.
 
 The RTL is frozen at commit cb9c0f3. Any later RTL change must name its reason (a report, a
 review finding or a failing test), and CI runs coverage at both levels from the freeze on. Three
@@ -70,41 +71,36 @@ worked in the flow.
 
 What is open, each listed in `signoff/pending` with its figure or cause:
 
-- Bank: R44 misses setup by 21.8 ps on 9 endpoints into the atomic result and hold by 9.9 ps at
-  FF on 2, since no ECO has yet run to its end on a routed bank. Signal slew at 128 pins, three
-  register clock pins over the clock slew limit, one clock buffer over the fanout limit, IR drop
-  on VSS at 0.48% against 0.4%, 55.08% utilization and the `rtl` check's 7,105 registers whose
-  next states differ also remain on R44. Since R44, synthesis keeps every register apart (the
-  `rtl` check passed on R46's placed database), the bank is 205.632 um wide, the memories' halo
-  and wider M5 straps put VSS at 0.32% in a probe of R41's placement, and the bank is filled from
-  an ECO that sizes cells for setup and repairs hold. R48 builds all of it by make at commit
-  6e0db85, filled from its detailed route, and there the `rtl`, IR and clock slew checks pass,
-  with 51.11% utilization, VDD and VSS drops of 0.26% and 0.35%, setup -30.5 ps on 34 endpoints
-  and hold -7.2 ps on 16. Slew and capacitance margins at the route stage were tried on R47 and
-  taken out again, since setup fell to -147.9 ps.
-- Top: the fixes for TS-20, TS-21 and TS-22 are in the flow and were taken through global route
-  on R39's views (R42), and by make on R41's (R43) and R44's views (R45). R45's detailed route
-  was stopped after 16 iterations with 509 violations, where R38's ended clean, and the cause is
-  not yet located (runs/top_detail_route.rst). An IR probe of the new grid dropped 7.6% where
-  R38's grid dropped 26.0% (runs/top_grid_and_test_clocks.rst), and sign-off's IR check needs
-  routed nets. The sign-off figures of R38 stand until the top is routed again: setup -363.9 ps
-  on chain 0's scan input and -168.8 ps on the west port inputs, hold -547.6 ps between the core
-  and fabric trees in the test modes, IR drop 9.19% and 9.94%, clock slew on 866 register clock
-  pins, tie nets with 23.7 ns of slew, and the top's cell count (TS-2). The top has not run its
-  DRC deck. `equiv` and `rtl` now hold each bank's `scan_in` pins, and both pass on R38. The
-  supply sources in signoff/iowc.toml are those of the wider die, which no top run has used yet.
-- Flat timing of R38 with R27's bank netlists has run in every mode at SS and FF. Setup misses
-  by 300.2 ps in `func` and `mbist` and by about 120 ps in `shift` and `capture` at SS, and is met
-  at FF. Hold misses by 58.8 ps in `func` and `mbist` and by 547.6 ps in `shift` and `capture`
-  (TS-21), and the skew across the levels is 281.3 ps at SS. The hand-off views have not been
-  built from a routed top.
-- Three of the top's control mutants survive: the MBIST result load outside its gather state,
-  the park compare of a snoop against a replayed write, and a tail term of the tracker that
-  another term covers. Each was reasoned to change nothing that the ports show, which is not
-  proved. Six of the bank's mutants survive, on the lines listed in runs/bank_issue_paths.rst,
-  and have no test of their own yet, though the bank's mutant check passes with them.
+- Bank: R50 misses setup by 7.5 ps on 8 endpoints into the atomic result, where the ECO's sizing
+  read +0.4 ps on its estimates. The ECO now repairs setup to a 10 ps margin, which has not yet
+  run. Signal slew at 158 pins (worst 427.0 ps at SS) and one clock buffer at a fanout of 29
+  remain, since slew is repaired on global routes only and `repair_design` stops inside the ECO
+  (RSZ-0074). R50's first sign-off run was stopped for memory beside the top's detailed route,
+  and its remaining checks ran in a second run, in which routing, clocks (58.6 ps of skew, 49.0 ps
+  of clock slew), SDC and constraints pass.
+- Top: R49 misses setup by 95.7 ps on 288 endpoints in `func` and `mbist`, on the west port
+  inputs, which cross a bank column in an M6 band with no buffer, and on the request crossbar's
+  first stage. Hold misses by 9.9 ps at FF and 38.5 ps at SS on fabric receive inputs in `func`,
+  and by 53.1 ps at SS in `shift`, and removal by 137.3 ps on `ahb_hresetn` in `shift`; the top
+  is filled from its detailed route, and its ECO, which repairs hold, takes a second detailed
+  route of about two hours. The 32 scan output gates' `test_mode` input has 1.37 ns of slew at
+  SS, with 2,352 pins over 250 ps in all. The top's cell count (TS-2) stands, and its DRC deck has
+  not yet given a result. R49 stands on R48's bank views, not on R50's.
+- Flat timing of R49 with R48's bank netlists has run in every mode at SS and FF. Setup misses by
+  68.1 ps in `func` and `mbist` at SS and is met at FF. Hold misses by 66.2 ps at SS and 33.7 ps
+  at FF in `func` and `mbist`, and by up to 173.9 ps in `shift` and `capture`. Each bank copy has
+  68.2 ps of skew, and the skew across the levels is 123.2 ps at SS (89.7 ps at FF), against
+  281.3 ps on R38.
+- Five mutants survive. In the bank, the reset value of one pseudo-LRU tree bit, which every fill
+  overwrites before a victim choice reads it. At the top, the owned-through pointer's first-one
+  search at an index that needs more outstanding port-0 requests than the banks can hold, the
+  MBIST result load one cycle after busy falls (the TAP reads results only after its
+  synchronized busy reads 0), the park compare of a snoop against a replayed write, which
+  changes only the snoop's response latency, and a tracker tail term whose `waiting` bit is
+  always set with `pred_valid`. Each was reasoned to change nothing that the ports show, which
+  is not proved.
 
-CI took 97 minutes on a clean clone of commit 6e0db85 with three jobs, beside detailed routing
+CI took 109 minutes on a clean clone of commit 39bd870 with two jobs, beside detailed routing
 and sign-off runs, against the aim of 20, mostly for the mutants and coverage of both levels, the
 top bench's Verilator build, and the bank's synthesis and placement.
 
