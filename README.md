@@ -31,7 +31,7 @@ c1c1daf. Timing is at SS with OCV and uncertainty, hold at FF unless named.
 | Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.26% on VDD, 0.35% on VSS; top 1.53% and 1.48% | R50, R49, `signoff run` |
 | IR drop of both levels added | 3% per rail at 1.25 times | workload 2.48% on VDD and 2.55% on VSS, MBIST on all 26 memories 1.33% and 1.16% | R49 with R48's bank, `make check-ir-sum` |
 | DRC and LVS | clean | bank clean (84 of 420 windows); top routed with no router violation and LVS passes; the top's DRC deck (406 windows) had not finished when these figures were taken | R50, R49 |
-| Scan | 32 chains within 5% | 32 chains of 2,370 to 2,374 cells; shift simulation passes on the 8 chains of R50's final bank netlist, and on the 32 chains of R38's final top | R49, R50, R38 |
+| Scan | 32 chains within 5% | 32 chains of 2,370 to 2,374 cells; shift simulation passes on the 32 chains of R49's final top with R48's banks and on the 8 chains of R50's final bank | R49, R50, `make scan-shift` |
 | MBIST, all 26 macros | under 20,000 cycles | 13,321 cycles through the TAP, on RTL and on R49's final top netlist with the banks as RTL (`gatesim`, 24 of 24 runs) | top bench `mbist`, R49 |
 | Bank line-write rate | at least 0.95 beats per cycle | 1.000 | bank bench `workload` |
 | Inbound write rate | at least 60 of 64 bytes per cycle | 64.00 (random lines 48.07, plan about 56) | top bench `workload`, `random` |
