@@ -61,13 +61,15 @@ The spine holds the top logic and its six macros, the fabric receive buffer towa
 the ordering queues toward the west. AHB, TAP, MBIST control, clock multiplexers and reset
 synchronizers are at the spine's south end, beside their pins.
 
-The top's cells stay in the spine. The west and east edge channels and the south channel below
-the banks have no rows, so that the port registers stay in the spine and the core clock tree spans
-the spine only. Every west and east
-pin is on an M6 track inside a band, so that its wire crosses the channel and the bank column in
-one straight run. The port's buffer is placed at the spine's edge in line with its pin, and the
-wire across the column is kept from repair, since no repeater can stand over a bank. Repair
-buffers that land on a bank are moved to its edge that faces the spine.
+The top's logic stays in the spine. The south channel below the banks has no rows, and the rows
+of the west and east edge channels are blocked to the placer, so that the port registers stay in
+the spine and the core clock tree spans the spine only. Every west and east pin is on an M6 track
+inside a band, so that its wire crosses the channel and the bank column in one straight run. No
+repeater can stand over a bank, so each wire is driven across the column by a strong buffer
+(BUFx12f): an input's buffer stands in the channel rows beside its pin, and an output's at the
+spine's edge, with a small buffer beside the pin that drives the port. The flow places these
+buffers, fixes them and keeps their wires from repair. Repair buffers that land on a bank are
+moved to its edge that faces the spine.
 
 The west ports (1,242 signals) cross the west column in the M6 bands of its two banks, 1,848
 tracks in all, which is 67% of them. The fabric port (613 signals) uses 33% of the east column's

@@ -8,15 +8,28 @@ open_stage placed $bank_libs
 apply_dont_use
 
 # Split large clock gates into clones beside their registers, then legalize them
+# The clones share their gate's tie net, which spanned the spine with 0.51 ns of slew at the TAP's test enables (R49),
+# so each enable gets a tie cell of its own.
 split_clock_gates $clock_gate_sinks $clock_gate_cell
+repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 move_off_blocks 0.5
 detailed_placement -max_displacement $legal_displacement
 
 # Take the memories and clock gates off the clock nets
 # The tree builder would give them a tree of their own, clocked well before the registers that
 # they talk to, and a gate's enable would lose that difference in its gating check.
+# The TAP's gates stay on the TAP tree, whose few registers gave them few leaves: hung there, R49's 20 clones
+# of the data register gate loaded one leaf net along the spine, with 208 ps of clock slew at TT. At 20 ns the
+# TAP's gating checks need no balancing.
 set memories [take_off_clock [memory_clock_pins]]
-set gates [take_off_clock [clock_gate_pins]]
+set gates_to_hang {}
+foreach pin [clock_gate_pins] {
+  set net [$pin getNet]
+  if {$net ne "NULL" && [clock_root $net] ne "port tck"} {
+    lappend gates_to_hang $pin
+  }
+}
+set gates [take_off_clock $gates_to_hang]
 
 # Build the tree of the registers
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable

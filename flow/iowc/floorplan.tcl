@@ -33,9 +33,8 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -co
 source $platform_dir/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
 
-# Cut the rows out of the west and east channels, and out of the south channel below the banks
-# The port wires pass the channels on M6 only, so no cell is placed there, and cells that follow a
-# west or east pin would otherwise gather at the ends of the south channel.
+# Cut the rows out of the south channel below the banks
+# Cells that follow a west or east pin would otherwise gather at the ends of the south channel.
 set dbu [$block getDbUnitsPerMicron]
 foreach row [$block getRows] {
   set site_width [[$row getSite] getWidth]
@@ -44,8 +43,8 @@ foreach row [$block getRows] {
     set first [expr {int(ceil($spine_west * $dbu / $site_width))}]
     set last [expr {int(floor($spine_east * $dbu / $site_width))}]
   } else {
-    set first [expr {int(ceil($edge_channel * $dbu / $site_width))}]
-    set last [expr {int(floor(($die_width - $edge_channel) * $dbu / $site_width))}]
+    set first 0
+    set last [expr {int(floor($die_width * $dbu / $site_width))}]
   }
   set name [$row getName]
   set site [$row getSite]
@@ -104,6 +103,13 @@ if {$placed != [llength [$block getBTerms]]} {
 # Insert taps, with rows cut around the banks and memories
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+
+# Keep the placer out of the west and east channels, whose rows hold only the buffers beside the port pins
+# They are added after the taps, which the channel rows need too.
+foreach {low high} [list 0 $edge_channel [expr {$die_width - $edge_channel}] $die_width] {
+  odb::dbBlockage_create $block [expr {round($low * $dbu)}] [expr {round($south_channel * $dbu)}] \
+    [expr {round($high * $dbu)}] [[$block getDieArea] yMax]
+}
 
 # Build the power grid
 source flow/iowc/pdn.tcl

@@ -22,6 +22,24 @@ set block [ord::get_db_block]
 set core_clock_net [$block findNet $core_clock_net_name]
 set fabric_clock_net [$block findNet $fabric_clock_net_name]
 
+# Move the cells that global placement left in the west and east channels to the spine's edge
+# The channels' rows are blocked, but global placement still overlaps the blockage at the die's edge, and on a
+# trial placement left 32 cells pulled by the fabric pins there, which legalization then could not move.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < round($edge_channel * $dbu)} {
+    $inst setLocation [expr {round(($spine_west + 0.5) * $dbu)}] [$box yMin]
+    incr moved
+  } elseif {[$box xMax] > round(($die_width - $edge_channel) * $dbu)} {
+    $inst setLocation [expr {round(($spine_east - 0.5) * $dbu) - [$box getDX]}] [$box yMin]
+    incr moved
+  }
+}
+puts "placement: moved $moved cells out of the west and east channels"
+
 # Match strips of the top's flops, south to north, with the bank chains in the order of their scan inputs
 # Chain i is top segment i followed by chain i % 8 of bank i / 8.
 set targets {}
@@ -36,8 +54,10 @@ set strips [split_into_strips [scan_flops] 32]
 
 # Stitch each chain: core flops first, then fabric-clock flops, with a lockup latch wherever the tree changes
 # A chain starts on the core tree, since its scan input is timed against clk. Lockups on the core tree sit at
-# the bank's scan pins, and the scan output is gated by test mode.
-set dbu [$block getDbUnitsPerMicron]
+# the bank's scan pins, and the scan output is gated by test mode beside its pin.
+# Test mode is held constant in the flow, so nothing buffers its net. With the gates at the banks' pins it ran
+# the length of the spine and had 1.37 ns of slew at SS (R49); beside the scan outputs it stays short.
+set scan_gate_height 1.0
 set chain_ports {}
 foreach target $targets strip $strips {
   set chain [lindex $target 0]
@@ -82,7 +102,8 @@ foreach target $targets strip $strips {
     $bank_output connect $net
   }
   set net [add_lockup scan_lockup_out_$chain $net $core_clock_net [list [expr {$pin_x + 3.0 * $side}] $pin_y] $lockup_cell]
-  set net [add_gate scan_gate_$chain $net test_mode [list [expr {$pin_x + 4.0 * $side}] $pin_y] $scan_gate_cell]
+  lassign [[$block findBTerm "scan_out\[$chain\]"] getFirstPinLocation] found port_x port_y
+  set net [add_gate scan_gate_$chain $net test_mode [list [expr {$port_x / double($dbu)}] $scan_gate_height] $scan_gate_cell]
   drive_port "scan_out\[$chain\]" $net
   lappend chain_ports chain$chain "scan_in\[$chain\]"
   puts "scan: chain $chain has [expr {[llength $fabric_part] + [llength $core_part]}] top flops, [llength $fabric_part] on the fabric clock"
@@ -90,12 +111,19 @@ foreach target $targets strip $strips {
 write_scandef $out_dir/reports/stitched.scandef [lsort -stride 2 -dictionary $chain_ports]
 check_setup -verbose -unconstrained_endpoints
 
-# Buffer the ports, with each west and east port's buffers at the spine's edge in line with its pin
+# Buffer the ports, with a buffer beside each west and east pin in the channel rows
 # Synthesis has already buffered most inputs, which buffer_ports leaves as they are.
-# Nothing can stand over a bank, so the wire across the column stays whole and is kept from repair,
-# and an output's buffer is sized for that wire here.
+# Nothing can stand over a bank, so each port wire crosses its column whole, on M6 in a band. Driven from the
+# pin by the port's own small driver, R49's inputs saw up to 0.78 ns of slew at the spine and lost about 150 ps
+# on the wire. Each wire now runs between two buffers: an input's strong one at the pin drives it into the port's
+# buffer at the spine's edge, and an output's strong one at the spine's edge drives it into a small one at the pin.
+# The wire's net keeps one driver and one load, so that repair leaves it whole.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+set input_edge_buffer $edge_output_buffer
+set output_edge_buffer BUFx4_ASAP7_75t_L
+set west_buffers {}
+set east_buffers {}
 set edge_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -109,18 +137,116 @@ foreach bterm [$block getBTerms] {
     puts "placement: port [$bterm getName] has no buffer of its own"
     continue
   }
+  set west [expr {$pin_x < $edge_channel}]
   foreach inst $loads {
+    set wire [odb::dbNet_create $block [$inst getName]_wire]
     if {[$bterm getIoType] eq "OUTPUT"} {
       $inst swapMaster [[ord::get_db] findMaster $edge_output_buffer]
+      set edge [odb::dbInst_create $block [[ord::get_db] findMaster $output_edge_buffer] [$inst getName]_pin]
+      [$inst findITerm Y] disconnect
+      [$inst findITerm Y] connect $wire
+      [$edge findITerm A] connect $wire
+      [$edge findITerm Y] connect $net
+    } else {
+      set edge [odb::dbInst_create $block [[ord::get_db] findMaster $input_edge_buffer] [$inst getName]_pin]
+      [$inst findITerm A] disconnect
+      [$inst findITerm A] connect $wire
+      [$edge findITerm A] connect $net
+      [$edge findITerm Y] connect $wire
     }
     set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-    set x [expr {$pin_x < $edge_channel ? $spine_west + 0.5 : $spine_east - 0.5 - $width}]
+    set x [expr {$west ? $spine_west + 0.5 : $spine_east - 0.5 - $width}]
     $inst setLocation [expr {round($x * $dbu)}] $pin_y
+    $inst setPlacementStatus PLACED
+    $wire setDoNotTouch 1
+    if {$west} {
+      lappend west_buffers [list $edge $pin_y]
+    } else {
+      lappend east_buffers [list $edge $pin_y]
+    }
   }
   $net setDoNotTouch 1
   incr edge_buffers
 }
-puts "placement: $edge_buffers west and east ports have their buffers at the spine"
+
+# Put the pin buffers on the channel rows, each in the free row nearest its pin, packed from the die's edge
+# The channels are blocked to global placement, so the buffers are legalized here and fixed.
+proc place_in_channel {buffers west} {
+  global edge_channel die_width
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {($west && [$box xMax] <= $edge_channel * $dbu) || (!$west && [$box xMin] >= ($die_width - $edge_channel) * $dbu)} {
+      lappend rows [list $row [$box yMin] [$box xMin] [$box xMax]]
+    }
+  }
+  set rows [lsort -integer -index 1 $rows]
+  set heights [lmap row $rows {lindex $row 1}]
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {($west && [$box xMax] <= $edge_channel * $dbu) || (!$west && [$box xMin] >= ($die_width - $edge_channel) * $dbu)} {
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach item [lsort -real -index 1 $buffers] {
+    lassign $item inst pin_y
+    set width [[$inst getMaster] getWidth]
+    set target [expr {round($pin_y) - [[$inst getMaster] getHeight] / 2}]
+    set nearest [lsearch -sorted -integer -bisect $heights $target]
+    set order {}
+    for {set step 0} {$step < [llength $rows]} {incr step} {
+      foreach index [list [expr {$nearest - $step}] [expr {$nearest + 1 + $step}]] {
+        if {$index >= 0 && $index < [llength $rows]} {
+          lappend order $index
+        }
+      }
+    }
+    set placed 0
+    foreach index $order {
+      lassign [lindex $rows $index] row y low high
+      set used [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+      set x [expr {$west ? $low : $high - $width}]
+      set fits 0
+      while {$x >= $low && $x + $width <= $high} {
+        set clash ""
+        foreach span $used {
+          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            set clash $span
+            break
+          }
+        }
+        if {$clash eq ""} {
+          set fits 1
+          break
+        }
+        set x [expr {$west ? [lindex $clash 1] : [lindex $clash 0] - $width}]
+      }
+      if {!$fits} continue
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      $inst setDoNotTouch 1
+      dict lappend taken $y [list $x [expr {$x + $width}]]
+      set placed 1
+      break
+    }
+    if {!$placed} {
+      error "placement: no room in the channel for [$inst getName]"
+    }
+  }
+}
+place_in_channel $west_buffers 1
+place_in_channel $east_buffers 0
+
+# Take the channels' blockages off again, since legalization counts the cells under them as off their rows
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+puts "placement: $edge_buffers west and east ports have a buffer at their pins, [llength $west_buffers] west and [llength $east_buffers] east"
 
 # Give each tie pin a tie cell of its own beside it
 # Synthesis leaves one tie cell for many pins, and R38's single TIEHIx1 held the core reset synchronizer's

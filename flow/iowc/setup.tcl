@@ -36,9 +36,6 @@ set band_high 11.52
 # The port wires cross the banks on M6 in straight runs with no via inside a band, so they need less room for detailed routing.
 set route_layer_adjustments {M6 0.10}
 
-# Leave hold repair to the tree and the ECO on the extracted wires, not global route
-# On R42 it made no step in 40 minutes, where global route read -16.0 ps of hold at SS and -0.8 ps at FF.
-set route_hold_repair 0
 
 # Delay the banks' clock pins to the top's register arrival, about 46 ps a stage at SS with its wire
 set bank_clock_delay_cell BUFx4_ASAP7_75t_L
