@@ -68,3 +68,36 @@ utilization, and power reads 56.9 mW. ``goals`` has no bench figure, since the b
 the run, and ``record`` finds 4 of 12 figures more than 2% from those of R33 in runs/signoff.csv.
 
 The scan shift run on R50's final netlist passed on its 8 chains (1,908 and 1,909 flops).
+
+R51: setup repaired to a margin
+-------------------------------
+
+R51 took R48's routed database through the ECO again by make at commit 9d01573, with setup repaired
+to 10 ps on the ECO's estimates (``-setup_margin 10``), since R50's routes read 7.9 ps slower than
+the estimates that repair saw. The other stages' inputs had not changed, so make ran only the ECO,
+fill, GDS and the views. Detailed routing again took about an hour and ended with no violation.
+
+=========================  ======================  ======================  ======================
+Report                     ECO start (R48 routed)  ECO placed (estimate)   ECO routed
+=========================  ======================  ======================  ======================
+setup, SS                  -30.5 ps                +14.3 ps                +13.4 ps
+hold, FF                   -7.2 ps                 +6.0 ps                 +3.3 ps
+=========================  ======================  ======================  ======================
+
+A whole ``signoff run`` (``--record``, six jobs) took 27 minutes. 26 checks pass, among them
+slack in every mode and corner (setup +13.4 ps at SS, hold +3.3 ps at FF), gatesim 24 of 24,
+bench, coverage (99.5% of lines, 98.6% of branches), mutants (96.7%, control 100%), equiv, rtl,
+crossings, IR (VDD 0.26%, VSS 0.35%), DRC, LVS and clocks (58.7 ps of skew, 49.0 ps of clock
+slew). ``slack`` and ``record`` fail only on their pending rows, which nothing fails under any
+more. The one open check is ``electrical``:
+
+=====================  ======================================================================
+Item                   R51
+=====================  ======================================================================
+slew, SS               136 pins over 250 ps, worst ``u_data.g_column[1].u_column.captured[104]``
+                       D at 427.4 ps
+slew, TT and FF        19 and 11 pins
+fanout                 ``clkbuf_6_35_0_clk`` drives 29 against 24
+=====================  ======================================================================
+
+runs/signoff.csv holds R51's figures.
