@@ -33,12 +33,68 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Find the nets over the slew limit on the extracted wires
+# repair_design stops in the ECO with RSZ-0074, and R51 left 136 pins over 250 ps at SS, on nets whose driver
+# a size up carries.
+proc violating_pins {check} {
+  set pins {}
+  sta::redirect_string_begin
+  report_check_types $check -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc stronger_master {master} {
+  global dont_use_cells
+  if {![regexp {^(.+)x([0-9]+)f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> function drive flavour]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      set name [$candidate getName]
+      if {![regexp {^(.+)x([0-9]+)f?(_ASAP7_75t_[A-Z]+)$} $name -> other_function other_drive other_flavour]} continue
+      if {$other_function ne $function || $other_flavour ne $flavour || $other_drive <= $drive} continue
+      set excluded 0
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $name]} {
+          set excluded 1
+        }
+      }
+      if {$excluded} continue
+      if {$best eq "" || $other_drive < $best_drive} {
+        set best $candidate
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
+set drivers [dict create]
+foreach name [violating_pins -max_slew] {
+  set iterm [[ord::get_db_block] findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict set drivers [[$driver getInst] getName] [$driver getInst]
+  }
+}
+
+# Let the router follow every change from here on
+global_route -start_incremental
+
 # Repair setup by sizing and threshold swaps where the level asks for it, then hold, on the extracted wires
 # Moves that change a net build their trees from the global routes and stopped on a net whose route missed a pin
-# (RSZ-0074). repair_design stopped there too on R44, so slew is left to the route stage. Setup is repaired
+# (RSZ-0074). repair_design stopped there too on R44, so slew is repaired by sizing below. Setup is repaired
 # to a margin, since the routes that the ECO lays again read slower than the estimates that repair sees
 # (R50: +0.4 ps estimated, -7.5 ps once routed).
-global_route -start_incremental
 set setup_margin 10
 if {$eco_setup_repair} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns $eco_setup_share
@@ -59,6 +115,19 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5
   incr hold_buffers
 }
 puts "eco: $hold_buffers hold buffers at endpoints that repair left"
+
+# Size up each slow net's driver to the next drive strength of its own function and flavour
+# This follows the timing repairs, which stop on parasitics that these edits leave unknown (EST-0104).
+set resized 0
+foreach inst [dict values $drivers] {
+  if {[[$inst getMaster] isBlock]} continue
+  set master [stronger_master [$inst getMaster]]
+  if {$master ne ""} {
+    $inst swapMaster $master
+    incr resized
+  }
+}
+puts "eco: $resized drivers of [dict size $drivers] nets over the slew limit sized up"
 
 # Free the resized cells, which repair leaves locked
 # An AND4x1 sized up to AND4x2 stayed in place over its neighbour on R48 (DPL-0005).

@@ -254,8 +254,12 @@ puts "placement: $edge_buffers west and east ports have a buffer at their pins, 
 repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 
-# Repair slew, load and fanout
+# Repair slew, load and fanout, with test mode free for the while, so that its net gets buffers too
+# Held constant, test mode reached the four banks' pins and the clock multiplexers unbuffered, with up to
+# 0.85 ns of slew at SS (R52 at global route).
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # Repair setup at the slow corner
 repair_timing -setup -skip_last_gasp
