@@ -239,6 +239,10 @@ proc place_in_channel {buffers west} {
     }
   }
 }
+
+# Tie the new buffers' supply pins before they are fixed, since global_connect passes over cells kept from change
+# R52's 1,857 pin buffers were left off VDD and VSS by the final stage's global_connect.
+global_connect
 place_in_channel $west_buffers 1
 place_in_channel $east_buffers 0
 
