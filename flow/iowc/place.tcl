@@ -53,10 +53,11 @@ set targets [lsort -real -index 1 $targets]
 set strips [split_into_strips [scan_flops] 32]
 
 # Stitch each chain: core flops first, then fabric-clock flops, with a lockup latch wherever the tree changes
-# A chain starts on the core tree, since its scan input is timed against clk. Lockups on the core tree sit at
-# the bank's scan pins, and the scan output is gated by test mode beside its pin.
-# Test mode is held constant in the flow, so nothing buffers its net. With the gates at the banks' pins it ran
-# the length of the spine and had 1.37 ns of slew at SS (R49); beside the scan outputs it stays short.
+# A chain starts on the core tree, since its scan input is timed against clk. The lockup into a bank sits at the
+# bank's scan input, and the lockup out of it and the test mode gate beside the chain's scan output pin.
+# With the gates at the banks' pins, the test mode net ran the length of the spine with 1.37 ns of slew at SS
+# (R49). With the gates at the scan outputs and the lockups still at the banks' pins, repair sized each lockup up
+# to DLLx2 to drive the wire between them (R52). The wire now runs from the bank's pin, and repair buffers it.
 set scan_gate_height 1.0
 set chain_ports {}
 foreach target $targets strip $strips {
@@ -101,8 +102,8 @@ foreach target $targets strip $strips {
     set net [odb::dbNet_create $block u_bank[expr {$chain / 8}]_scan_out_$bank_chain]
     $bank_output connect $net
   }
-  set net [add_lockup scan_lockup_out_$chain $net $core_clock_net [list [expr {$pin_x + 3.0 * $side}] $pin_y] $lockup_cell]
   lassign [[$block findBTerm "scan_out\[$chain\]"] getFirstPinLocation] found port_x port_y
+  set net [add_lockup scan_lockup_out_$chain $net $core_clock_net [list [expr {$port_x / double($dbu)}] $scan_gate_height] $lockup_cell]
   set net [add_gate scan_gate_$chain $net test_mode [list [expr {$port_x / double($dbu)}] $scan_gate_height] $scan_gate_cell]
   drive_port "scan_out\[$chain\]" $net
   lappend chain_ports chain$chain "scan_in\[$chain\]"
