@@ -8,36 +8,36 @@ atomics (fetch-add, swap and compare-and-swap up to 128 bits). It is built in AS
 top level, `iowc`, with the ports, ordering queues, crossbars, fabric port, AHB-Lite registers,
 TAP and MBIST control.
 
-![Routed top with its four banks, R49](runs/figures/iowc_routed.png)
+![Routed top with its four banks, R52](runs/figures/iowc_routed.png)
 
 The design is not signed off. The table gives each target against its present figure and the run
-that measured it (runs/index.rst). The top's R49 was built by make at commit 9b2d420 on the views
-of R48's bank (commit 6e0db85, filled from its detailed route), and signed with the sign-off
-command from the configuration of commit 9b2d420. Its crossings check failed there on one scan
-lockup pair, and passed by itself on R49 once commit c154dd6 listed that pair. The bank's R50 is
-R48's routed database taken through the ECO stage at commit 9f7e9a2. The bench figures are from both benches on commit
-c1c1daf. Timing is at SS with OCV and uncertainty, hold at FF unless named.
+that measured it (runs/index.rst). The bank's R51 is R48's routed database (commit 6e0db85) taken
+through the ECO stage by make at commit 9d01573, and signed with the sign-off command from that
+commit's configuration. The top's R52 was built by make at commit 79e052e on R51's views and
+signed from that commit's configuration, without DRC and the function group, which CI runs.
+The bench figures are from both benches on commit c1c1daf. Timing is at SS with OCV and
+uncertainty, hold at FF unless named.
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| Core clock, bank, routed | WNS 0 | -7.5 ps in `func` and `mbist`, 8 endpoints, from B4's beat into the atomic unit's result (R48 before the ECO: -30.5 ps, 34 endpoints) | R50, `signoff run` |
-| Hold, bank, routed | 0 ps | met at every corner (R48: -7.2 ps) | R50, `signoff run` |
-| Core clock, top, routed | WNS 0 | -95.7 ps in `func` and `mbist`, 288 endpoints, on the west port inputs (`req0_valid`, `cpl0_ready`) and the request crossbar | R49, `signoff run` |
-| Hold, top, routed | 0 ps | -9.9 ps at FF and -38.5 ps at SS in `func` on fabric receive inputs, -53.1 ps at SS in `shift`; removal -137.3 ps on `ahb_hresetn` in `shift` | R49, `signoff run` |
+| Core clock, bank, routed | WNS 0 | +13.4 ps in `func` and `mbist` (R48 before the ECO: -30.5 ps, 34 endpoints) | R51, `signoff run` |
+| Hold, bank, routed | 0 ps | +3.3 ps at FF, +12.4 ps at SS (R48: -7.2 ps) | R51, `signoff run` |
+| Core clock, top, routed | WNS 0 | -97.6 ps in `func` and `mbist`, 499 endpoints, from `cpl0_ready` and `cpl1_ready` into the completion ports' output registers; the output budget of `req1_ready` is missed by 72.7 ps | R52, `signoff run` |
+| Hold, top, routed | 0 ps | -4.1 ps at FF and -12.1 ps at SS in `func` (5 and 13 endpoints), -23.1 ps at SS in `shift`; removal -139.2 ps on `ahb_hresetn` in `shift` (R49: -9.9, -38.5, -53.1 and -137.3 ps) | R52, `signoff run` |
 | Clock skew | 80 ps in a bank, 100 ps across levels | each bank copy 68.2 ps and across the levels 123.2 ps at SS, flat | R49 with R48's bank, `make check-flat-timing` |
-| SLVT share | at most 28% of cells | bank 6.0%, top 10.2%, in all 6.8%, as placed | R49 with R48's bank, `make check-cells` |
-| Bank utilization | 52% routed | 51.11% routed and filled (R50: 51.14% by sign-off's count) | R48, `make check-utilization`; R50 |
-| Top channels | at most 12 um | 5.184 um west and east, 8.64 um south | R49, `make check-channels` |
-| Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.26% on VDD, 0.35% on VSS; top 1.53% and 1.48% | R50, R49, `signoff run` |
+| SLVT share | at most 28% of cells | bank 6.05%, top 9.89%, in all 6.75%, as placed | R52 with R51's bank, `make check-cells` |
+| Bank utilization | 52% routed | 51.15% routed and filled | R51, `make check-utilization` |
+| Top channels | at most 12 um | 5.184 um west and east, 8.64 um south | R52, `make check-channels` |
+| Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.26% on VDD, 0.35% on VSS; top 1.53% and 1.48% | R51, R49, `signoff run` |
 | IR drop of both levels added | 3% per rail at 1.25 times | workload 2.48% on VDD and 2.55% on VSS, MBIST on all 26 memories 1.33% and 1.16% | R49 with R48's bank, `make check-ir-sum` |
-| DRC and LVS | clean | bank clean (84 of 420 windows); top routed with no router violation and LVS passes; the top's DRC deck (406 windows) had not finished when these figures were taken | R50, R49 |
-| Scan | 32 chains within 5% | 32 chains of 2,370 to 2,374 cells; shift simulation passes on the 32 chains of R49's final top with R48's banks and on the 8 chains of R50's final bank | R49, R50, `make scan-shift` |
-| MBIST, all 26 macros | under 20,000 cycles | 13,321 cycles through the TAP, on RTL and on R49's final top netlist with the banks as RTL (`gatesim`, 24 of 24 runs) | top bench `mbist`, R49 |
+| DRC and LVS | clean | bank clean; top routed with no router violation and LVS passes; the top's DRC deck has not yet run to its end (R49 and R52) | R51, R52 |
+| Scan | 32 chains within 5% | 32 chains of 2,371 to 2,375 bits; shift simulation passes on the 32 chains of R52's final top with R51's banks and on the 8 chains of R51's final bank; the 32 lockups out of the banks were sized up to DLLx2 on R52, which the scan check fails | R52, R51, `make scan-shift`, `make check-scan` |
+| MBIST, all 26 macros | under 20,000 cycles | 13,321 cycles through the TAP, on RTL and on R52's final top netlist with the banks as RTL (`gatesim`, 24 of 24 runs) | top bench `mbist`, R52 |
 | Bank line-write rate | at least 0.95 beats per cycle | 1.000 | bank bench `workload` |
 | Inbound write rate | at least 60 of 64 bytes per cycle | 64.00 (random lines 48.07, plan about 56) | top bench `workload`, `random` |
 | Atomic latency | at most 14 cycles | 11 | top bench `atomic` |
-| Bank cells | about 24,000 planned | 71,716 synthesized, 90,118 as placed with buffers | commit 5e51ad5, R48 |
-| Top cells | about 16,000 planned, 48,000 allowed | 57,778 synthesized, 53,253 by sign-off's count | R49 |
+| Bank cells | about 24,000 planned | 71,716 synthesized, 90,305 as placed with buffers | commit 5e51ad5, R51 |
+| Top cells | about 16,000 planned, 48,000 allowed | 57,778 synthesized, 53,253 by sign-off's count, 80,695 as placed with buffers | R52 |
 
 ## Status
 
@@ -47,14 +47,14 @@ level, constraints for every mode, scan insertion, and both levels through place
 detailed routing, fill and GDS by make. All runs of each bench pass on RTL, the mutants of both
 levels pass (bank 29 of 30 and 19 of 20 in control logic, top 29 of 30 and 17 of 20), coverage
 passes at both levels (90% of lines and branches), the four-state reset check passes at both
-levels, and `signoff --early` passes at both levels. The bank of R50, R48's routed database taken
-through the ECO, passes DRC, LVS, equivalence, `rtl`, crossings, routing, gate-level runs, IR
-drop, power, parasitics and corners, meets hold, and its scan shift simulation passes on all
-eight chains (runs/bank_eco.rst). The top of R49, built by make, routed with no violation in
-1 h 40 min where R45 stalled (runs/top_detail_route.rst). Its `signoff run` passes LVS, routing,
-equivalence, `rtl`, structure, grid, IR drop (1.53% and 1.48% against 2.0%), power, parasitics,
-corners, macros, SDC, constraints and exceptions, and its gate-level runs with MBIST through the
-TAP pass on its final netlist (24 of 24). Its output budgets and port skew are met in every mode.
+levels, and `signoff --early` passes at both levels. The bank of R51, R48's routed database taken
+through the ECO with a 10 ps setup margin, passes 26 checks of a whole recorded `signoff run`,
+among them slack in every mode and corner, DRC, LVS, equivalence, `rtl`, crossings, gate-level
+runs, IR drop and clocks; only `electrical` stays open (runs/bank_eco.rst). The top of R52, built
+by make on R51's views, routed with no violation, and its `signoff run` passes LVS, routing,
+equivalence, `rtl`, structure, crossings, placement, macros, power, parasitics and corners, and
+its gate-level runs with MBIST through the TAP pass on its final netlist (24 of 24). The scan
+shift simulation passes on both final netlists (runs/top_port_buffers.rst).
 
 The RTL is frozen at commit cb9c0f3. Any later RTL change must name its reason (a report, a
 review finding or a failing test), and CI runs coverage at both levels from the freeze on. Three
@@ -71,21 +71,23 @@ worked in the flow.
 
 What is open, each listed in `signoff/pending` with its figure or cause:
 
-- Bank: R50 misses setup by 7.5 ps on 8 endpoints into the atomic result, where the ECO's sizing
-  read +0.4 ps on its estimates. The ECO now repairs setup to a 10 ps margin, which has not yet
-  run. Signal slew at 158 pins (worst 427.0 ps at SS) and one clock buffer at a fanout of 29
+- Bank: signal slew at 136 pins (worst 427.4 ps at SS) and one clock buffer at a fanout of 29
   remain, since slew is repaired on global routes only and `repair_design` stops inside the ECO
-  (RSZ-0074). R50's first sign-off run was stopped for memory beside the top's detailed route,
-  and its remaining checks ran in a second run, in which routing, clocks (58.6 ps of skew, 49.0 ps
-  of clock slew), SDC and constraints pass.
-- Top: R49 misses setup by 95.7 ps on 288 endpoints in `func` and `mbist`, on the west port
-  inputs, which cross a bank column in an M6 band with no buffer, and on the request crossbar's
-  first stage. Hold misses by 9.9 ps at FF and 38.5 ps at SS on fabric receive inputs in `func`,
-  and by 53.1 ps at SS in `shift`, and removal by 137.3 ps on `ahb_hresetn` in `shift`; the top
-  is filled from its detailed route, and its ECO, which repairs hold, takes a second detailed
-  route of about two hours. The 32 scan output gates' `test_mode` input has 1.37 ns of slew at
-  SS, with 2,352 pins over 250 ps in all. The top's cell count (TS-2) stands, and its DRC deck has
-  not yet given a result. R49 stands on R48's bank views, not on R50's.
+  (RSZ-0074). The ECO now sizes up the driver of each net over the slew limit (commit c0c8022);
+  on R51's routed database it sized 45 drivers with setup and hold unchanged on its estimates,
+  and it has not yet been routed.
+- Top: R52 misses setup by 97.6 ps on 499 endpoints in `func` and `mbist`, on the paths from
+  `cpl0_ready` and `cpl1_ready`, which drive the enables of the completion ports' output
+  registers directly after crossing a bank column, and the output budget of `req1_ready` by
+  72.7 ps. Hold misses by 4.1 ps at FF and 12.1 ps at SS in `func`, and by 23.1 ps at SS in
+  `shift`, after the route stage's new hold repair (R49: 9.9, 38.5 and 53.1 ps); removal misses
+  by 139.2 ps on `ahb_hresetn` in `shift`. The port wires across the bank columns read about
+  57 fF of M6, and 894 of their ends stay over 250 ps of slew whatever drives them; the test mode
+  net into the banks and clock multiplexers (888 ps) is buffered from commit c0c8022 on, which
+  has not yet run. R52's 1,857 pin buffers have no supply net in its netlist (`grid`), and its
+  lockups out of the banks were sized up to DLLx2 (`make check-scan`); commits 6893744 and
+  6d0ba91 fix both, not yet run. The top's cell count (TS-2) stands, and its DRC deck has not
+  yet run to its end.
 - Flat timing of R49 with R48's bank netlists has run in every mode at SS and FF. Setup misses by
   68.1 ps in `func` and `mbist` at SS and is met at FF. Hold misses by 66.2 ps at SS and 33.7 ps
   at FF in `func` and `mbist`, and by up to 173.9 ps in `shift` and `capture`. Each bank copy has
