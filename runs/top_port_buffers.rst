@@ -66,3 +66,31 @@ the ready input drives directly (-92.9 ps, 219 endpoints).
 The test mode net still reached the four banks' ``test_mode`` pins and the clock multiplexers
 unbuffered (888 ps at SS), and so did the scan output gates that share it. Commit c0c8022 frees
 test mode for the placement's repair, which has not yet run.
+
+Sign-off
+--------
+
+R52's ``signoff run`` left out DRC and the function group, as R49's did. LVS, routing, equiv,
+rtl, structure, crossings, placement, macros, power, parasitics and corners pass, and the gate-level
+runs pass on the final netlist (24 of 24). Its slack items against R49's:
+
+=====================  ======================================  ======================================
+Item                   R49                                     R52
+=====================  ======================================  ======================================
+setup, SS, func        -95.7 ps, 288 endpoints, 14.23 ns       -97.6 ps, 499 endpoints, 26.62 ns
+output setup, SS       met                                     -72.7 ps on ``req1_ready``
+hold, FF / SS, func    -9.9 / -38.5 ps                         -4.1 / -12.1 ps
+hold, SS, shift        -53.1 ps                                -23.1 ps, 76 endpoints
+removal, SS, shift     -137.3 ps on ``ahb_hresetn``            -139.2 ps on ``ahb_hresetn``
+slew, SS               2,352 pins, worst 1.371 ns              2,019 pins, worst 0.888 ns
+=====================  ======================================  ======================================
+
+``req1_ready`` now passes two buffers and the wire between them, where R49 had one. ``grid`` fails
+on 3,714 supply pins on no net: the final stage's ``global_connect``
+passes over the pin buffers, which are marked do-not-touch (``ODB-0383 output36631_pin is marked
+do not touch and will be skipped in global connections``). The cells stand on their rails, and LVS
+passes. Commit 6893744 ties them before they are marked. ``make check-scan`` fails on the 32
+lockups out of the banks, which repair sized up to DLLx2 to drive the wire to the scan output
+gates, and commit 6d0ba91 moves those lockups beside the gates. Neither commit has run yet. The
+scan shift simulation passes on all 32 chains of R52's final top with R51's banks, and the other
+checks of ``make checks`` that ran (cells, SLVT share, channels, bank utilization) pass.
