@@ -94,3 +94,15 @@ lockups out of the banks, which repair sized up to DLLx2 to drive the wire to th
 gates, and commit 6d0ba91 moves those lockups beside the gates. Neither commit has run yet. The
 scan shift simulation passes on all 32 chains of R52's final top with R51's banks, and the other
 checks of ``make checks`` that ran (cells, SLVT share, channels, bank utilization) pass.
+
+The run ended ``SIGNOFF FAIL iowc (not signed off): 17 passed; failed: grid, ir, slack; open:
+size, clocks, electrical, levels, record``. SDC, constraints and exceptions pass. ``ir`` could not
+solve the drop (``the current of output36631_pin, output36632_pin, output36633_pin and 1854 more
+cannot be counted, since their supply pins are on no supply net``). Clock slew at TT is over
+60 ps at 29 register clock pins, worst 102.7 ps at ``u_mbist_control.result[1]`` (R49: 39 pins,
+208.0 ps at ``u_tap.tdo``). ``levels`` stays open since R51's own run is no pass.
+
+Flat timing of R52 with R51's bank netlists (``make check-flat-timing``) reads, in ``func`` and
+``mbist``, setup -103.7 ps at SS and met at FF, hold -43.9 ps at SS and -24.4 ps at FF, and in
+``shift`` and ``capture`` hold down to -178.9 ps at SS. Each bank copy has 68.5 ps of skew at SS
+and the levels together 119.9 ps (88.9 ps at FF; R49 123.2 and 89.7 ps).

@@ -24,11 +24,11 @@ uncertainty, hold at FF unless named.
 | Hold, bank, routed | 0 ps | +3.3 ps at FF, +12.4 ps at SS (R48: -7.2 ps) | R51, `signoff run` |
 | Core clock, top, routed | WNS 0 | -97.6 ps in `func` and `mbist`, 499 endpoints, from `cpl0_ready` and `cpl1_ready` into the completion ports' output registers; the output budget of `req1_ready` is missed by 72.7 ps | R52, `signoff run` |
 | Hold, top, routed | 0 ps | -4.1 ps at FF and -12.1 ps at SS in `func` (5 and 13 endpoints), -23.1 ps at SS in `shift`; removal -139.2 ps on `ahb_hresetn` in `shift` (R49: -9.9, -38.5, -53.1 and -137.3 ps) | R52, `signoff run` |
-| Clock skew | 80 ps in a bank, 100 ps across levels | each bank copy 68.2 ps and across the levels 123.2 ps at SS, flat | R49 with R48's bank, `make check-flat-timing` |
+| Clock skew | 80 ps in a bank, 100 ps across levels | each bank copy 68.5 ps and across the levels 119.9 ps at SS (88.9 ps at FF), flat | R52 with R51's bank, `make check-flat-timing` |
 | SLVT share | at most 28% of cells | bank 6.05%, top 9.89%, in all 6.75%, as placed | R52 with R51's bank, `make check-cells` |
 | Bank utilization | 52% routed | 51.15% routed and filled | R51, `make check-utilization` |
 | Top channels | at most 12 um | 5.184 um west and east, 8.64 um south | R52, `make check-channels` |
-| Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.26% on VDD, 0.35% on VSS; top 1.53% and 1.48% | R51, R49, `signoff run` |
+| Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.26% on VDD, 0.35% on VSS; top 1.53% and 1.48% (R49; R52's cannot be solved while its pin buffers have no supply net) | R51, R49, `signoff run` |
 | IR drop of both levels added | 3% per rail at 1.25 times | workload 2.48% on VDD and 2.55% on VSS, MBIST on all 26 memories 1.33% and 1.16% | R49 with R48's bank, `make check-ir-sum` |
 | DRC and LVS | clean | bank clean; top routed with no router violation and LVS passes; the top's DRC deck has not yet run to its end (R49 and R52) | R51, R52 |
 | Scan | 32 chains within 5% | 32 chains of 2,371 to 2,375 bits; shift simulation passes on the 32 chains of R52's final top with R51's banks and on the 8 chains of R51's final bank; the 32 lockups out of the banks were sized up to DLLx2 on R52, which the scan check fails | R52, R51, `make scan-shift`, `make check-scan` |
@@ -53,8 +53,9 @@ among them slack in every mode and corner, DRC, LVS, equivalence, `rtl`, crossin
 runs, IR drop and clocks; only `electrical` stays open (runs/bank_eco.rst). The top of R52, built
 by make on R51's views, routed with no violation, and its `signoff run` passes LVS, routing,
 equivalence, `rtl`, structure, crossings, placement, macros, power, parasitics and corners, and
-its gate-level runs with MBIST through the TAP pass on its final netlist (24 of 24). The scan
-shift simulation passes on both final netlists (runs/top_port_buffers.rst).
+its gate-level runs with MBIST through the TAP pass on its final netlist (24 of 24), as do SDC,
+constraints and exceptions. The scan shift simulation passes on both final netlists
+(runs/top_port_buffers.rst).
 
 The RTL is frozen at commit cb9c0f3. Any later RTL change must name its reason (a report, a
 review finding or a failing test), and CI runs coverage at both levels from the freeze on. Three
@@ -88,11 +89,13 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   lockups out of the banks were sized up to DLLx2 (`make check-scan`); commits 6893744 and
   6d0ba91 fix both, not yet run. The top's cell count (TS-2) stands, and its DRC deck has not
   yet run to its end.
-- Flat timing of R49 with R48's bank netlists has run in every mode at SS and FF. Setup misses by
-  68.1 ps in `func` and `mbist` at SS and is met at FF. Hold misses by 66.2 ps at SS and 33.7 ps
-  at FF in `func` and `mbist`, and by up to 173.9 ps in `shift` and `capture`. Each bank copy has
-  68.2 ps of skew, and the skew across the levels is 123.2 ps at SS (89.7 ps at FF), against
-  281.3 ps on R38.
+- Flat timing of R52 with R51's bank netlists has run in every mode at SS and FF. Setup misses by
+  103.7 ps in `func` and `mbist` at SS and is met at FF. Hold misses by 43.9 ps at SS and 24.4 ps
+  at FF in `func` and `mbist`, and by up to 178.9 ps in `shift` and `capture`. Each bank copy has
+  68.5 ps of skew, and the skew across the levels is 119.9 ps at SS (88.9 ps at FF).
+- R52's clock pins: 29 over 60 ps of slew at TT, worst 102.7 ps at the MBIST controller's result
+  register (R49: 39 pins, 208.0 ps on the TAP tree). R52's IR drop cannot be solved while its pin
+  buffers have no supply net, and `levels` stays open while R51's `electrical` does.
 - Five mutants survive. In the bank, the reset value of one pseudo-LRU tree bit, which every fill
   overwrites before a victim choice reads it. At the top, the owned-through pointer's first-one
   search at an index that needs more outstanding port-0 requests than the banks can hold, the
