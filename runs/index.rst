@@ -59,7 +59,7 @@ R48  bank at commit 6e0db85          sign-off   -30.5 ps   -391 ps      -7.2 ps 
 R49  top on R48's views, by make     sign-off   -95.7 ps   -14,230 ps   -9.9 ps       0         0        53,253 cells, 17 checks pass
 R50  bank R48 through the ECO        sign-off   -7.5 ps    -34 ps       met           0         0        17 checks pass, run cut short
 R51  bank R48, ECO setup margin     sign-off   +13.4 ps   0            +3.3 ps       0         0        51.15%, 26 checks pass
-R52  top on R51's views, pin bufs   routed     -92.9 ps   -24,387 ps   -4.1 ps       0         0        1,857 pin buffers
+R52  top on R51's views, pin bufs   sign-off   -97.6 ps   -26,620 ps   -4.1 ps       0         0        17 checks pass, no DRC run
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the
@@ -100,8 +100,8 @@ R50 took R48's routed database through the ECO stage
 by make at commit 9f7e9a2, then fill, GDS, views and most of a ``signoff run``
 (runs/bank_eco.rst). R51 took R48's routed database through the ECO again by make at commit
 9d01573, then fill, GDS, views and a whole recorded ``signoff run`` (runs/bank_eco.rst). R52 took
-the top by make at commit 79e052e on R51's views to GDS (runs/top_port_buffers.rst); its figures
-here are from the flow's own extraction. From R19 on, the stages after placement ran one by one
+the top by make at commit 79e052e on R51's views to GDS, then through a ``signoff run`` without
+DRC and the function group (runs/top_port_buffers.rst). From R19 on, the stages after placement ran one by one
 from the flow's scripts, each from the database of the run before it. Hold figures at the tree
 and at global route are after that stage's hold repair. Records:
 
