@@ -147,7 +147,7 @@ the placed bank and on the synthesized top. Other targets:
 | `make model` | Both Murphi models (outside CI, about 4 minutes) |
 | `make iowc_bank-place`, `make iowc-place` | Placed database of each level under build/ |
 | `make iowc_bank-gds`, `make iowc-gds` | Each level through clock tree, routing and fill to GDS |
-| `make iowc_bank-eco`, `make iowc-eco` | Setup sizing and hold repair on the extracted wires of the routed level, and a new detailed route; the bank is filled from it, and the top with `TOP_FINAL_SOURCE=eco` |
+| `make iowc_bank-eco`, `make iowc-eco` | Setup sizing, hold repair and sizing of the drivers of nets over the slew limit on the extracted wires of the routed level, and a new detailed route; the bank is filled from it, and the top with `TOP_FINAL_SOURCE=eco` |
 | `make iowc_bank-image`, `make iowc-image` | Picture of the placed level |
 | `make iowc_bank-abstract` | LEF and Liberty views of the bank for the top, from the stage in `BANK_ABSTRACT_SOURCE` (placed, cts or final/iowc_bank) |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, the scan shift simulation of both final netlists, the checks below and the views; hours |
