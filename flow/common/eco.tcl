@@ -33,22 +33,28 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Find the nets over the slew limit on the extracted wires
-# repair_design stops in the ECO with RSZ-0074, and R51 left 136 pins over 250 ps at SS, on nets whose driver
-# a size up carries.
-proc violating_pins {check} {
-  set pins {}
+# Find the drivers of the nets over a slew limit on the extracted wires
+# repair_design stops in the ECO with RSZ-0074, so slew is repaired by sizing drivers up.
+proc slow_net_drivers {limit} {
+  set_max_transition $limit [current_design]
   sta::redirect_string_begin
-  report_check_types $check -violators
+  report_check_types -max_slew -violators
   set report [sta::redirect_string_end]
+  set drivers [dict create]
   foreach line [split $report "\n"] {
-    if {[string match "*(VIOLATED)*" $line]} {
-      lappend pins [lindex $line 0]
+    if {![string match "*(VIOLATED)*" $line]} continue
+    set iterm [[ord::get_db_block] findITerm [lindex $line 0]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
     }
   }
-  return [lsort -unique $pins]
+  return $drivers
 }
 
+# Find the next drive strength of a cell's own function and flavour
+# Scan flip-flops step up within their own family, which repair may not use.
 proc stronger_master {master} {
   global dont_use_cells
   if {![regexp {^(.+)x([0-9]+)f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> function drive flavour]} {
@@ -63,7 +69,7 @@ proc stronger_master {master} {
       if {$other_function ne $function || $other_flavour ne $flavour || $other_drive <= $drive} continue
       set excluded 0
       foreach pattern $dont_use_cells {
-        if {[string match $pattern $name]} {
+        if {[string match $pattern $name] && $function ne "SDFH"} {
           set excluded 1
         }
       }
@@ -77,22 +83,118 @@ proc stronger_master {master} {
   return $best
 }
 
-set drivers [dict create]
-foreach name [violating_pins -max_slew] {
-  set iterm [[ord::get_db_block] findITerm $name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver ne "NULL"} {
-    dict set drivers [[$driver getInst] getName] [$driver getInst]
-  }
-}
-
 # Let the router follow every change from here on
 global_route -start_incremental
 
+# Split each clock tree buffer over the fanout limit into two, each driving the loads on its side
+# The tree builder left one level-6 buffer of the bank driving 29 leaf buffers against the limit of 24
+# (R48 to R53). The copy takes the eastern half of the loads and the same input, so both keep the depth.
+set clock_max_fanout 24
+set block [ord::get_db_block]
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= $clock_max_fanout} continue
+  set loads [lsort -integer -index 1 $loads]
+  set east [lrange $loads [expr {[llength $loads] / 2}] end]
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_east]
+  set copy_net [odb::dbNet_create $block [$net getName]_east]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach load $east {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $east]}] [expr {$sum_y / [llength $east]}]
+  $copy setPlacementStatus PLACED
+  incr split
+}
+puts "eco: $split clock tree buffers over a fanout of $clock_max_fanout split in two"
+
+# Estimate again, then read the extracted wires back
+# Repair after an edit in the database stops with EST-0104 until the estimates are rebuilt.
+proc reload_parasitics {spef} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+reload_parasitics $out_dir/eco/routed.spef
+
+# Size up the drivers of slow nets, round by round, against the limit less a margin
+# R53 sized each driver once against the limit itself, and 85 pins then read up to 287 ps on the wires that the
+# ECO lays again. Sizing goes ahead of timing repair, which then sees the larger input pins and faster drivers.
+set slew_limit 250
+set slew_target [expr {0.85 * $slew_limit}]
+set resized 0
+for {set round 1} {$round <= 8} {incr round} {
+  set drivers [slow_net_drivers $slew_target]
+  set step 0
+  foreach inst [dict values $drivers] {
+    if {[[$inst getMaster] isBlock]} continue
+    set master [stronger_master [$inst getMaster]]
+    if {$master ne ""} {
+      $inst swapMaster $master
+      incr step
+    }
+  }
+  puts "eco: slew round $round, $step drivers of [dict size $drivers] nets over [format %.0f $slew_target] ps sized up"
+  incr resized $step
+  if {$step == 0} break
+}
+puts "eco: $resized drivers sized up"
+reload_parasitics $out_dir/eco/routed.spef
+
+# Buffer the loads of each net whose driver has no stronger size, at the loads' centre
+# On R53 an OAI21x1 and a BUFx24 at the end of a long wire kept nets over the limit.
+set slew_buffer_cell BUFx12f_ASAP7_75t_R
+set slew_buffers 0
+dict for {name inst} [slow_net_drivers $slew_target] {
+  if {[[$inst getMaster] isBlock] || [stronger_master [$inst getMaster]] ne ""} continue
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {![llength $loads]} continue
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {$sum_x / double([llength $loads]) / $dbu}] [expr {$sum_y / double([llength $loads]) / $dbu}]]
+    insert_buffer -buffer_cell $slew_buffer_cell -load_pins $loads -location $location \
+      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+    incr slew_buffers
+  }
+}
+set left [slow_net_drivers $slew_limit]
+puts "eco: $slew_buffers slew buffers inserted, [dict size $left] nets left over $slew_limit ps"
+dict for {name inst} $left {
+  puts "eco: $name ([[$inst getMaster] getName]) still drives a net over $slew_limit ps"
+}
+reload_parasitics $out_dir/eco/routed.spef
+
 # Repair setup by sizing and threshold swaps where the level asks for it, then hold, on the extracted wires
 # Moves that change a net build their trees from the global routes and stopped on a net whose route missed a pin
-# (RSZ-0074). repair_design stopped there too on R44, so slew is repaired by sizing below. Setup is repaired
+# (RSZ-0074). repair_design stopped there too on R44, so slew is repaired by sizing above. Setup is repaired
 # to a margin, since the routes that the ECO lays again read slower than the estimates that repair sees
 # (R50: +0.4 ps estimated, -7.5 ps once routed).
 set setup_margin 10
@@ -115,19 +217,6 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5
   incr hold_buffers
 }
 puts "eco: $hold_buffers hold buffers at endpoints that repair left"
-
-# Size up each slow net's driver to the next drive strength of its own function and flavour
-# This follows the timing repairs, which stop on parasitics that these edits leave unknown (EST-0104).
-set resized 0
-foreach inst [dict values $drivers] {
-  if {[[$inst getMaster] isBlock]} continue
-  set master [stronger_master [$inst getMaster]]
-  if {$master ne ""} {
-    $inst swapMaster $master
-    incr resized
-  }
-}
-puts "eco: $resized drivers of [dict size $drivers] nets over the slew limit sized up"
 
 # Free the resized cells, which repair leaves locked
 # An AND4x1 sized up to AND4x2 stayed in place over its neighbour on R48 (DPL-0005).

@@ -21,46 +21,6 @@ set gates [take_off_clock [clock_gate_pins]]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
-# Split each tree buffer over the fanout limit into two, each driving the loads on its side
-# R51's tree left one level-6 buffer driving 29 leaf buffers against the limit of 24. The copy takes the
-# eastern half of the loads and the same input, so both halves keep the tree's depth.
-set clock_max_fanout 24
-set block [ord::get_db_block]
-set split 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
-    }
-  }
-  if {[llength $loads] <= $clock_max_fanout} continue
-  set loads [lsort -integer -index 1 $loads]
-  set east [lrange $loads [expr {[llength $loads] / 2}] end]
-  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_east]
-  set copy_net [odb::dbNet_create $block [$net getName]_east]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  set sum_x 0
-  set sum_y 0
-  foreach load $east {
-    lassign $load iterm x y
-    $iterm disconnect
-    $iterm connect $copy_net
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $copy setLocation [expr {$sum_x / [llength $east]}] [expr {$sum_y / [llength $east]}]
-  $copy setPlacementStatus PLACED
-  incr split
-}
-puts "clock: $split tree buffers over a fanout of $clock_max_fanout split in two"
-
 # Hang each memory and clock gate on the leaf of its nearest register
 # A clone drives its few registers directly, so gated registers follow the leaves by one gate delay.
 hang_on_nearest_leaves $memories
