@@ -103,7 +103,9 @@ The bank has M1 and M2 followpins, M5 straps 0.216 um wide at 2.7 um pitch and M
 its supply pins are its M6 straps outside the bands. The memories' grid keeps a halo of 2.0 um
 above and below each memory, inside the rows' 2.16 um, because pdngen sets no via stack on a rail
 that lies on the halo's edge. The top adds M7 straps at 10.8 um pitch, which drop onto the
-banks' M6 straps, and a power-only mesh on M8 and M9 under a bump array at 50 um pitch, with
+banks' M6 straps. Over each bank it adds a strap pair at the middle and at each end of the bank's
+supply pins, since the analysis draws a block's current at the middle of each pin shape, and the
+bank's pins have a second, short shape at one end. The top also has a power-only mesh on M8 and M9 under a bump array at 50 um pitch, with
 eight 1.6 um strap pairs a bump pitch on each layer. Each memory in the spine has its own M5, M6
 and M7 straps, dropped from M8. VDD and VSS bumps alternate in a checkerboard, so bumps of one
 rail are 70.7 um apart. The supply sources for analysis are four points on the M9 strap of the

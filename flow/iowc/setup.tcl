@@ -36,6 +36,11 @@ set band_high 11.52
 # The port wires cross the banks on M6 in straight runs with no via inside a band, so they need less room for detailed routing.
 set route_layer_adjustments {M6 0.10}
 
+# Repair setup at global route to 40 ps
+# R54 lost 36 ps from global route to its extracted wires on the core reset's spread into the request
+# crossbar's queue pointers (+22.2 to -14.0 ps), where 20 ps of margin had served the bank.
+set route_setup_margin 40
+
 
 # Delay the banks' clock pins to the top's register arrival, about 46 ps a stage at SS with its wire
 set bank_clock_delay_cell BUFx4_ASAP7_75t_L
