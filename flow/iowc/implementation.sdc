@@ -12,12 +12,6 @@ set_input_delay {*}$core -max [expr {560 + $handshake_margin}] [get_ports {req0_
 set_input_delay {*}$core -max [expr {625 + $handshake_margin}] [get_ports {cpl0_ready cpl1_ready}]
 set_output_delay {*}$core -max [expr {625 + $handshake_margin}] [get_ports {req0_ready req1_ready cpl0_valid cpl1_valid}]
 
-# Tighten the hold budgets of the fabric inputs
-# Their wires also cross a bank column, and R54's fab_rx inputs lost up to 23 ps of hold at SS from global route
-# to extraction (fab_rx_data[63] at -14.7 ps), so the flow repairs them to 25 ps more than the budget.
-set fabric_hold_margin 25
-set_input_delay {*}$core -min [expr {-$fabric_hold_margin}] [get_ports -filter "direction == input" fab_*]
-
 # Check hold between the core and fabric trees
 # In shift and capture both trees carry scan_clk, and R54 missed hold there by up to 26.2 ps at SS
 # (u_core_registers.read_data into u_ahb_slave.hrdata), since only the clock tree stage repaired these paths.
