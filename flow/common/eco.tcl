@@ -135,11 +135,12 @@ proc reload_parasitics {spef} {
 }
 reload_parasitics $out_dir/eco/routed.spef
 
-# Size up the drivers of slow nets, round by round, against the limit less a margin
+# Size up the drivers of slow nets, round by round, against 80% of the limit
 # R53 sized each driver once against the limit itself, and 85 pins then read up to 287 ps on the wires that the
-# ECO lays again. Sizing goes ahead of timing repair, which then sees the larger input pins and faster drivers.
+# ECO lays again. Against 85% R55 left one pin at 250.07 ps. Sizing goes ahead of timing repair, which then sees
+# the larger input pins and faster drivers.
 set slew_limit 250
-set slew_target [expr {0.85 * $slew_limit}]
+set slew_target [expr {0.80 * $slew_limit}]
 set resized 0
 for {set round 1} {$round <= 8} {incr round} {
   set drivers [slow_net_drivers $slew_target]
@@ -159,8 +160,9 @@ for {set round 1} {$round <= 8} {incr round} {
 puts "eco: $resized drivers sized up"
 reload_parasitics $out_dir/eco/routed.spef
 
-# Buffer the loads of each net whose driver has no stronger size, at the loads' centre
-# On R53 an OAI21x1 and a BUFx24 at the end of a long wire kept nets over the limit.
+# Buffer the loads of each net whose driver has no stronger size, halfway from the driver to the loads' centre
+# On R53 an OAI21x1 and a BUFx24 at the end of a long wire kept nets over the limit. R55 buffered them at the
+# loads' centre, and one such net still read 250.07 ps once routed.
 set slew_buffer_cell BUFx12f_ASAP7_75t_R
 set slew_buffers 0
 dict for {name inst} [slow_net_drivers $slew_target] {
@@ -179,7 +181,9 @@ dict for {name inst} [slow_net_drivers $slew_target] {
     }
     if {![llength $loads]} continue
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set location [list [expr {$sum_x / double([llength $loads]) / $dbu}] [expr {$sum_y / double([llength $loads]) / $dbu}]]
+    lassign [$output getAvgXY] found driver_x driver_y
+    set location [list [expr {($driver_x + $sum_x / double([llength $loads])) / 2 / $dbu}] \
+      [expr {($driver_y + $sum_y / double([llength $loads])) / 2 / $dbu}]]
     insert_buffer -buffer_cell $slew_buffer_cell -load_pins $loads -location $location \
       -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
     incr slew_buffers
@@ -194,14 +198,16 @@ reload_parasitics $out_dir/eco/routed.spef
 
 # Repair setup by sizing and threshold swaps where the level asks for it, then hold, on the extracted wires
 # Moves that change a net build their trees from the global routes and stopped on a net whose route missed a pin
-# (RSZ-0074). repair_design stopped there too on R44, so slew is repaired by sizing above. Setup is repaired
-# to a margin, since the routes that the ECO lays again read slower than the estimates that repair sees
-# (R50: +0.4 ps estimated, -7.5 ps once routed).
-set setup_margin 10
+# (RSZ-0074). repair_design stopped there too on R44, so slew is repaired by sizing above. Setup and hold are
+# repaired to margins, since the routes that the ECO lays again read slower than the estimates that repair sees
+# (R50: +0.4 ps estimated, -7.5 ps once routed). On R55, whose slew rounds sized 307 cells, setup went from
+# +15.0 to -8.7 ps and hold at FF from +6.0 to -0.5 ps.
+set setup_margin 30
+set route_hold_loss 5
 if {$eco_setup_repair} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns $eco_setup_share
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin [expr {$eco_hold_margin + $route_hold_loss}]
 
 # Buffer each endpoint that hold repair leaves short, at its own pin
 # On R48 hold repair stopped at -3.8 ps on a scan input fed straight from its neighbour's output (RSZ-0064),
