@@ -201,7 +201,11 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
 # Buffer the clock gates' enables, then repair hold at every corner, leaving setup to global route
+# Paths between the core and fabric trees get hold checks here, since the test modes clock both trees from
+# scan_clk. The functional constraints leave these crossings without them.
 repair_design
+unset_path_exceptions -hold -from [get_clocks fclk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks fclk]
 repair_timing -hold -hold_margin 10
 move_off_blocks 0.5
 detailed_placement -max_displacement $legal_displacement

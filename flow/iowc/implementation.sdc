@@ -12,8 +12,10 @@ set_input_delay {*}$core -max [expr {560 + $handshake_margin}] [get_ports {req0_
 set_input_delay {*}$core -max [expr {625 + $handshake_margin}] [get_ports {cpl0_ready cpl1_ready}]
 set_output_delay {*}$core -max [expr {625 + $handshake_margin}] [get_ports {req0_ready req1_ready cpl0_valid cpl1_valid}]
 
-# Check hold between the core and fabric trees
-# In shift and capture both trees carry scan_clk, and R54 missed hold there by up to 26.2 ps at SS
-# (u_core_registers.read_data into u_ahb_slave.hrdata), since only the clock tree stage repaired these paths.
-unset_path_exceptions -hold -from [get_clocks fclk] -to [get_clocks clk]
-unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks fclk]
+# Give hold between the core and fabric trees 30 ps more uncertainty
+# In shift and capture both trees carry scan_clk, so the clock tree stage repairs hold on these paths, which the
+# functional constraints leave unchecked. R54 lost up to 36 ps on them from there to its extracted wires (-26.2 ps
+# at SS in shift, u_core_registers.read_data into u_ahb_slave.hrdata). With these checks in the route stage too,
+# R56's hold repair there ran for 50 minutes and kept no buffer at all.
+set_clock_uncertainty -hold 38 -from [get_clocks clk] -to [get_clocks fclk]
+set_clock_uncertainty -hold 38 -from [get_clocks fclk] -to [get_clocks clk]

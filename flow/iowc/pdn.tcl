@@ -47,22 +47,34 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Drop M7 onto the banks' M6 supply pins, with an added strap pair over the middle and each end of the pins
+# Drop M7 onto the banks' M6 supply pins, with an added strap pair over the middle and the outer end of the pins
 # Sign-off's solver draws a block's current at the middle of each supply pin shape, and the bank's pins have a
-# second, short shape at their west end in the bank's own frame. Fed only by the core's M7 straps, 2.7 to 8.3 um
-# from those points, the banks read 10 mV more drop on R54 than the top's cells beside them. The added pattern
-# is symmetric, so it serves the mirrored column too. A macro grid with its own M7 straps takes the core's off
-# the bank, so the grid repeats the core's pattern, with its phase set to clear the added pairs by 0.7 um.
+# second, short shape at their outer end. Fed only by the core's M7 straps, 2.5 to 8.5 um from those points, the
+# banks read 10 mV more drop on R54 than the top's cells beside them. A pair at the pin edge took the M7 tracks
+# that the port wires turn on there (R56), so each column gets its own grid. A macro grid with its own M7 straps
+# takes the core's off the bank, so both grids repeat the core's pattern, with its phase set to clear the added
+# pairs by 0.7 um.
 set bank_strap_inset 0.3
 set bank_strap_spacing 0.5
 set bank_strap_pitch [expr {($bank_width - 2 * $bank_strap_inset - 2 * $m7_width - $bank_strap_spacing) / 2}]
-define_pdn_grid -name banks -macro -cells iowc_bank
-add_pdn_stripe -grid banks -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch \
-  -offset 2.7 -starts_with POWER
-add_pdn_stripe -grid banks -layer M7 -width $m7_width -spacing $bank_strap_spacing -pitch $bank_strap_pitch \
-  -offset $bank_strap_inset -starts_with POWER
-add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid banks -layers {M7 M8}
+set bank_strap_offsets [dict create west $bank_strap_inset east [expr {$bank_strap_inset + $bank_strap_pitch}]]
+foreach column {west east} {
+  set grid banks_$column
+  set names {}
+  foreach name [instances_of iowc_bank] {
+    regexp {u_bank(\d)} $name -> index
+    if {($index < 2) == ($column eq "west")} {
+      lappend names $name
+    }
+  }
+  define_pdn_grid -name $grid -macro -instances $names
+  add_pdn_stripe -grid $grid -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch \
+    -offset 2.7 -starts_with POWER
+  add_pdn_stripe -grid $grid -layer M7 -width $m7_width -spacing $bank_strap_spacing -pitch $bank_strap_pitch \
+    -offset [dict get $bank_strap_offsets $column] -number_of_straps 2 -starts_with POWER
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid $grid -layers {M7 M8}
+}
 
 # Connect the memory rails
 # Give each memory its own dense straps from M5 to M7, dropped from M8
