@@ -142,3 +142,100 @@ over the limit into two, each driving the loads on its side (commit b9ef030). A 
 stage on R53's placement split that one buffer and left no fanout violator, with setup and hold
 on the stage's estimates near R51's; the bank has not been routed with it. The scan shift run
 on R53's final netlist passed on its 8 chains. runs/signoff.csv holds R53's figures.
+
+R55: slew repaired in rounds, and the tree's fanout in the ECO
+--------------------------------------------------------------
+
+R55 took R48's routed database through the ECO by make at commit 53141b4, where the ECO splits a
+clock tree buffer over the fanout limit in two, sizes the drivers of slow nets up round by round
+against 85% of the limit (scan flip-flops within the SDFH family) ahead of timing repair, and
+buffers the nets whose driver has no stronger size. The split moved here from the bank's tree
+stage, so that make again rebuilds the bank from R48's routed database. The first trial stopped
+in setup repair right after the split::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+Repair after an edit in the database needs its estimates rebuilt, so the ECO now estimates again
+and reads the extracted wires back after the split and after each group of edits. The ECO split
+``clkbuf_6_35_0_clk``, sized 307 drivers in eight rounds, buffered 21 nets and added 287 hold
+buffers. Detailed routing ended with no violation.
+
+=========================  ======================  ======================  ======================
+Report                     ECO start (R48 routed)  ECO placed (estimate)   ECO routed
+=========================  ======================  ======================  ======================
+setup, SS                  -30.5 ps                +15.0 ps                -8.7 ps, 2 endpoints
+hold, FF                   -7.2 ps                 +6.0 ps                 -0.5 ps, 1 endpoint
+slew, SS                   not counted             no net over 250 ps      1 pin over
+=========================  ======================  ======================  ======================
+
+A whole ``signoff run`` (``--record``, six jobs, 28 minutes) passed 26 checks and failed two:
+
+=====================  ==================================  ==================================
+Item                   R53                                 R55
+=====================  ==================================  ==================================
+setup, SS              +13.7 ps                            -8.7 ps, 2 of 31,981 endpoints,
+                                                           ``u_control.beat4[63]`` into the
+                                                           atomic unit's result register
+hold, FF               +3.1 ps                             -0.5 ps, 1 endpoint, a tag memory
+                                                           data input
+slew, SS               85 pins, worst 287.3 ps             1 pin, ``test_bit[3]`` D at
+                                                           250.07 ps
+fanout                 ``clkbuf_6_35_0_clk`` 29 of 24      met
+clock skew             58.3 ps                             63.8 ps
+utilization            51.15%                              51.20%
+IR drop, VSS           0.35%                               0.35%
+=====================  ==================================  ==================================
+
+The setup path runs through two BUFx2 placement buffers with fanouts of 14 and 22, whose loads
+the slew rounds had sized up, and it lost 24 ps from the ECO's estimate to its routed wires,
+where R53 lost 0.7 ps. The slew miss is a long wire from a BUFx12f. Commit 2f2b0f1 therefore
+repairs setup to 30 ps and hold to 11 ps in the ECO, sizes against 80% of the slew limit, and
+buffers a net halfway from its driver to its loads.
+
+R57: larger margins in the ECO
+------------------------------
+
+R57 took R48's routed database through the ECO once more, by make at commit 2f2b0f1, and was
+signed from the configuration of commit 170e3cf, which only removes the bank's slew and fanout
+rows from ``signoff/pending``. The slew rounds sized 463 drivers against 200 ps and buffered 32
+nets, and hold repair to 11 ps added 1,797 buffers (287 at 6 ps on R55), so 3,216 cells were new,
+resized or moved before the bank was routed again. Detailed routing ended with no violation.
+
+=========================  ======================  ======================  ======================
+Report                     ECO start (R48 routed)  ECO placed (estimate)   ECO routed
+=========================  ======================  ======================  ======================
+setup, SS                  -30.5 ps                +37.9 ps                +8.2 ps
+hold, FF                   -7.2 ps                 +11.0 ps                +1.3 ps
+=========================  ======================  ======================  ======================
+
+Setup lost 30 ps and hold 10 ps from the estimates to the routed wires, more than on R53, since
+the ECO routes every net again. A whole ``signoff run`` (``--record``, six jobs, 30 minutes) ended::
+
+   SIGNOFF PASS iowc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================  ==================================  ==================================
+Item                   R55                                 R57
+=====================  ==================================  ==================================
+setup, SS              -8.7 ps, 2 endpoints                +8.2 ps
+hold, FF / SS          -0.5 ps / +11.8 ps                  +1.3 ps / +12.9 ps
+slew, capacitance,     1 pin at 250.07 ps                  none over
+fanout
+clock skew             63.8 ps                             64.8 ps
+clock slew             48.6 ps                             49.8 ps
+utilization            51.20%                              51.68%
+placed cells           90,427                              92,937
+IR drop, VDD / VSS     0.26% / 0.35%                       0.27% / 0.35%
+power                  56.9 mW                             57.0 mW
+DRC, LVS, routing      clean                               clean
+=====================  ==================================  ==================================
+
+runs/signoff.csv holds R57's figures. The scan shift run on R57's final netlist passed on its 8
+chains, and ``make checks`` with R54's top read 51.68% utilization and 5.91% SLVT in the bank.
+Hold at FF keeps 1.3 ps, less than the 4 to 6 ps by which flat timing has read a block's hold
+worse than the block alone. Flat timing of R54's top with R57's bank netlists read 75.6 ps of
+skew in each copy at SS (64.8 ps by sign-off alone) and missed hold by up to 69.5 ps (70.9 ps
+with R53's banks, where a probe found the worst on the top's fabric inputs).
+
+.. figure:: figures/iowc_bank_routed_r57.png
+
+   The routed and filled bank of R57, as placed in the west column, with its pins on the east edge.

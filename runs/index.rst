@@ -62,6 +62,10 @@ R51  bank R48, ECO setup margin     sign-off   +13.4 ps   0            +3.3 ps  
 R52  top on R51's views, pin bufs   sign-off   -97.6 ps   -26,620 ps   -4.1 ps       0         0        17 checks pass, no DRC run
 R53  bank R48, ECO slew sizing     sign-off   +13.7 ps   0            +3.1 ps       0         0        51.15%, 27 checks pass
 R54  top on R53's views, wires    sign-off   -14.0 ps   -40 ps       -4.2 ps       0         0        17 checks pass, no DRC run
+R55  bank R48, ECO slew rounds      sign-off   -8.7 ps    -15 ps       -0.5 ps       0         0        51.20%, 26 checks pass
+R56  top on R55's views, new grid   route      -146.8 ps  -147 ps      -15.1 ps      1         not run  stopped before detailed route
+R57  bank R48, ECO margins          sign-off   +8.2 ps    0            +1.3 ps       0         0        51.68%, SIGNOFF PASS, 28 checks
+R58  top trial on R53's views      route      +40.4 ps   0            +9.9 ps       0         not run  7,953 and 405 hold buffers
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the
@@ -103,7 +107,13 @@ by make at commit 9f7e9a2, then fill, GDS, views and most of a ``signoff run``
 (runs/bank_eco.rst). R51 took R48's routed database through the ECO again by make at commit
 9d01573, then fill, GDS, views and a whole recorded ``signoff run`` (runs/bank_eco.rst). R52 took
 the top by make at commit 79e052e on R51's views to GDS, then through a ``signoff run`` without
-DRC and the function group (runs/top_port_buffers.rst). From R19 on, the stages after placement ran one by one
+DRC and the function group (runs/top_port_buffers.rst). R53 and R55 took R48's routed database
+through the ECO by make at commits f82de22 and 53141b4, and R57 at commit 2f2b0f1, each then
+filled, streamed and signed in a whole recorded ``signoff run`` (runs/bank_eco.rst). R54 took the
+top by make at commit 9530769 on R53's views to GDS (runs/top_handshake_wires.rst), and R56 at
+commit 1489501 on R55's views through its route stage (runs/top_bank_supply.rst). R58 ran the
+top's floorplan, placement, tree and route stages of commit f6f1061 from the flow's scripts at four
+threads, on R54's netlist and R53's views. From R19 on, the stages after placement ran one by one
 from the flow's scripts, each from the database of the run before it. Hold figures at the tree
 and at global route are after that stage's hold repair. Records:
 
@@ -129,3 +139,4 @@ and at global route are after that stage's hold repair. Records:
    top_signoff_r49
    top_port_buffers
    top_handshake_wires
+   top_bank_supply

@@ -10,34 +10,35 @@ TAP and MBIST control.
 
 ![Routed top with its four banks, R54](runs/figures/iowc_routed.png)
 
-The design is not signed off. The table gives each target against its present figure and the run
-that measured it (runs/index.rst). The bank's R53 is R48's routed database (commit 6e0db85) taken
-through the ECO stage by make at commit f82de22, and signed with the sign-off command from that
-commit's configuration. The top's R54 was built by make at commit 9530769 on R53's views and
-signed from that commit's configuration, without DRC and the function group, which CI runs.
-Commit b9ef030 changes the bank's tree stage, so make at the current commit rebuilds the bank
-from its tree onward, and that build has not yet been run. The bench figures are from both
-benches on commit c1c1daf. Timing is at SS with OCV and uncertainty, hold at FF unless named.
+The bank is signed off: R57, R48's routed database (commit 6e0db85) taken through the ECO stage by
+make at commit 2f2b0f1, gives SIGNOFF PASS in a whole recorded `signoff run` from the configuration
+of commit 170e3cf. The top is not signed off. Its figures are from R54, built by make at commit
+9530769 on R53's views and signed from that commit's configuration, without DRC and the function
+group, which CI runs. The top's flow has changed since (commits e6f3919 to f6f1061), and a trial of
+it through global routing (R58) is all that has run of it, so make at the current commit rebuilds
+the top, which has not been done. The bench figures are from both benches on commit c1c1daf.
+Timing is at SS with OCV and uncertainty, hold at FF unless named. The table gives each target
+against its present figure and the run that measured it (runs/index.rst).
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| Core clock, bank, routed | WNS 0 | +13.7 ps in `func` and `mbist` (R48 before the ECO: -30.5 ps, 34 endpoints) | R53, `signoff run` |
-| Hold, bank, routed | 0 ps | +3.1 ps at FF, +13.2 ps at SS (R48: -7.2 ps) | R53, `signoff run` |
+| Core clock, bank, routed | WNS 0 | +8.2 ps in `func` and `mbist` (R48 before the ECO: -30.5 ps, 34 endpoints) | R57, `signoff run` |
+| Hold, bank, routed | 0 ps | +1.3 ps at FF, +12.9 ps at SS (R48: -7.2 ps) | R57, `signoff run` |
 | Core clock, top, routed | WNS 0 | -14.0 ps in `func` and `mbist`, 7 endpoints, from the core reset synchronizer into the request crossbar's queue pointers; every port budget is met (R52: -97.6 ps on 499 endpoints from `cpl0_ready` and `cpl1_ready`, `req1_ready` out -72.7 ps) | R54, `signoff run` |
 | Hold, top, routed | 0 ps | -4.2 ps at FF and -14.7 ps at SS in `func` (22 and 14 endpoints), -26.2 ps at SS in `shift` and `capture`; removal met in every mode (R52: -4.1, -12.1, -23.1 ps, removal -139.2 ps on `ahb_hresetn` in `shift`) | R54, `signoff run` |
-| Clock skew | 80 ps in a bank, 100 ps across levels | each bank copy 68.9 ps and across the levels 144.9 ps at SS (106.6 ps at FF), flat; the top's own registers spread over 138.0 ps (R52: 119.9 ps across the levels) | R54 with R53's bank, `make check-flat-timing` |
-| SLVT share | at most 28% of cells | bank 6.05%, top 9.94%, in all 6.77%, as placed | R54 with R53's bank, `make check-cells` |
-| Bank utilization | 52% routed | 51.15% routed and filled | R53, `make check-utilization` |
+| Clock skew | 80 ps in a bank, 100 ps across levels | bank 64.8 ps by sign-off; flat, each bank copy 75.6 ps and across the levels 144.1 ps at SS (106.4 ps at FF); the top's own registers spread over 138.0 ps | R57, `signoff run`; R54 with R57's bank, `make check-flat-timing` |
+| SLVT share | at most 28% of cells | bank 5.91%, top 9.94%, in all 6.63%, as placed | R57 and R54, `make check-cells` |
+| Bank utilization | 52% routed | 51.68% routed and filled | R57, `make check-utilization` |
 | Top channels | at most 12 um | 5.184 um west and east, 8.64 um south | R54, `make check-channels` |
-| Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.26% on VDD, 0.35% on VSS; top 2.77% and 2.35%, worst over two banks, with the banks' own power counted for the first time (R49 without it: 1.53% and 1.48%) | R53, R54, `signoff run` |
-| IR drop of both levels added | 3% per rail at 1.25 times | workload 4.21% on VDD and 3.76% on VSS, MBIST on all 26 memories 1.33% and 1.16%; R49's 2.48% and 2.55% counted no bank power at the top | R54 with R53's bank, `make check-ir-sum` |
-| DRC and LVS | clean | bank clean; top routed with no router violation and LVS passes; the top's DRC deck has not yet run to its end (R49, R52, not run on R54) | R53, R54 |
-| Scan | 32 chains within 5% | 32 chains of 2,370 to 2,374 bits, DLLx1 lockups at every bank entry and exit; shift simulation passes on the 32 chains of R54's final top with R53's banks and on the 8 chains of R53's final bank | R54, R53, `make scan-shift`, `make check-scan` |
+| Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.27% on VDD, 0.35% on VSS; top 2.77% and 2.35%, worst over two banks, with the banks' own power counted for the first time (R49 without it: 1.53% and 1.48%); a probe of the top's new grid with the banks' power alone read 1.40% and 1.18% (2.48% and 1.78% on R54's grid), not a sign-off figure | R57, R54, `signoff run`; R58 |
+| IR drop of both levels added | 3% per rail at 1.25 times | workload 4.22% on VDD and 3.76% on VSS, MBIST on all 26 memories 1.33% and 1.16%; R49's 2.48% and 2.55% counted no bank power at the top | R54 with R57's bank, `make check-ir-sum` |
+| DRC and LVS | clean | bank clean; top routed with no router violation and LVS passes; the top's DRC deck has not yet run to its end (R49, R52, not run on R54) | R57, R54 |
+| Scan | 32 chains within 5% | 32 chains of 2,370 to 2,374 bits, DLLx1 lockups at every bank entry and exit; shift simulation passes on the 32 chains of R54's final top with R53's banks and on the 8 chains of R57's final bank | R54, R57, `make scan-shift`, `make check-scan` |
 | MBIST, all 26 macros | under 20,000 cycles | 13,321 cycles through the TAP on RTL; the MBIST run through the TAP passes on R54's final top netlist with the banks as RTL (`gatesim`, 24 of 24 runs) | top bench `mbist`, R54 |
 | Bank line-write rate | at least 0.95 beats per cycle | 1.000 | bank bench `workload` |
 | Inbound write rate | at least 60 of 64 bytes per cycle | 64.00 (random lines 48.07, plan about 56) | top bench `workload`, `random` |
 | Atomic latency | at most 14 cycles | 11 | top bench `atomic` |
-| Bank cells | about 24,000 planned | 71,716 synthesized, 90,305 as placed with buffers | commit 5e51ad5, R53 |
+| Bank cells | about 24,000 planned | 71,716 synthesized, 92,937 as placed with buffers | commit 5e51ad5, R57 |
 | Top cells | about 16,000 planned, 48,000 allowed | 57,778 synthesized, 53,253 by sign-off's count, 81,257 as placed with buffers | R54 |
 
 ## Status
@@ -48,18 +49,18 @@ level, constraints for every mode, scan insertion, and both levels through place
 detailed routing, fill and GDS by make. All runs of each bench pass on RTL, the mutants of both
 levels pass (bank 29 of 30 and 20 of 20 in control logic, top 29 of 30 and 17 of 20), coverage
 passes at both levels (90% of lines and branches), the four-state reset check passes at both
-levels, and `signoff --early` passes at both levels. The bank of R53, R48's routed database taken
-through the ECO with a 10 ps setup margin and the drivers of slow nets sized up, passes 27 checks
-of a whole recorded `signoff run`, among them slack in every mode and corner, DRC, LVS,
-equivalence, `rtl`, crossings, gate-level runs, IR drop and clocks; only `electrical` stays open
-(runs/bank_eco.rst). The top of R54, built by make on R53's views, routed with no violation, and
-its `signoff run` passes LVS, routing, equivalence, `rtl`, structure, crossings, placement,
-macros, power, parasitics, corners, SDC, constraints and exceptions, and its gate-level runs with
-MBIST through the TAP pass on its final netlist (24 of 24). Its `grid` check failed only on the
-pending row for R52's unconnected pin buffers, which this run showed to be stale and which is now
-removed. R54 meets every port budget and every removal check, and its setup miss fell from
-97.6 ps on 499 endpoints to 14.0 ps on 7 (runs/top_handshake_wires.rst). The scan shift
-simulation passes on both final netlists, and the scan check passes on R54.
+levels, and `signoff --early` passes at both levels. The bank is signed off. R57, R48's routed
+database taken through the ECO (a clock buffer over the fanout limit split in two, slow nets'
+drivers sized up in rounds against 80% of the slew limit, setup repaired to 30 ps and hold to
+11 ps, every net routed again), gives SIGNOFF PASS in a whole recorded `signoff run`: 28 checks
+pass, among them slack and electrical limits in every mode and corner, DRC, LVS, equivalence,
+`rtl`, crossings, gate-level runs, mutants, coverage, IR drop and clocks (runs/bank_eco.rst). The
+scan shift simulation passes on its eight chains. The top of R54, built by make on R53's views,
+routed with no violation, and its `signoff run` passes LVS, routing, equivalence, `rtl`,
+structure, crossings, placement, macros, grid, power, parasitics, corners, SDC, constraints and
+exceptions, and its gate-level runs with MBIST through the TAP pass on its final netlist (24 of
+24). R54 meets every port budget and every removal check (runs/top_handshake_wires.rst), its
+scan shift simulation passes on 32 chains, and the scan check passes.
 
 The RTL is frozen at commit cb9c0f3. Any later RTL change must name its reason (a report, a
 review finding or a failing test), and CI runs coverage at both levels from the freeze on. Three
@@ -76,12 +77,6 @@ worked in the flow.
 
 What is open, each listed in `signoff/pending` with its figure or cause:
 
-- Bank: signal slew at 85 pins (worst 287.3 ps at SS; R51 136 pins and 427.4 ps) and one clock
-  buffer at a fanout of 29 remain. Slew is repaired on global routes only, `repair_design` stops
-  inside the ECO (RSZ-0074), and the ECO's one step up in drive leaves these nets, some of them
-  driven by scan flip-flops that repair may not change. The tree builder itself leaves the
-  buffer at 29; the bank's tree stage splits it in two from commit b9ef030, which a trial of the
-  tree stage confirmed and which has not yet been routed.
 - Top: R54 misses setup by 14.0 ps on 7 endpoints in `func` and `mbist`, from the core reset
   synchronizer into the request crossbar's queue pointers. Hold misses by 4.2 ps at FF and
   14.7 ps at SS in `func` on fabric receive inputs, and by 26.2 ps at SS in `shift` and
@@ -89,18 +84,26 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   The top's ECO, which repairs both on the extracted wires, has not been run. The port wires
   across the bank columns read about 57 fF of M6, and 907 of their ends stay over 250 ps of slew
   whatever drives them (1,790 slow pins in all). The top's IR drop reads 2.77% on VDD and
-  2.35% on VSS against 2.0%, worst over two banks. R54 is the first top run that counts each
-  bank with its own recorded power (56.9 mW from R53's run, 287.6 mW in all), where R49's
-  1.53% and 1.48% counted none, so the top's grid over the banks needs more metal. The top's
-  cell count (TS-2) stands, and its DRC deck has not yet run to its end.
-- Flat timing of R54 with R53's bank netlists has run in every mode at SS and FF. Setup misses by
+  2.35% on VSS against 2.0%, worst at the banks, where sign-off's solver draws each bank's
+  current at the middle and the outer end of its supply pins, 2.5 to 8.5 um from R54's nearest
+  M7 strap. The top's cell count (TS-2) stands, and its DRC deck has not yet run to its end.
+- The top's flow now adds M7 strap pairs over those points, repairs hold between the core and
+  fabric trees with 30 ps more uncertainty at the clock tree stage, and setup to 40 ps at global
+  route (runs/top_bank_supply.rst). A probe of its floorplan with the banks' power alone read
+  1.40% on VDD and 1.18% on VSS (2.48% and 1.78% on R54's grid), and a trial through global
+  routing on R53's views (R58) met setup by 40.4 ps and hold by 9.9 ps at FF with no overflow.
+  The top has not been routed in detail with it, nor built on R57's views. R56, on R55's views
+  with an earlier form of these changes, was stopped after its route stage.
+- Flat timing of R54 with R57's bank netlists has run in every mode at SS and FF. Setup misses by
   14.0 ps in `func` and `mbist` at SS, on the same paths as the top's own run, and is met at FF.
-  Hold misses by 50.7 ps at SS and 33.9 ps at FF in `func` and `mbist`, and by up to 70.9 ps in
-  `shift` and `capture` (R52: 43.9, 24.4 and 178.9 ps). Each bank copy has 68.9 ps of skew, and
-  the skew across the levels is 144.9 ps at SS (106.6 ps at FF; R52 119.9 and 88.9 ps), most of
-  it the spread of the top's own registers (138.0 ps at SS, 113.3 ps on R52).
+  Hold misses by 49.2 ps at SS and 33.5 ps at FF in `func` and `mbist`, and by up to 69.5 ps in
+  `shift` and `capture` (with R53's banks: 50.7, 33.9 and 70.9 ps, where a probe found the worst
+  on the fabric inputs).
+  Each bank copy has 75.6 ps of skew, and the skew across the levels is 144.1 ps at SS (106.4 ps
+  at FF), most of it the spread of the top's own registers (138.0 ps at SS). The bank keeps
+  1.3 ps of hold at FF by itself, which flat timing of the bank inside the top may not keep.
 - R54's clock pins: 30 over 60 ps of slew at TT, worst 107.5 ps at the MBIST controller's result
-  register (R52: 29 pins, 102.7 ps). `levels` stays open while R53's `electrical` does.
+  register (R52: 29 pins, 102.7 ps). `levels` stays open until the top is built on R57's views.
 - Five mutants survive. In the bank, the reset value of one pseudo-LRU tree bit, which every fill
   overwrites before a victim choice reads it. At the top, the owned-through pointer's first-one
   search at an index that needs more outstanding port-0 requests than the banks can hold, the
@@ -152,7 +155,7 @@ the placed bank and on the synthesized top. Other targets:
 | `make model` | Both Murphi models (outside CI, about 4 minutes) |
 | `make iowc_bank-place`, `make iowc-place` | Placed database of each level under build/ |
 | `make iowc_bank-gds`, `make iowc-gds` | Each level through clock tree, routing and fill to GDS |
-| `make iowc_bank-eco`, `make iowc-eco` | Setup sizing, hold repair and sizing of the drivers of nets over the slew limit on the extracted wires of the routed level, and a new detailed route; the bank is filled from it, and the top with `TOP_FINAL_SOURCE=eco` |
+| `make iowc_bank-eco`, `make iowc-eco` | On the extracted wires of the routed level: clock buffers over the fanout limit split in two, the drivers of slow nets sized up in rounds, setup and hold repair, then a new detailed route; the bank is filled from it, and the top with `TOP_FINAL_SOURCE=eco` |
 | `make iowc_bank-image`, `make iowc-image` | Picture of the placed level |
 | `make iowc_bank-abstract` | LEF and Liberty views of the bank for the top, from the stage in `BANK_ABSTRACT_SOURCE` (placed, cts or final/iowc_bank) |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, the scan shift simulation of both final netlists, the checks below and the views; hours |
