@@ -66,6 +66,7 @@ R55  bank R48, ECO slew rounds      sign-off   -8.7 ps    -15 ps       -0.5 ps  
 R56  top on R55's views, new grid   route      -146.8 ps  -147 ps      -15.1 ps      1         not run  stopped before detailed route
 R57  bank R48, ECO margins          sign-off   +8.2 ps    0            +1.3 ps       0         0        51.68%, SIGNOFF PASS, 28 checks
 R58  top trial on R53's views      route      +40.4 ps   0            +9.9 ps       0         not run  7,953 and 405 hold buffers
+R59  top on R57's views, by make  route      +41.3 ps   0            +10.0 ps      0         not run  8,037 and 420 hold buffers
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the
@@ -113,7 +114,8 @@ filled, streamed and signed in a whole recorded ``signoff run`` (runs/bank_eco.r
 top by make at commit 9530769 on R53's views to GDS (runs/top_handshake_wires.rst), and R56 at
 commit 1489501 on R55's views through its route stage (runs/top_bank_supply.rst). R58 ran the
 top's floorplan, placement, tree and route stages of commit f6f1061 from the flow's scripts at four
-threads, on R54's netlist and R53's views. From R19 on, the stages after placement ran one by one
+threads, on R54's netlist and R53's views, and R59 built the top by make at commit c15fdc2 on R57's
+views through its route stage. From R19 on, the stages after placement ran one by one
 from the flow's scripts, each from the database of the run before it. Hold figures at the tree
 and at global route are after that stage's hold repair. Records:
 

@@ -90,4 +90,7 @@ hold, SS / FF, repaired    +8.1 / +10.0 ps         +10.1 / +9.9 ps
 overflow                   0                       0
 =========================  ======================  ======================
 
-The top has not been routed in detail with this flow, so its sign-off figures are still R54's.
+R59 then built the top by make at commit c15fdc2 on R57's views through its route stage: setup
++41.3 ps, hold +10.0 ps at SS and FF on global routes, no overflow, with 8,037 hold buffers at the
+tree and 420 at global route. The top has not been routed in detail with this flow, so its
+sign-off figures are still R54's.

@@ -15,8 +15,8 @@ make at commit 2f2b0f1, gives SIGNOFF PASS in a whole recorded `signoff run` fro
 of commit 170e3cf. The top is not signed off. Its figures are from R54, built by make at commit
 9530769 on R53's views and signed from that commit's configuration, without DRC and the function
 group, which CI runs. The top's flow has changed since (commits e6f3919 to f6f1061), and a trial of
-it through global routing (R58) is all that has run of it, so make at the current commit rebuilds
-the top, which has not been done. The bench figures are from both benches on commit c1c1daf.
+it through its route stage (R58 and R59) is all that has run of it, so the top at the current
+commit has not been built to GDS. The bench figures are from both benches on commit c1c1daf.
 Timing is at SS with OCV and uncertainty, hold at FF unless named. The table gives each target
 against its present figure and the run that measured it (runs/index.rst).
 
@@ -92,8 +92,10 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   route (runs/top_bank_supply.rst). A probe of its floorplan with the banks' power alone read
   1.40% on VDD and 1.18% on VSS (2.48% and 1.78% on R54's grid), and a trial through global
   routing on R53's views (R58) met setup by 40.4 ps and hold by 9.9 ps at FF with no overflow.
-  The top has not been routed in detail with it, nor built on R57's views. R56, on R55's views
-  with an earlier form of these changes, was stopped after its route stage.
+  Built by make at commit c15fdc2 on R57's views through its route stage (R59), the top met setup
+  by 41.3 ps and hold by 10.0 ps on global routes with no overflow. It has not been routed in
+  detail with this flow. R56, on R55's views with an earlier form of these changes, was stopped
+  after its route stage.
 - Flat timing of R54 with R57's bank netlists has run in every mode at SS and FF. Setup misses by
   14.0 ps in `func` and `mbist` at SS, on the same paths as the top's own run, and is met at FF.
   Hold misses by 49.2 ps at SS and 33.5 ps at FF in `func` and `mbist`, and by up to 69.5 ps in
