@@ -26,8 +26,8 @@ endef
 
 # Fill both levels from their ECOs
 # The top's ECO routes the whole top again. Give TOP_FINAL_SOURCE=routed for a quicker look at the top.
-BANK_FINAL_SOURCE ?= eco
-TOP_FINAL_SOURCE ?= eco
+BANK_FINAL_SOURCE ?= eco_swap
+TOP_FINAL_SOURCE ?= eco_swap
 
 # Run one OpenROAD stage script for a level, with its log; common stages read the level's setup
 # A stage fails on a constraint that matches nothing and on an unconstrained endpoint.
@@ -106,6 +106,13 @@ $(BANK)/stamps/eco_route: flow-force | $(BANK)/eco_placed.odb
 
 $(BANK)/eco.odb: $(BANK)/stamps/eco_route
 	$(call openroad_stage,iowc_bank,eco_route)
+
+# Swap the flavour of the cells on the last paths that miss, on the routed wires
+$(BANK)/stamps/eco_swap: flow-force | $(BANK)/eco.odb
+	$(call fingerprint,$@,$(BANK)/eco.odb $(BANK)/eco/eco.spef $(BANK_SETUP) flow/common/eco_swap.tcl)
+
+$(BANK)/eco_swap.odb: $(BANK)/stamps/eco_swap
+	$(call openroad_stage,iowc_bank,eco_swap)
 
 # Fill the bank and write its database, netlist, parasitics and scan chains
 $(BANK)/stamps/final: flow-force | $(BANK)/$(BANK_FINAL_SOURCE).odb
@@ -235,6 +242,13 @@ $(TOP)/stamps/eco_route: flow-force | $(TOP)/eco_placed.odb
 $(TOP)/eco.odb: $(TOP)/stamps/eco_route
 	$(call openroad_stage,iowc,eco_route)
 
+# Swap the flavour of the cells on the last paths that miss, on the routed wires
+$(TOP)/stamps/eco_swap: flow-force | $(TOP)/eco.odb
+	$(call fingerprint,$@,$(TOP)/eco.odb $(TOP)/eco/eco.spef $(TOP_SETUP) flow/common/eco_swap.tcl)
+
+$(TOP)/eco_swap.odb: $(TOP)/stamps/eco_swap
+	$(call openroad_stage,iowc,eco_swap)
+
 # Fill the top and write its database, netlist, parasitics and scan chains
 $(TOP)/stamps/final: flow-force | $(TOP)/$(TOP_FINAL_SOURCE).odb
 	$(call fingerprint,$@,$(TOP)/$(TOP_FINAL_SOURCE).odb $(TOP_SETUP) flow/common/final.tcl,$(TOP_FINAL_SOURCE))
@@ -259,7 +273,7 @@ iowc_bank-floorplan: $(BANK)/floorplan.odb
 iowc_bank-place: $(BANK)/placed.odb
 iowc_bank-cts: $(BANK)/cts.odb
 iowc_bank-route: $(BANK)/routed.odb
-iowc_bank-eco: $(BANK)/eco.odb
+iowc_bank-eco: $(BANK)/eco_swap.odb
 iowc_bank-final: $(BANK)/final/iowc_bank.odb
 iowc_bank-gds: $(BANK)/final/iowc_bank.gds
 iowc_bank-image: $(BANK)/placed.png
@@ -271,7 +285,7 @@ iowc-floorplan: $(TOP)/floorplan.odb
 iowc-place: $(TOP)/placed.odb
 iowc-cts: $(TOP)/cts.odb
 iowc-route: $(TOP)/routed.odb
-iowc-eco: $(TOP)/eco.odb
+iowc-eco: $(TOP)/eco_swap.odb
 iowc-final: $(TOP)/final/iowc.odb
 iowc-gds: $(TOP)/final/iowc.gds
 iowc-image: $(TOP)/placed.png
