@@ -5,8 +5,8 @@ The RTL of both levels changed after R57 and R54: the bank's pointer runs, two w
 chaining tracker that nothing woke, the request crossbar's age order, the fill requests held
 behind writebacks, the AHB slave's and the TAP's resets, the MBIST result select and the event
 counters. Every layout figure before R60 is therefore of the earlier RTL, and both levels are laid
-out again. This record covers R60 and R61, the first two bank builds since, and the change to the
-ECO that they led to.
+out again. This record covers R60, R61 and R63, the bank builds since, and the changes to the ECO that
+they led to.
 
 The ECO and the modes
 ---------------------
@@ -101,9 +101,51 @@ and inserted 753 hold buffers, with no endpoint left for the buffers at the pins
 stage took the wires off 89,998 nets and routed them again in 68 minutes at eight threads, with no
 violation and no antenna fault. In the main mode the routed ECO reads setup -6.6 ps at SS (TNS
 -19.2 ps) and hold +3.5 ps at FF and +16.2 ps at SS, so routing took about 41 ps of the 34.2 ps of
-estimated setup (R57: 30 ps, from +37.9 to +8.2 ps). The routing stage reports the main mode alone, and the
-other modes on the routed ECO are for the sign-off run, which has not run. The bank's fill stage had
-started when this record was written.
+estimated setup (R57: 30 ps, from +37.9 to +8.2 ps). The routing stage reports the main mode alone.
+
+Threshold swaps after the ECO's routing (R63)
+---------------------------------------------
+
+All seven endpoints under 0 ps were bits of the atomic unit's result register, on one path shape
+from ``u_control.beat4`` through three placement buffers and an OR tree, with the capture clock
+43 ps earlier than the launch clock. Another repair round with a larger margin would route every
+net again (68 minutes) and lose an unknown part of it once more. A cell of another threshold
+flavour has the same footprint and pins, so a swap needs no new wire. The flow now has a stage
+after the ECO's routing, ``eco_swap.tcl``, that reads the routed ECO with its extracted wires and,
+round by round, swaps the cells of largest delay on each path under 10 ps to the next faster
+flavour until their expected gain (a sixth of their delay) covers the shortfall. Cells with under
+25 ps of hold slack in either corner are left alone. Both levels are now filled from this stage.
+
+The first form swapped cells while it walked the found paths, and the session stopped with a
+segmentation fault, since a swap leaves the paths found before it stale. It now reads every path
+of a round before the first swap.
+
+R63 is R61 taken through this stage by make at commit 650dff2 and then filled, streamed and signed::
+
+   eco: swap round 1, 4 cells on 20 paths under 10 ps
+   ...
+   eco: swap round 6, 1 cells on 4 paths under 10 ps
+   eco: 9 cells swapped to a faster flavour
+
+=====================  ================  ================  =====================
+Report                 Routed ECO        After swaps       ``signoff run``
+=====================  ================  ================  =====================
+setup, SS              -6.6 ps           +9.7 ps           +9.65 ps
+setup TNS, SS          -19.2 ps          0                 0
+hold, FF               +3.5 ps           +3.5 ps           +3.5 ps
+=====================  ================  ================  =====================
+
+The whole recorded ``signoff run`` of R63 passes 27 checks, among them slack and electrical limits
+in every mode and corner, DRC, LVS, equivalence, ``rtl``, crossings, gate-level runs, mutants (the
+two known survivors), coverage, IR drop and clocks. It fails one::
+
+   FAIL  size         1 of 2 items passed, 30 s
+           fail cells: 72109 cells (at most 72000), buffers and ties aside; 48000 planned
+
+The synthesized bank came to 72,109 cells against sign-off's limit of 72,000 (1.5 times the
+48,000 of the limits file), after the three bank repairs added logic to a count that had been brought just under it. The bank
+is therefore not signed off. The count must come down in the RTL, and the bank must then be laid
+out again.
 
 The top on R61's routed views
 -----------------------------

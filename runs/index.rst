@@ -69,7 +69,8 @@ R58  top trial on R53's views        route      +40.4 ps   0            +9.9 ps 
 R59  top on R57's views, by make     route      +41.3 ps   0            +10.0 ps      0         not run  8,037 and 420 hold buffers
 R60  bank, RTL of 72787ae            route      -3.2 ps    -7.5 ps      -4.5 ps       0         not run  51%, detailed route stopped
 R61  bank, repaired RTL, ECO         ECO        -6.6 ps    -19.2 ps     +3.5 ps       0         0        routed -20.2 ps before ECO
-R62  top trial, R61's routed views  tree       -251.4 ps  -67,156 ps   +9.8 ps       not run   not run  81,317 cells, 7,922 hold buffers
+R62  top trial, R61's routed views   tree       -251.4 ps  -67,156 ps   +9.8 ps       not run   not run  81,317 cells, 7,922 hold buffers
+R63  bank R61, threshold swaps       sign-off   +9.7 ps    0            +3.5 ps       0         0        51.63%, fails size: 72,109 cells
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the
@@ -121,7 +122,8 @@ threads, on R54's netlist and R53's views, and R59 built the top by make at comm
 views through its route stage. R60 built the bank by make from the RTL of commit 72787ae with the
 flow of commit 62008e8 through its route stage, and R61 the bank from the repaired RTL of commit
 29d200f through detailed routing, and R62 tried the top's stages by make at commit 5892b58 through
-the tree on views of R61's routed bank (runs/bank_repairs.rst). From R19 on, the stages after placement ran one by one
+the tree on views of R61's routed bank. R63 took R61's routed ECO through the threshold swap stage by
+make at commit 650dff2, then fill, GDS and a whole recorded ``signoff run`` (runs/bank_repairs.rst). From R19 on, the stages after placement ran one by one
 from the flow's scripts, each from the database of the run before it. Hold figures at the tree
 and at global route are after that stage's hold repair. Records:
 
