@@ -40,34 +40,46 @@ module iowc_bank_tag
   input  logic [255:0]      ram_rdata
 );
 
+  // Carry only the tag, state and parity of each way. The bits above them are zero in every word that
+  // the macro holds, so they are dropped on the read and written as zero.
+  localparam int WAY_BITS = 37;
+
+  logic [3:0][WAY_BITS-1:0] read_ways;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      read_ways[w] = ram_rdata[64 * w +: WAY_BITS];
+    end
+  end
+
   // Set words on their way to the macro
-  logic         write3;
-  logic         write4;
-  logic         write5;
-  logic [5:0]   set3;
-  logic [5:0]   set4;
-  logic [5:0]   set5;
-  logic [255:0] word3;
-  logic [255:0] word4;
-  logic [255:0] word5;
+  logic                     write3;
+  logic                     write4;
+  logic                     write5;
+  logic [5:0]               set3;
+  logic [5:0]               set4;
+  logic [5:0]               set5;
+  logic [3:0][WAY_BITS-1:0] word3;
+  logic [3:0][WAY_BITS-1:0] word4;
+  logic [3:0][WAY_BITS-1:0] word5;
 
   assign stage5_write = write5;
 
   // Save the macro word at B1, taking the write that lands in the same cycle
-  logic [255:0] saved;
-  logic         same3;
-  logic         same4;
-  logic         same5;
+  logic [3:0][WAY_BITS-1:0] saved;
+  logic                     same3;
+  logic                     same4;
+  logic                     same5;
 
   always_ff @(posedge clk) begin
-    saved <= (write5 && (set5 == set1)) ? word5 : ram_rdata;
+    saved <= (write5 && (set5 == set1)) ? word5 : read_ways;
     same3 <= set1 == set2;
     same4 <= set1 == set3;
     same5 <= set1 == set4;
   end
 
   // Take the youngest word still on its way to the macro
-  logic [255:0] word;
+  logic [3:0][WAY_BITS-1:0] word;
 
   always_comb begin
     if (same3 && write3) begin
@@ -84,8 +96,8 @@ module iowc_bank_tag
   // Decode the ways; a way with bad parity counts as invalid
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      logic [63:0] entry;
-      entry = word[64 * w +: 64];
+      logic [WAY_BITS-1:0] entry;
+      entry = word[w];
       way_tag[w] = entry[33:0];
       way_state[w] = entry[35:34];
       way_valid[w] = (entry[35:34] != STATE_I) & ~^entry[36:0];
@@ -93,16 +105,16 @@ module iowc_bank_tag
     end
   end
 
-  // Replace one way in B3, which keeps the B2 decision off the 256-bit word
-  logic         update3;
-  logic [1:0]   way3;
-  logic [63:0]  fresh3;
-  logic [255:0] base3;
+  // Replace one way in B3, which keeps the B2 decision off the set word
+  logic                     update3;
+  logic [1:0]               way3;
+  logic [WAY_BITS-1:0]      fresh3;
+  logic [3:0][WAY_BITS-1:0] base3;
 
   always_ff @(posedge clk) begin
     base3 <= word;
     way3 <= update_way;
-    fresh3 <= {27'd0, ^{update_state, update_tag}, update_state, update_tag};
+    fresh3 <= {^{update_state, update_tag}, update_state, update_tag};
   end
 
   // Select the way by constant positions. A variable part-select here is written by Yosys as an
@@ -111,7 +123,7 @@ module iowc_bank_tag
     word3 = base3;
     for (int way = 0; way < 4; way++) begin
       if (way3 == 2'(way)) begin
-        word3[64 * way +: 64] = fresh3;
+        word3[way] = fresh3;
       end
     end
   end
@@ -143,7 +155,10 @@ module iowc_bank_tag
     ram_ce = init_write | write5 | read;
     ram_we = init_write | write5;
     ram_addr = init_write ? init_set : (write5 ? set5 : read_set);
-    ram_wdata = init_write ? 256'd0 : word5;
+    ram_wdata = '0;
+    for (int w = 0; w < 4; w++) begin
+      ram_wdata[64 * w +: WAY_BITS] = init_write ? '0 : word5[w];
+    end
   end
 
 endmodule
