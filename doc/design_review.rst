@@ -160,7 +160,7 @@ TS-15  The bank's input buffers decide each store from the choice of the next be
        forwarding selects, whose registers fan out to every bit of a column. The              cycle later. The atomic unit adds and compares on all three
        routed bank misses setup by 67 ps on 1,673 entry bits and by 102 ps in the             candidate columns and selects after.
        atomic loop.
-TS-16  The top's cells take about 80% of the 48.384 um spine, and the crossbar      high      Fixed. The spine is 91.584 um wide, and the die 478.656 um.  top global route (R28, R29)
+TS-16  The top's cells take about 80% of the 48.384 um spine, and the crossbar      high      Fixed. The spine is at least 91.584 um wide.                 top global route (R28, R29)
        wiring no longer fits beside them. Global routing overflows by 544,615,
        with up to 19 wires too many per routing cell on the vertical layers.
 TS-17  The choice of the next beat decides the B1 data, beat and tag address        high      Fixed. B1 selects the data from the buffer entry that the    bank bench, mutants, bank

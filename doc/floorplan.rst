@@ -35,9 +35,10 @@ a pitch, which does not matter because no top wire connects to a bank on a verti
 The bank synthesized to about 76,000 cells, three times the estimate, and its outline grew
 to 188.352 um. On that outline the routed bank of R44 came to 55.08%, and 55.33% with the hold
 buffers of its ECO (12,522 um2 of cells and 7,174 um2 of macros). Synthesis that keeps every
-register apart adds 1.4% of cell area. The width is therefore 205.632 um (119 grid steps), which
-gives a core of about 38,900 um2 and about 51.5%, and keeps the east column's origin on the
-8.64 um grid at the top.
+register apart adds 1.4% of cell area. The width was therefore 205.632 um (119 grid steps), and
+R63 came to 51.63% on it (12,891 um2 of cells). The tag lookup then lost 432 flip-flops and their
+multiplexers, about 410 um2 once routed, which would leave about 50.6%. The width is now
+200.448 um (116 grid steps), for a core of about 37,900 um2 and about 51.9%.
 
 In the bank as placed in the west column, every pin is on the east edge, on M4 and M6. The four
 data macros stand in two face-to-face columns near the west edge, with the merge, ALU and MBIST
@@ -87,14 +88,15 @@ The spine carries about 1,970 north to south wires at its midline, on M3, M5 and
 came to 56,405 cells against the 16,000 planned (TS-2), and on a 48.384 um spine its cells took
 about 80% of the spine's area, so the cells' own wiring left too few tracks for the crossbar. The
 global route of R28's tree, with one congestion iteration, overflowed by 544,615, with up to 19
-wires too many per routing cell on M3, M5 and M7. The spine is therefore 91.584 um wide, which
-keeps the east column's origin on the 8.64 um grid, and the same global route of a placement on
-it (R29) left 9 vertical overflows (TS-16).
+wires too many per routing cell on M3, M5 and M7. The spine is therefore at least 91.584 um wide,
+and the same global route of a placement on it (R29) left 9 vertical overflows (TS-16). It is
+widened from there to put the east column's origin on the 8.64 um grid, which gives 96.768 um
+with the bank of 200.448 um.
 
-The die is 513.216 x 389.34 um: two banks of 205.632 um and the spine across, with the 5.184 um
+The die is 508.032 x 389.34 um: two banks of 200.448 um and the spine across, with the 5.184 um
 west and east channels, and two banks of 190.08 um above the 8.64 um south channel. Every
-channel is at most 12 um wide. When the bank outline grows, the die grows with it by twice the
-width step.
+channel is at most 12 um wide. The die follows the bank's outline, with the spine widened to the
+grid as above.
 
 Power grid
 ----------

@@ -149,289 +149,289 @@ gds = "build/iowc_bank/final/iowc_bank.gds"
 lib = { slow = "build/iowc_bank/abstract/iowc_bank_slow.lib", typical = "build/iowc_bank/abstract/iowc_bank_typical.lib", fast = "build/iowc_bank/abstract/iowc_bank_fast.lib" }
 
 # Supply sources under the bumps, written by flow/iowc/pdn.tcl to build/iowc/reports/bump_sources.toml
-# for the die of 513.216 x 389.34 um (bumps at 50 um pitch, VDD and VSS in a checkerboard); copy it again when the die or the mesh changes
+# for the die of 508.032 x 389.34 um (bumps at 50 um pitch, VDD and VSS in a checkerboard); copy it again when the die or the mesh changes
 [power]
 sources.VDD = [
-  ["M9", 30.046, 38.670],
-  ["M9", 30.046, 42.670],
-  ["M9", 30.046, 46.670],
-  ["M9", 30.046, 50.670],
-  ["M9", 30.046, 138.670],
-  ["M9", 30.046, 142.670],
-  ["M9", 30.046, 146.670],
-  ["M9", 30.046, 150.670],
-  ["M9", 30.046, 238.670],
-  ["M9", 30.046, 242.670],
-  ["M9", 30.046, 246.670],
-  ["M9", 30.046, 250.670],
-  ["M9", 30.046, 338.670],
-  ["M9", 30.046, 342.670],
-  ["M9", 30.046, 346.670],
-  ["M9", 30.046, 350.670],
-  ["M9", 80.046, 88.670],
-  ["M9", 80.046, 92.670],
-  ["M9", 80.046, 96.670],
-  ["M9", 80.046, 100.670],
-  ["M9", 80.046, 188.670],
-  ["M9", 80.046, 192.670],
-  ["M9", 80.046, 196.670],
-  ["M9", 80.046, 200.670],
-  ["M9", 80.046, 288.670],
-  ["M9", 80.046, 292.670],
-  ["M9", 80.046, 296.670],
-  ["M9", 80.046, 300.670],
-  ["M9", 130.046, 38.670],
-  ["M9", 130.046, 42.670],
-  ["M9", 130.046, 46.670],
-  ["M9", 130.046, 50.670],
-  ["M9", 130.046, 138.670],
-  ["M9", 130.046, 142.670],
-  ["M9", 130.046, 146.670],
-  ["M9", 130.046, 150.670],
-  ["M9", 130.046, 238.670],
-  ["M9", 130.046, 242.670],
-  ["M9", 130.046, 246.670],
-  ["M9", 130.046, 250.670],
-  ["M9", 130.046, 338.670],
-  ["M9", 130.046, 342.670],
-  ["M9", 130.046, 346.670],
-  ["M9", 130.046, 350.670],
-  ["M9", 180.046, 88.670],
-  ["M9", 180.046, 92.670],
-  ["M9", 180.046, 96.670],
-  ["M9", 180.046, 100.670],
-  ["M9", 180.046, 188.670],
-  ["M9", 180.046, 192.670],
-  ["M9", 180.046, 196.670],
-  ["M9", 180.046, 200.670],
-  ["M9", 180.046, 288.670],
-  ["M9", 180.046, 292.670],
-  ["M9", 180.046, 296.670],
-  ["M9", 180.046, 300.670],
-  ["M9", 230.046, 38.670],
-  ["M9", 230.046, 42.670],
-  ["M9", 230.046, 46.670],
-  ["M9", 230.046, 50.670],
-  ["M9", 230.046, 138.670],
-  ["M9", 230.046, 142.670],
-  ["M9", 230.046, 146.670],
-  ["M9", 230.046, 150.670],
-  ["M9", 230.046, 238.670],
-  ["M9", 230.046, 242.670],
-  ["M9", 230.046, 246.670],
-  ["M9", 230.046, 250.670],
-  ["M9", 230.046, 338.670],
-  ["M9", 230.046, 342.670],
-  ["M9", 230.046, 346.670],
-  ["M9", 230.046, 350.670],
-  ["M9", 280.046, 88.670],
-  ["M9", 280.046, 92.670],
-  ["M9", 280.046, 96.670],
-  ["M9", 280.046, 100.670],
-  ["M9", 280.046, 188.670],
-  ["M9", 280.046, 192.670],
-  ["M9", 280.046, 196.670],
-  ["M9", 280.046, 200.670],
-  ["M9", 280.046, 288.670],
-  ["M9", 280.046, 292.670],
-  ["M9", 280.046, 296.670],
-  ["M9", 280.046, 300.670],
-  ["M9", 330.046, 38.670],
-  ["M9", 330.046, 42.670],
-  ["M9", 330.046, 46.670],
-  ["M9", 330.046, 50.670],
-  ["M9", 330.046, 138.670],
-  ["M9", 330.046, 142.670],
-  ["M9", 330.046, 146.670],
-  ["M9", 330.046, 150.670],
-  ["M9", 330.046, 238.670],
-  ["M9", 330.046, 242.670],
-  ["M9", 330.046, 246.670],
-  ["M9", 330.046, 250.670],
-  ["M9", 330.046, 338.670],
-  ["M9", 330.046, 342.670],
-  ["M9", 330.046, 346.670],
-  ["M9", 330.046, 350.670],
-  ["M9", 380.046, 88.670],
-  ["M9", 380.046, 92.670],
-  ["M9", 380.046, 96.670],
-  ["M9", 380.046, 100.670],
-  ["M9", 380.046, 188.670],
-  ["M9", 380.046, 192.670],
-  ["M9", 380.046, 196.670],
-  ["M9", 380.046, 200.670],
-  ["M9", 380.046, 288.670],
-  ["M9", 380.046, 292.670],
-  ["M9", 380.046, 296.670],
-  ["M9", 380.046, 300.670],
-  ["M9", 430.046, 38.670],
-  ["M9", 430.046, 42.670],
-  ["M9", 430.046, 46.670],
-  ["M9", 430.046, 50.670],
-  ["M9", 430.046, 138.670],
-  ["M9", 430.046, 142.670],
-  ["M9", 430.046, 146.670],
-  ["M9", 430.046, 150.670],
-  ["M9", 430.046, 238.670],
-  ["M9", 430.046, 242.670],
-  ["M9", 430.046, 246.670],
-  ["M9", 430.046, 250.670],
-  ["M9", 430.046, 338.670],
-  ["M9", 430.046, 342.670],
-  ["M9", 430.046, 346.670],
-  ["M9", 430.046, 350.670],
-  ["M9", 480.046, 88.670],
-  ["M9", 480.046, 92.670],
-  ["M9", 480.046, 96.670],
-  ["M9", 480.046, 100.670],
-  ["M9", 480.046, 188.670],
-  ["M9", 480.046, 192.670],
-  ["M9", 480.046, 196.670],
-  ["M9", 480.046, 200.670],
-  ["M9", 480.046, 288.670],
-  ["M9", 480.046, 292.670],
-  ["M9", 480.046, 296.670],
-  ["M9", 480.046, 300.670]
+  ["M9", 27.454, 38.670],
+  ["M9", 27.454, 42.670],
+  ["M9", 27.454, 46.670],
+  ["M9", 27.454, 50.670],
+  ["M9", 27.454, 138.670],
+  ["M9", 27.454, 142.670],
+  ["M9", 27.454, 146.670],
+  ["M9", 27.454, 150.670],
+  ["M9", 27.454, 238.670],
+  ["M9", 27.454, 242.670],
+  ["M9", 27.454, 246.670],
+  ["M9", 27.454, 250.670],
+  ["M9", 27.454, 338.670],
+  ["M9", 27.454, 342.670],
+  ["M9", 27.454, 346.670],
+  ["M9", 27.454, 350.670],
+  ["M9", 77.454, 88.670],
+  ["M9", 77.454, 92.670],
+  ["M9", 77.454, 96.670],
+  ["M9", 77.454, 100.670],
+  ["M9", 77.454, 188.670],
+  ["M9", 77.454, 192.670],
+  ["M9", 77.454, 196.670],
+  ["M9", 77.454, 200.670],
+  ["M9", 77.454, 288.670],
+  ["M9", 77.454, 292.670],
+  ["M9", 77.454, 296.670],
+  ["M9", 77.454, 300.670],
+  ["M9", 127.454, 38.670],
+  ["M9", 127.454, 42.670],
+  ["M9", 127.454, 46.670],
+  ["M9", 127.454, 50.670],
+  ["M9", 127.454, 138.670],
+  ["M9", 127.454, 142.670],
+  ["M9", 127.454, 146.670],
+  ["M9", 127.454, 150.670],
+  ["M9", 127.454, 238.670],
+  ["M9", 127.454, 242.670],
+  ["M9", 127.454, 246.670],
+  ["M9", 127.454, 250.670],
+  ["M9", 127.454, 338.670],
+  ["M9", 127.454, 342.670],
+  ["M9", 127.454, 346.670],
+  ["M9", 127.454, 350.670],
+  ["M9", 177.454, 88.670],
+  ["M9", 177.454, 92.670],
+  ["M9", 177.454, 96.670],
+  ["M9", 177.454, 100.670],
+  ["M9", 177.454, 188.670],
+  ["M9", 177.454, 192.670],
+  ["M9", 177.454, 196.670],
+  ["M9", 177.454, 200.670],
+  ["M9", 177.454, 288.670],
+  ["M9", 177.454, 292.670],
+  ["M9", 177.454, 296.670],
+  ["M9", 177.454, 300.670],
+  ["M9", 227.454, 38.670],
+  ["M9", 227.454, 42.670],
+  ["M9", 227.454, 46.670],
+  ["M9", 227.454, 50.670],
+  ["M9", 227.454, 138.670],
+  ["M9", 227.454, 142.670],
+  ["M9", 227.454, 146.670],
+  ["M9", 227.454, 150.670],
+  ["M9", 227.454, 238.670],
+  ["M9", 227.454, 242.670],
+  ["M9", 227.454, 246.670],
+  ["M9", 227.454, 250.670],
+  ["M9", 227.454, 338.670],
+  ["M9", 227.454, 342.670],
+  ["M9", 227.454, 346.670],
+  ["M9", 227.454, 350.670],
+  ["M9", 277.454, 88.670],
+  ["M9", 277.454, 92.670],
+  ["M9", 277.454, 96.670],
+  ["M9", 277.454, 100.670],
+  ["M9", 277.454, 188.670],
+  ["M9", 277.454, 192.670],
+  ["M9", 277.454, 196.670],
+  ["M9", 277.454, 200.670],
+  ["M9", 277.454, 288.670],
+  ["M9", 277.454, 292.670],
+  ["M9", 277.454, 296.670],
+  ["M9", 277.454, 300.670],
+  ["M9", 327.454, 38.670],
+  ["M9", 327.454, 42.670],
+  ["M9", 327.454, 46.670],
+  ["M9", 327.454, 50.670],
+  ["M9", 327.454, 138.670],
+  ["M9", 327.454, 142.670],
+  ["M9", 327.454, 146.670],
+  ["M9", 327.454, 150.670],
+  ["M9", 327.454, 238.670],
+  ["M9", 327.454, 242.670],
+  ["M9", 327.454, 246.670],
+  ["M9", 327.454, 250.670],
+  ["M9", 327.454, 338.670],
+  ["M9", 327.454, 342.670],
+  ["M9", 327.454, 346.670],
+  ["M9", 327.454, 350.670],
+  ["M9", 377.454, 88.670],
+  ["M9", 377.454, 92.670],
+  ["M9", 377.454, 96.670],
+  ["M9", 377.454, 100.670],
+  ["M9", 377.454, 188.670],
+  ["M9", 377.454, 192.670],
+  ["M9", 377.454, 196.670],
+  ["M9", 377.454, 200.670],
+  ["M9", 377.454, 288.670],
+  ["M9", 377.454, 292.670],
+  ["M9", 377.454, 296.670],
+  ["M9", 377.454, 300.670],
+  ["M9", 427.454, 38.670],
+  ["M9", 427.454, 42.670],
+  ["M9", 427.454, 46.670],
+  ["M9", 427.454, 50.670],
+  ["M9", 427.454, 138.670],
+  ["M9", 427.454, 142.670],
+  ["M9", 427.454, 146.670],
+  ["M9", 427.454, 150.670],
+  ["M9", 427.454, 238.670],
+  ["M9", 427.454, 242.670],
+  ["M9", 427.454, 246.670],
+  ["M9", 427.454, 250.670],
+  ["M9", 427.454, 338.670],
+  ["M9", 427.454, 342.670],
+  ["M9", 427.454, 346.670],
+  ["M9", 427.454, 350.670],
+  ["M9", 477.454, 88.670],
+  ["M9", 477.454, 92.670],
+  ["M9", 477.454, 96.670],
+  ["M9", 477.454, 100.670],
+  ["M9", 477.454, 188.670],
+  ["M9", 477.454, 192.670],
+  ["M9", 477.454, 196.670],
+  ["M9", 477.454, 200.670],
+  ["M9", 477.454, 288.670],
+  ["M9", 477.454, 292.670],
+  ["M9", 477.454, 296.670],
+  ["M9", 477.454, 300.670]
 ]
 sources.VSS = [
-  ["M9", 33.171, 88.670],
-  ["M9", 33.171, 92.670],
-  ["M9", 33.171, 96.670],
-  ["M9", 33.171, 100.670],
-  ["M9", 33.171, 188.670],
-  ["M9", 33.171, 192.670],
-  ["M9", 33.171, 196.670],
-  ["M9", 33.171, 200.670],
-  ["M9", 33.171, 288.670],
-  ["M9", 33.171, 292.670],
-  ["M9", 33.171, 296.670],
-  ["M9", 33.171, 300.670],
-  ["M9", 83.171, 38.670],
-  ["M9", 83.171, 42.670],
-  ["M9", 83.171, 46.670],
-  ["M9", 83.171, 50.670],
-  ["M9", 83.171, 138.670],
-  ["M9", 83.171, 142.670],
-  ["M9", 83.171, 146.670],
-  ["M9", 83.171, 150.670],
-  ["M9", 83.171, 238.670],
-  ["M9", 83.171, 242.670],
-  ["M9", 83.171, 246.670],
-  ["M9", 83.171, 250.670],
-  ["M9", 83.171, 338.670],
-  ["M9", 83.171, 342.670],
-  ["M9", 83.171, 346.670],
-  ["M9", 83.171, 350.670],
-  ["M9", 133.171, 88.670],
-  ["M9", 133.171, 92.670],
-  ["M9", 133.171, 96.670],
-  ["M9", 133.171, 100.670],
-  ["M9", 133.171, 188.670],
-  ["M9", 133.171, 192.670],
-  ["M9", 133.171, 196.670],
-  ["M9", 133.171, 200.670],
-  ["M9", 133.171, 288.670],
-  ["M9", 133.171, 292.670],
-  ["M9", 133.171, 296.670],
-  ["M9", 133.171, 300.670],
-  ["M9", 183.171, 38.670],
-  ["M9", 183.171, 42.670],
-  ["M9", 183.171, 46.670],
-  ["M9", 183.171, 50.670],
-  ["M9", 183.171, 138.670],
-  ["M9", 183.171, 142.670],
-  ["M9", 183.171, 146.670],
-  ["M9", 183.171, 150.670],
-  ["M9", 183.171, 238.670],
-  ["M9", 183.171, 242.670],
-  ["M9", 183.171, 246.670],
-  ["M9", 183.171, 250.670],
-  ["M9", 183.171, 338.670],
-  ["M9", 183.171, 342.670],
-  ["M9", 183.171, 346.670],
-  ["M9", 183.171, 350.670],
-  ["M9", 233.171, 88.670],
-  ["M9", 233.171, 92.670],
-  ["M9", 233.171, 96.670],
-  ["M9", 233.171, 100.670],
-  ["M9", 233.171, 188.670],
-  ["M9", 233.171, 192.670],
-  ["M9", 233.171, 196.670],
-  ["M9", 233.171, 200.670],
-  ["M9", 233.171, 288.670],
-  ["M9", 233.171, 292.670],
-  ["M9", 233.171, 296.670],
-  ["M9", 233.171, 300.670],
-  ["M9", 283.171, 38.670],
-  ["M9", 283.171, 42.670],
-  ["M9", 283.171, 46.670],
-  ["M9", 283.171, 50.670],
-  ["M9", 283.171, 138.670],
-  ["M9", 283.171, 142.670],
-  ["M9", 283.171, 146.670],
-  ["M9", 283.171, 150.670],
-  ["M9", 283.171, 238.670],
-  ["M9", 283.171, 242.670],
-  ["M9", 283.171, 246.670],
-  ["M9", 283.171, 250.670],
-  ["M9", 283.171, 338.670],
-  ["M9", 283.171, 342.670],
-  ["M9", 283.171, 346.670],
-  ["M9", 283.171, 350.670],
-  ["M9", 333.171, 88.670],
-  ["M9", 333.171, 92.670],
-  ["M9", 333.171, 96.670],
-  ["M9", 333.171, 100.670],
-  ["M9", 333.171, 188.670],
-  ["M9", 333.171, 192.670],
-  ["M9", 333.171, 196.670],
-  ["M9", 333.171, 200.670],
-  ["M9", 333.171, 288.670],
-  ["M9", 333.171, 292.670],
-  ["M9", 333.171, 296.670],
-  ["M9", 333.171, 300.670],
-  ["M9", 383.171, 38.670],
-  ["M9", 383.171, 42.670],
-  ["M9", 383.171, 46.670],
-  ["M9", 383.171, 50.670],
-  ["M9", 383.171, 138.670],
-  ["M9", 383.171, 142.670],
-  ["M9", 383.171, 146.670],
-  ["M9", 383.171, 150.670],
-  ["M9", 383.171, 238.670],
-  ["M9", 383.171, 242.670],
-  ["M9", 383.171, 246.670],
-  ["M9", 383.171, 250.670],
-  ["M9", 383.171, 338.670],
-  ["M9", 383.171, 342.670],
-  ["M9", 383.171, 346.670],
-  ["M9", 383.171, 350.670],
-  ["M9", 433.171, 88.670],
-  ["M9", 433.171, 92.670],
-  ["M9", 433.171, 96.670],
-  ["M9", 433.171, 100.670],
-  ["M9", 433.171, 188.670],
-  ["M9", 433.171, 192.670],
-  ["M9", 433.171, 196.670],
-  ["M9", 433.171, 200.670],
-  ["M9", 433.171, 288.670],
-  ["M9", 433.171, 292.670],
-  ["M9", 433.171, 296.670],
-  ["M9", 433.171, 300.670],
-  ["M9", 483.171, 38.670],
-  ["M9", 483.171, 42.670],
-  ["M9", 483.171, 46.670],
-  ["M9", 483.171, 50.670],
-  ["M9", 483.171, 138.670],
-  ["M9", 483.171, 142.670],
-  ["M9", 483.171, 146.670],
-  ["M9", 483.171, 150.670],
-  ["M9", 483.171, 238.670],
-  ["M9", 483.171, 242.670],
-  ["M9", 483.171, 246.670],
-  ["M9", 483.171, 250.670],
-  ["M9", 483.171, 338.670],
-  ["M9", 483.171, 342.670],
-  ["M9", 483.171, 346.670],
-  ["M9", 483.171, 350.670]
+  ["M9", 30.579, 88.670],
+  ["M9", 30.579, 92.670],
+  ["M9", 30.579, 96.670],
+  ["M9", 30.579, 100.670],
+  ["M9", 30.579, 188.670],
+  ["M9", 30.579, 192.670],
+  ["M9", 30.579, 196.670],
+  ["M9", 30.579, 200.670],
+  ["M9", 30.579, 288.670],
+  ["M9", 30.579, 292.670],
+  ["M9", 30.579, 296.670],
+  ["M9", 30.579, 300.670],
+  ["M9", 80.579, 38.670],
+  ["M9", 80.579, 42.670],
+  ["M9", 80.579, 46.670],
+  ["M9", 80.579, 50.670],
+  ["M9", 80.579, 138.670],
+  ["M9", 80.579, 142.670],
+  ["M9", 80.579, 146.670],
+  ["M9", 80.579, 150.670],
+  ["M9", 80.579, 238.670],
+  ["M9", 80.579, 242.670],
+  ["M9", 80.579, 246.670],
+  ["M9", 80.579, 250.670],
+  ["M9", 80.579, 338.670],
+  ["M9", 80.579, 342.670],
+  ["M9", 80.579, 346.670],
+  ["M9", 80.579, 350.670],
+  ["M9", 130.579, 88.670],
+  ["M9", 130.579, 92.670],
+  ["M9", 130.579, 96.670],
+  ["M9", 130.579, 100.670],
+  ["M9", 130.579, 188.670],
+  ["M9", 130.579, 192.670],
+  ["M9", 130.579, 196.670],
+  ["M9", 130.579, 200.670],
+  ["M9", 130.579, 288.670],
+  ["M9", 130.579, 292.670],
+  ["M9", 130.579, 296.670],
+  ["M9", 130.579, 300.670],
+  ["M9", 180.579, 38.670],
+  ["M9", 180.579, 42.670],
+  ["M9", 180.579, 46.670],
+  ["M9", 180.579, 50.670],
+  ["M9", 180.579, 138.670],
+  ["M9", 180.579, 142.670],
+  ["M9", 180.579, 146.670],
+  ["M9", 180.579, 150.670],
+  ["M9", 180.579, 238.670],
+  ["M9", 180.579, 242.670],
+  ["M9", 180.579, 246.670],
+  ["M9", 180.579, 250.670],
+  ["M9", 180.579, 338.670],
+  ["M9", 180.579, 342.670],
+  ["M9", 180.579, 346.670],
+  ["M9", 180.579, 350.670],
+  ["M9", 230.579, 88.670],
+  ["M9", 230.579, 92.670],
+  ["M9", 230.579, 96.670],
+  ["M9", 230.579, 100.670],
+  ["M9", 230.579, 188.670],
+  ["M9", 230.579, 192.670],
+  ["M9", 230.579, 196.670],
+  ["M9", 230.579, 200.670],
+  ["M9", 230.579, 288.670],
+  ["M9", 230.579, 292.670],
+  ["M9", 230.579, 296.670],
+  ["M9", 230.579, 300.670],
+  ["M9", 280.579, 38.670],
+  ["M9", 280.579, 42.670],
+  ["M9", 280.579, 46.670],
+  ["M9", 280.579, 50.670],
+  ["M9", 280.579, 138.670],
+  ["M9", 280.579, 142.670],
+  ["M9", 280.579, 146.670],
+  ["M9", 280.579, 150.670],
+  ["M9", 280.579, 238.670],
+  ["M9", 280.579, 242.670],
+  ["M9", 280.579, 246.670],
+  ["M9", 280.579, 250.670],
+  ["M9", 280.579, 338.670],
+  ["M9", 280.579, 342.670],
+  ["M9", 280.579, 346.670],
+  ["M9", 280.579, 350.670],
+  ["M9", 330.579, 88.670],
+  ["M9", 330.579, 92.670],
+  ["M9", 330.579, 96.670],
+  ["M9", 330.579, 100.670],
+  ["M9", 330.579, 188.670],
+  ["M9", 330.579, 192.670],
+  ["M9", 330.579, 196.670],
+  ["M9", 330.579, 200.670],
+  ["M9", 330.579, 288.670],
+  ["M9", 330.579, 292.670],
+  ["M9", 330.579, 296.670],
+  ["M9", 330.579, 300.670],
+  ["M9", 380.579, 38.670],
+  ["M9", 380.579, 42.670],
+  ["M9", 380.579, 46.670],
+  ["M9", 380.579, 50.670],
+  ["M9", 380.579, 138.670],
+  ["M9", 380.579, 142.670],
+  ["M9", 380.579, 146.670],
+  ["M9", 380.579, 150.670],
+  ["M9", 380.579, 238.670],
+  ["M9", 380.579, 242.670],
+  ["M9", 380.579, 246.670],
+  ["M9", 380.579, 250.670],
+  ["M9", 380.579, 338.670],
+  ["M9", 380.579, 342.670],
+  ["M9", 380.579, 346.670],
+  ["M9", 380.579, 350.670],
+  ["M9", 430.579, 88.670],
+  ["M9", 430.579, 92.670],
+  ["M9", 430.579, 96.670],
+  ["M9", 430.579, 100.670],
+  ["M9", 430.579, 188.670],
+  ["M9", 430.579, 192.670],
+  ["M9", 430.579, 196.670],
+  ["M9", 430.579, 200.670],
+  ["M9", 430.579, 288.670],
+  ["M9", 430.579, 292.670],
+  ["M9", 430.579, 296.670],
+  ["M9", 430.579, 300.670],
+  ["M9", 480.579, 38.670],
+  ["M9", 480.579, 42.670],
+  ["M9", 480.579, 46.670],
+  ["M9", 480.579, 50.670],
+  ["M9", 480.579, 138.670],
+  ["M9", 480.579, 142.670],
+  ["M9", 480.579, 146.670],
+  ["M9", 480.579, 150.670],
+  ["M9", 480.579, 238.670],
+  ["M9", 480.579, 242.670],
+  ["M9", 480.579, 246.670],
+  ["M9", 480.579, 250.670],
+  ["M9", 480.579, 338.670],
+  ["M9", 480.579, 342.670],
+  ["M9", 480.579, 346.670],
+  ["M9", 480.579, 350.670]
 ]

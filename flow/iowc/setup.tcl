@@ -27,12 +27,15 @@ set stream [open $bank_lef]
 regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read $stream] -> bank_width bank_height
 close $stream
 set edge_channel 5.184
-set spine_width 91.584
 set south_channel 8.64
+set spine_west [expr {$edge_channel + $bank_width}]
+
+# Widen the spine from its least width for the crossbar wiring, so that the east column starts on the 8.64 um grid
+set spine_least_width 91.584
+set spine_east [snap_up [expr {$spine_west + $spine_least_width}] 8.64]
+set spine_width [expr {$spine_east - $spine_west}]
 set die_width [expr {2 * $edge_channel + 2 * $bank_width + $spine_width}]
 set die_height [expr {$south_channel + 2 * $bank_height + $row_margin}]
-set spine_west [expr {$edge_channel + $bank_width}]
-set spine_east [expr {$spine_west + $spine_width}]
 set memory_halo 2.16
 
 # Match the bank's M6 bands, the middle third of every 17.28 um of its height

@@ -15,7 +15,7 @@ set max_routing_layer M6
 set block_libs {}
 
 # Size the outline on the 1.728 by 8.64 um grid, so that rows, the M4 and M6 pin tracks and the bands of the mirrored copy line up
-set bank_width 205.632
+set bank_width 200.448
 set bank_height 190.08
 
 # Size the data columns and the merge channel between their pin edges
