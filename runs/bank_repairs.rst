@@ -5,8 +5,8 @@ The RTL of both levels changed after R57 and R54: the bank's pointer runs, two w
 chaining tracker that nothing woke, the request crossbar's age order, the fill requests held
 behind writebacks, the AHB slave's and the TAP's resets, the MBIST result select and the event
 counters. Every layout figure before R60 is therefore of the earlier RTL, and both levels are laid
-out again. This record covers R60, R61 and R63, the bank builds since, and the changes to the ECO that
-they led to.
+out again. This record covers R60, R61, R63 and R65, the bank builds since, and the changes to the ECO and
+the outline that they led to.
 
 The ECO and the modes
 ---------------------
@@ -146,6 +146,40 @@ The synthesized bank came to 72,109 cells against sign-off's limit of 72,000 (1.
 48,000 of the limits file), after the three bank repairs added logic to a count that had been brought just under it. The bank
 is therefore not signed off. The count must come down in the RTL, and the bank must then be laid
 out again.
+
+The smaller tag lookup and the narrower outline (R65)
+-----------------------------------------------------
+
+The tag lookup carried each set word at its full 256 bits through its save, B3, B4 and B5
+registers, although only bits 0 to 36 of each 64-bit way are ever set. Commit 128e874 carries
+those 37 bits a way and writes the rest as zero, which takes 432 flip-flops and their
+multiplexers out. Sign-off's count of the synthesized bank falls from 72,109 to 69,549 cells
+(``signoff run --only size``), and the bank's bench, mutants (28 of 30, 20 of 20 in control
+logic, the same two survivors) and coverage pass on it.
+
+The fewer cells would leave the routed bank near 50.8% on the 205.632 um outline, against 52%
+within one point, so commit 23eb05f narrows it by three grid steps to 200.448 um (a core of
+37,885 um2). The top's spine widens by the same amount, so that the east column stays on the
+8.64 um grid.
+
+R65 builds the bank on both by make at commit 23eb05f. Synthesis gave 75,311 cells, the tree stage
+inserted 8,220 hold buffers, and the route stage ended with no overflow (8 minutes of global
+routing) and 19,532 um2 of cells and memories, 51.56% of the core before the ECO's hold buffers
+(R61 added 221 um2 there).
+
+=====================  ================  ================  ================
+Report                 Placement         Clock tree        Route stage
+=====================  ================  ================  ================
+setup, SS              +21.2 ps          -25.6 ps          +20.2 ps
+setup TNS, SS          0                 -398.6 ps         0
+hold, FF               -7.5 ps           +9.7 ps           -7.2 ps
+hold, SS               +8.5 ps           +16.0 ps          +6.9 ps
+=====================  ================  ================  ================
+
+The bank's route stage leaves hold to the ECO. Its detailed route ran beside the top's sign-off
+run and the benches with the lowest claim on memory, and the kernel stopped it for memory in its
+third iteration (33,817 and 12,558 violations after the first two, 32.7 GB). R65 has therefore
+no routed figure, and its utilization of about 52% after the ECO is an estimate.
 
 The top on R61's routed views
 -----------------------------

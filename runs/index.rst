@@ -71,6 +71,8 @@ R60  bank, RTL of 72787ae            route      -3.2 ps    -7.5 ps      -4.5 ps 
 R61  bank, repaired RTL, ECO         ECO        -6.6 ps    -19.2 ps     +3.5 ps       0         0        routed -20.2 ps before ECO
 R62  top trial, R61's routed views   tree       -251.4 ps  -67,156 ps   +9.8 ps       not run   not run  81,317 cells, 7,922 hold buffers
 R63  bank R61, threshold swaps       sign-off   +9.7 ps    0            +3.5 ps       0         0        51.63%, fails size: 72,109 cells
+R64  top on R63's views, by make     sign-off   -75.5 ps   -809.8 ps    -3.6 ps       0         not run  83,664 cells, IR 1.99%
+R65  bank, 37-bit tag, 200.448 um    route      +20.2 ps   0            -7.2 ps       0         not run  51.6%, detailed route stopped
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the
@@ -123,7 +125,10 @@ views through its route stage. R60 built the bank by make from the RTL of commit
 flow of commit 62008e8 through its route stage, and R61 the bank from the repaired RTL of commit
 29d200f through detailed routing, and R62 tried the top's stages by make at commit 5892b58 through
 the tree on views of R61's routed bank. R63 took R61's routed ECO through the threshold swap stage by
-make at commit 650dff2, then fill, GDS and a whole recorded ``signoff run`` (runs/bank_repairs.rst). From R19 on, the stages after placement ran one by one
+make at commit 650dff2, then fill, GDS and a whole recorded ``signoff run``, and R65 built the bank by
+make at commit 23eb05f through its route stage (runs/bank_repairs.rst). R64 built the top by make
+at commit 650dff2 on R63's views through detailed routing, filled it from its detailed route and
+ran a ``signoff run`` without DRC and the function group (runs/top_repaired.rst). From R19 on, the stages after placement ran one by one
 from the flow's scripts, each from the database of the run before it. Hold figures at the tree
 and at global route are after that stage's hold repair. Records:
 
@@ -151,3 +156,4 @@ and at global route are after that stage's hold repair. Records:
    top_handshake_wires
    top_bank_supply
    bank_repairs
+   top_repaired
