@@ -93,4 +93,8 @@ Both levels' static IR drop added at 1.25 times each scenario (``make check-ir-s
 
 R54 with R57's bank read 4.22% and 3.76% in the full-rate write scenario.
 
+The scan shift simulation passes on R64's 32 chains with R63's banks (``make scan-shift``), the
+chains hold 2,367 to 2,370 bits (``make check-scan``), the SLVT share is 13.60% at the top and
+7.05% in all, and every channel is within 12 um.
+
 The picture runs/figures/iowc_routed_r64.png is drawn by flow/layout_image.py from R64's final DEF.

@@ -30,13 +30,13 @@ named (runs/index.rst).
 | Core clock, top, routed | WNS 0 | -75.5 ps in `func` and `mbist`, 21 endpoints, from port 0's address, opcode and size inputs over the wires across the bank column (the route stage met setup by 40.0 ps); one output, `fab_tx_addr[10]`, -5.2 ps; the top's ECO has not run | R64, `signoff run` |
 | Hold, top, routed | 0 ps | -3.6 ps at FF and -4.0 ps at SS in `func` (4 and 1 endpoints), -15.4 ps at SS in `shift` and `capture`; removal -27.1 ps from `tap_trst_n` into the TAP reset synchronizer in `shift` and `capture` | R64, `signoff run` |
 | Clock skew | 80 ps in a bank, 100 ps across levels | flat, each bank copy 91.4 ps and across the levels 149.4 ps at SS (62.0 and 97.1 ps at FF), the top's own registers 129.2 ps; the bank's port registers 40.5 ps by sign-off | R64 with R63's bank, `make check-flat-timing`; R63 |
-| SLVT share | at most 28% of cells | bank 5.91%, top 9.94%, in all 6.63%, as placed | R57 and R54, `make check-cells` |
+| SLVT share | at most 28% of cells | bank 5.57%, top 13.60%, in all 7.05%, filled | R63 and R64, `make check-cells` |
 | Bank utilization | 52% routed | 51.63% routed and filled on the 205.632 um outline; about 52% expected on the 200.448 um outline of the current commit | R63, `make check-utilization`; R65 route stage |
-| Top channels | at most 12 um | 5.184 um west and east, 8.64 um south | R54, `make check-channels`; floorplan of the current commit |
+| Top channels | at most 12 um | 5.184 um west and east, 8.64 um south, on R64 and on the floorplan of the current commit | R64, `make check-channels` |
 | Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.25% on VDD, 0.31% on VSS; top 1.99% and 1.76%, with the banks' own power (R54: 2.77% and 2.35%) | R63, R64, `signoff run` |
 | IR drop of both levels added | 3% per rail at 1.25 times | workload 3.11% on VDD and 2.88% on VSS, MBIST on all 26 memories 1.01% and 0.90% (R54 with R57's bank: 4.22% and 3.76%) | R64 with R63's bank, `make check-ir-sum` |
 | DRC and LVS | clean | bank clean; top routed with no router violation and LVS passes; the top's DRC deck has not yet run to its end (R49, R52, not run on R54 or R64) | R63, R64 |
-| Scan | 32 chains within 5% | 32 chains of 2,370 to 2,374 bits, DLLx1 lockups at every bank entry and exit; shift simulation passes on the 8 chains of R63's final bank, and on the 32 chains of R54's final top | R63, R54, `make scan-shift`, `make check-scan` |
+| Scan | 32 chains within 5% | 32 chains of 2,367 to 2,370 bits, DLLx1 lockups at every bank entry and exit; shift simulation passes on the 32 chains of R64's final top with R63's banks and on the 8 chains of R63's final bank | R64, R63, `make scan-shift`, `make check-scan` |
 | MBIST, all 26 macros | under 20,000 cycles | 13,321 cycles through the TAP on RTL; the MBIST run through the TAP passes on R64's final top netlist with the banks as RTL (`gatesim`, 24 of 24 runs) | top bench `mbist`, R64 |
 | Bank line-write rate | at least 0.95 beats per cycle | 1.000 | bank bench `workload` |
 | Inbound write rate | at least 60 of 64 bytes per cycle | 64.00 (random lines 48.07, which has no goal) | top bench `workload`, `random` |
