@@ -151,9 +151,10 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   latency, and a tracker tail term whose `waiting` bit is always set with `pred_valid`. Each of
   these four was reasoned to change nothing that the ports show, which is not proved.
 
-CI took 117 minutes on a clean clone of commit a536763, whose tree holds every repair, with eight jobs
-beside the bank's ECO and a trial of the top's stages, against the aim of 20, mostly for the mutants
-and coverage of the top, the top bench's Verilator build, and the bank's synthesis and placement.
+CI took 104 minutes on a clean clone of commit 23eb05f, the last commit that changes RTL, flow or
+configuration, with eight jobs beside the top's sign-off run and flat timing, against the aim of
+20, mostly for the mutants and coverage of the top (78 minutes), the top bench's Verilator build,
+and the bank's synthesis and placement.
 
 ## Layout of the repository
 
