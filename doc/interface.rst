@@ -223,10 +223,10 @@ of bank b, 20 to 23 for ``u_fab_rxd0`` to ``u_fab_rxd3``, and 24 and 25 for ``u_
 ``u_ordq1``.
 
 To run MBIST, assert ``rst_n``, wait until MBIST_STATUS bit 5 reads 1, set MBIST_CTRL bit 0, wait at
-least two ``tck`` cycles and release ``rst_n``. After an earlier release nothing runs, and the arm
-stays set for the next release. The run starts after the release, sets busy, and ends with done. The
-cycle count is from the first cycle of the run to done. Setting arm while bit 5 reads 0 sets refused
-and runs nothing. Armed clears when a run starts.
+least two ``tck`` cycles and release ``rst_n``. After an earlier release the run may not start, and
+then the arm stays set for the next release. The run starts after the release, sets busy, and ends
+with done. The cycle count is from the first cycle of the run to done. Setting arm while bit 5 reads
+0 sets refused and runs nothing. Armed clears when a run starts.
 
 After a run, MBIST_CTRL selects the macro whose result MBIST_RESULT shows. Busy reads 1 from the
 select until that result has been gathered, which takes about 270 core cycles for a bank macro, so
