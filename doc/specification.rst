@@ -147,9 +147,11 @@ therefore never hold B2 for a resource, and fills and snoops behind them always 
 
 Waiting requests cannot deadlock one another. A request waits only for a request that the top
 dispatched earlier (an older request to its line, an older posted write of its port, or a request
-ahead of it in its bank's input buffer), or for fills and credits, which never wait for requests.
-The oldest request in the block therefore always moves on. This holds because each bank takes
-requests from its input buffer in dispatch order.
+ahead of it in its bank's input buffer), or for fills and credits, which never wait for requests. A
+miss can also wait for a filled way, which is freed by its own request's next pass through B2, and
+that replay waits only for a completion credit or for a withdraw to finish. The oldest request in
+the block therefore always moves on. This holds because each bank takes requests from its input
+buffer in dispatch order.
 
 Note that the second condition includes a replayed request in B1. A new request to the same line
 that has just passed it in B2 would otherwise complete first. The pipeline model found this case
@@ -161,24 +163,28 @@ Miss entries and fills
 A miss takes one of the four miss entries (``MISS_ENTRIES``) in B2, with the way that the fill
 will use, and sends one ``REQ_S`` or ``REQ_E`` in B5. A write to a line in S keeps its way and
 sends ``REQ_E``. Otherwise the victim is an invalid way not held by a miss entry, else the
-pseudo-LRU way among those whose line has no operation in B3 to B5 and is not held by a posted
-write that owns its line and waits for the owned-through pointer. The victim's way is written
-invalid in B5.
+pseudo-LRU way among those whose line has no operation in B3 to B5, is not held by a posted write
+that owns its line and waits for the owned-through pointer, and has not been filled for a request
+that has yet to replay. The victim's way is written invalid in B5.
 
-Every way of a set can be held by such owned writes while the request at the pointer needs a way
-of that set. Neither side could then move, so that request withdraws one owned write instead. One
-cycle after its B2 decision, it parks an internal eviction for one held way through the withdraw
-unit, which evicts the line like an invalidating snoop (a dirty line leaves as a writeback, with no
-snoop response), and the withdrawn write asks for its line again. The waiting request replays once
-the withdraw has finished.
+Owned writes, with filled ways beside them, can hold every way of a set while the request at the
+pointer needs a way of that set. The owned writes could then never move, so that request withdraws
+one of them instead. One cycle after its B2 decision, it parks an internal eviction for one held way
+through the withdraw unit, which evicts the line like an invalidating snoop (a dirty line leaves as
+a writeback, with no snoop response), and the withdrawn write asks for its line again. The waiting
+request replays once the withdraw has finished.
 
 There is exactly one request per miss. A fill always carries data, and a fill for ``REQ_E`` is
-``FILL_E``. The fill passes the pipeline, writes the line and its tag word in B5 and frees the
-miss entry, and the waiting requests of the line are then replayed. A snoop that meets a line
-waiting for its fill is answered at once from the line's current state (I, or S for an upgrade).
-The fabric sends the fill after that snoop, so the waiting request merges into data that already
-hold the other agent's writes (DR-2). This replaces the first architecture's rule that the waiting request
-asks again, which could put two fills in flight for one miss.
+``FILL_E``. The fill passes the pipeline, writes the line and its tag word in B5 and frees the miss
+entry, and the waiting requests of the line are then replayed. The filled way stays out of victim
+choice until the request that made the miss passes B2 again, and that pass wakes the requests that
+wait for a resource. Without the hold, another miss could take each new fill as its victim before
+the waiting request replays, every time, and the requests of one set would evict each other's lines
+for good. A snoop that meets a line waiting for its fill is answered at once from the line's current
+state (I, or S for an upgrade). The fabric sends the fill after that snoop, so the waiting request
+merges into data that already hold the other agent's writes (DR-2). This replaces the first
+architecture's rule that the waiting request asks again, which could put two fills in flight for one
+miss.
 
 Eviction buffer
 ~~~~~~~~~~~~~~~

@@ -81,7 +81,9 @@ test=pointer           Owned writes held by the pointer, then a snoop and an evi
                        its port's write ahead of it is withdrawn, in three timings (it must wait
                        until the write owns its line again), and a withdrawn write that reaches
                        the pointer when owned writes hold every way of its set (it must withdraw
-                       one of them).
+                       one of them). The same shape in six timings at a fill latency of 3 cycles,
+                       in which another miss can take each new fill before its request replays
+                       (every request must complete).
 test=atomic            Back-to-back atomics of every kind and size to one address, CAS equal and
                        not equal, partial writes between them.
 test=credits           CPL credits withheld for 1,000 cycles while snoops are answered and fills

@@ -389,6 +389,8 @@ module iowc_bank
   logic [TRACK_ENTRIES-1:0] track_in_flight;
   logic [3:0]               track_held;
   logic [ENTRY_BITS-1:0]    track_held_index;
+  logic [3:0]               track_filled;
+  logic                     filled_release;
   logic [ENTRY_BITS-1:0]    track_evict_index;
   logic                     track_evict_port;
   logic [7:0]               track_evict_seq;
@@ -517,6 +519,7 @@ module iowc_bank
     .track_take_index        (candidate_index),
     .track_held              (track_held),
     .track_held_index        (track_held_index),
+    .track_filled            (track_filled),
     .track_evict_index       (track_evict_index),
     .track_evict_port        (track_evict_port),
     .track_evict_seq         (track_evict_seq),
@@ -785,7 +788,7 @@ module iowc_bank
     .store_be           (stage3_be),
     .fill_done          (fill_done),
     .fill_miss          (fill_miss),
-    .release_event      (fill_done | evict_freed | (track_update & ~track_update_wait) | snoop_pass),
+    .release_event      (fill_done | evict_freed | (track_update & ~track_update_wait) | snoop_pass | filled_release),
     .withdraw_active    (withdraw_active),
     .withdraw_allow     (withdraw_allow),
     .withdraw_entry     (withdraw_allow_entry),
@@ -804,6 +807,8 @@ module iowc_bank
     .held_set           (set2),
     .held_ways          (track_held),
     .held_index         (track_held_index),
+    .filled_ways        (track_filled),
+    .filled_release     (filled_release),
     .evict_index        (track_evict_index),
     .evict_port         (track_evict_port),
     .evict_seq          (track_evict_seq),

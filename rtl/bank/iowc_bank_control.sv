@@ -87,6 +87,7 @@ module iowc_bank_control
   input  logic                     track_take,
   input  logic [ENTRY_BITS-1:0]    track_take_index,
   input  logic [3:0]               track_held,
+  input  logic [3:0]               track_filled,
   input  logic [ENTRY_BITS-1:0]    track_held_index,
   output logic [ENTRY_BITS-1:0]    track_evict_index,
   input  logic                     track_evict_port,
@@ -407,7 +408,7 @@ module iowc_bank_control
   logic       victim_grant;
   logic       evict_ok;
 
-  assign victim_held = miss_held | track_held;
+  assign victim_held = miss_held | track_held | track_filled;
   assign victim_valid = way_valid[victim_way];
   assign victim_dirty = victim_valid & (way_state[victim_way] == STATE_M);
   assign victim_second = write2 & beat2.two_beat;
@@ -571,6 +572,7 @@ module iowc_bank_control
             // Allocate a way and move a dirty victim to the eviction buffer
             reason = WAIT_FILL;
             miss_allocate = 1'b1;
+            track_update_way = victim_way;
             event_miss_next = 1'b1;
             if (victim_valid) begin
               tag_update = 1'b1;

@@ -79,6 +79,8 @@ module iowc_bank_tracker
   input  logic [5:0]               held_set,
   output logic [3:0]               held_ways,
   output logic [ENTRY_BITS-1:0]    held_index,
+  output logic [3:0]               filled_ways,
+  output logic                     filled_release,
 
   // Owned write named for an eviction withdraw
   input  logic [ENTRY_BITS-1:0]    evict_index,
@@ -158,18 +160,29 @@ module iowc_bank_tracker
   assign lookup_owned_seq = owned_beat.seq;
 
   // Collect ways that owned writes hold, and name one of those writes for an eviction withdraw
+  // A way filled for a request that has not yet replayed is held too. Another miss could otherwise
+  // take it first, every time, and the requests would evict each other's lines for good.
   always_comb begin
     held_ways = 4'd0;
     held_index = '0;
+    filled_ways = 4'd0;
     for (int e = TRACK_ENTRIES - 1; e >= 0; e--) begin
       beat_t entry_beat;
       entry_beat = beat[e];
-      if (waiting[e] && owned[e] && (entry_beat.set == held_set)) begin
-        held_ways[way[e]] = 1'b1;
-        held_index = ENTRY_BITS'(e);
+      if (waiting[e] && (entry_beat.set == held_set)) begin
+        if (owned[e]) begin
+          held_ways[way[e]] = 1'b1;
+          held_index = ENTRY_BITS'(e);
+        end
+        if ((reason[e] == WAIT_FILL) && filled[e]) begin
+          filled_ways[way[e]] = 1'b1;
+        end
       end
     end
   end
+
+  // Wake the waiting requests when a filled way is no longer held
+  assign filled_release = update & waiting[update_index] & (reason[update_index] == WAIT_FILL) & filled[update_index];
 
   beat_t evict_beat;
 

@@ -1142,7 +1142,8 @@ def make_pointer():
     withdraw_with_younger(case)
     pointer_run(case)
     passed_run(case)
-    withdraw_beside_read(case)
+    withdraw_beside_read(case, WITHDRAW_RACES, 2)
+    withdraw_beside_read(case, FILL_VICTIM_RACES, 24)
     withdrawn_at_pointer(case)
     case.expect_withdraw(1, 1)
     return case
@@ -1244,17 +1245,22 @@ def passed_run(case):
 # the cycle in which the write of port 1 ahead of it is parked for withdraw
 WITHDRAW_RACES = [(7, (0, 0, 0, 0, 0, 0, 0)), (8, (0, 0, 1, 0, 0, 3, 0)), (7, (0, 1, 1, 0, 0, 0, 1))]
 
+# Rounds of the same shape in which another miss can take each new fill as its victim before the request
+# that waits for the fill replays
+FILL_VICTIM_RACES = [(3, (0, 2, 0, 0, 5, 0, 2)), (3, (0, 0, 5, 5, 1, 0, 5)), (3, (0, 4, 1, 3, 3, 0, 1)),
+                     (3, (0, 3, 2, 3, 2, 4, 5)), (3, (0, 1, 1, 5, 4, 3, 4)), (3, (0, 4, 1, 5, 2, 4, 1))]
+
 
 # Port 1 writes a line in the eviction buffer, then a resident line, then reads the first line. The
 # resident write is withdrawn to make room for the refetch, and the read must wait until it owns its
 # line again.
-def withdraw_beside_read(case):
-    for round_index, (latency, gaps) in enumerate(WITHDRAW_RACES):
-        set_index = 2 + round_index
+def withdraw_beside_read(case, races, first_set):
+    for round_index, (latency, gaps) in enumerate(races):
+        set_index = first_set + round_index
         first, second, third = [line_address(set_index, 0x610 + way) for way in range(3)]
         fresh = line_address(set_index, 0x618)
         newcomer = line_address(set_index, 0x619)
-        case.phase("read beside a withdraw, %d" % round_index)
+        case.phase("read beside a withdraw, set %d" % set_index)
         case.config(fill=FILL_UNIQUE, fill_latency=(latency, latency), credit_delay=1)
         for line in (first, second, third):
             case.write_line(0, line)
