@@ -142,11 +142,13 @@ for {set round 0} {$round < 6} {incr round} {
 # synchronizers released inside their removal windows at SS, by 139 ps (ahb_hresetn), 88 ps (rst_n) and 42 ps
 # (tap_trst_n). The functional trees place these registers within 20 ps of their clock's mean, so the gap comes
 # from the scan clock's path and cannot be sized here. At about 26 ps a stage at SS (the fabric tree's delay
-# stages on R52), each chain covers its miss with 40 ps or more to spare.
+# stages on R52), each chain covers its miss with 40 ps or more to spare. Since the TAP's own flip-flops reset
+# from tap_trst_n, its budget counts from the TAP data register's clock, 79 ps ahead of the synchronizer's, and
+# R64 missed removal by 27.1 ps at SS and 26.3 ps at FF behind three stages, so that chain has six.
 # The chains go between the reset's input buffers and the reset pins, where the functional bounds (one period
 # of the reset's own clock) leave room.
 set added 0
-foreach {port stages} {ahb_hresetn 7 rst_n 5 tap_trst_n 3} {
+foreach {port stages} {ahb_hresetn 7 rst_n 5 tap_trst_n 6} {
   set reset_loads [dict create]
   set nets [list [[$block findBTerm $port] getNet]]
   while {[llength $nets]} {
