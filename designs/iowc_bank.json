@@ -55,7 +55,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
-      "+test=random +seed=2",
+      "+test=random +seed=26",
       "+test=tagword",
       "+test=tables",
       "+test=snoop",

@@ -111,7 +111,9 @@ test=replacement       In every set, four fills, a hit on the first line and a f
                        to back to three lines. Last, writes of a single column, each followed
                        after 0 to 4 other writes by a 64-byte read and a fetch-add of another
                        line.
-test=random,seed=2     As test=random with another seed.
+test=random,seed=26    As test=random with another seed, one that withdraws an owned write while
+                       it is taken for replay and another that the bank's own pointer run has
+                       already passed.
 =====================  ===========================================================================
 
 Every run also counts the bank events since the last reset and checks them when it ends. A run
