@@ -90,12 +90,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Find the drivers of the nets over a slew limit on the extracted wires
-# repair_design stops in the ECO with RSZ-0074, so slew is repaired by sizing drivers up.
+# Find the drivers of the nets over a slew limit on the extracted wires, at the slow corner
+# repair_design stops in the ECO with RSZ-0074, so slew is repaired by sizing drivers up. The check reads the main
+# mode's slow scene alone, since slew is judged at SS, and over all eight scenes one round at the top had not
+# ended after 25 minutes.
 proc slow_net_drivers {limit} {
   set_max_transition $limit [current_design]
   sta::redirect_string_begin
-  report_check_types -max_slew -violators
+  report_check_types -max_slew -violators -scenes [get_scenes slow]
   set report [sta::redirect_string_end]
   set drivers [dict create]
   foreach line [split $report "\n"] {
@@ -192,7 +194,8 @@ reload_parasitics $out_dir/eco/routed.spef
 # Size up the drivers of slow nets, round by round, against 80% of the limit
 # R53 sized each driver once against the limit itself, and 85 pins then read up to 287 ps on the wires that the
 # ECO lays again. Against 85% R55 left one pin at 250.07 ps. Sizing goes ahead of timing repair, which then sees
-# the larger input pins and faster drivers.
+# the larger input pins and faster drivers. The top's port buffers in the channels and their wires across the
+# banks are dont_touch, so they stay as placed.
 set slew_limit 250
 set slew_target [expr {0.80 * $slew_limit}]
 set resized 0
@@ -200,7 +203,7 @@ for {set round 1} {$round <= 8} {incr round} {
   set drivers [slow_net_drivers $slew_target]
   set step 0
   foreach inst [dict values $drivers] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
     set master [stronger_master [$inst getMaster]]
     if {$master ne ""} {
       $inst swapMaster $master
@@ -220,9 +223,9 @@ reload_parasitics $out_dir/eco/routed.spef
 set slew_buffer_cell BUFx12f_ASAP7_75t_R
 set slew_buffers 0
 dict for {name inst} [slow_net_drivers $slew_target] {
-  if {[[$inst getMaster] isBlock] || [stronger_master [$inst getMaster]] ne ""} continue
+  if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [stronger_master [$inst getMaster]] ne ""} continue
   foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL" || [[$output getNet] isDoNotTouch]} continue
     set loads {}
     set sum_x 0
     set sum_y 0
@@ -274,7 +277,9 @@ foreach path [find_timing_paths -path_delay min -scenes [get_scenes *] -group_pa
   set pin_name [get_full_name $pin]
   if {[dict exists $buffered $pin_name]} continue
   dict set buffered $pin_name 1
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} continue
+  lassign [$iterm getAvgXY] found x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   insert_buffer -buffer_cell $hold_buffer_cell -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
