@@ -103,7 +103,7 @@
       "+test=workload +seed=1",
       "+test=random +seed=1",
       "+test=atomic +seed=1",
-      "+test=mbist +seed=1 +macro_fault=u_bank0.u_data1.u_macro,201,77,u_bank1.u_data2.u_macro,130,5,u_bank2.u_data3.u_macro,255,127,u_bank3.u_data1.u_macro,64,0,u_bank2.u_tag.u_macro,40,200,u_bank3.u_tag.u_macro,63,17,u_fab_rxd2.u_macro,63,40,u_ordq1.u_macro,127,63",
+      "+test=mbist +seed=1 +macro_fault=u_bank0.u_data1.u_macro,201,77,u_bank1.u_data2.u_macro,130,5,u_bank2.u_data3.u_macro,255,127,u_bank3.u_data1.u_macro,64,0,u_bank3.u_data2.u_macro,170,90,u_bank2.u_tag.u_macro,40,200,u_bank3.u_tag.u_macro,63,17,u_fab_rxd2.u_macro,63,40,u_ordq1.u_macro,127,63",
       "+test=ordering +seed=1",
       "+test=coherence +seed=1",
       "+test=registers +seed=1",

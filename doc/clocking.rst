@@ -161,9 +161,10 @@ TAP reset alone
 ~~~~~~~~~~~~~~~
 
 ``tap_trst_n`` puts the TAP in Test-Logic-Reset with IDCODE in the instruction register and clears
-MBIST_CTRL as soon as it falls, without a ``tck`` edge. An arm that waits in a core reset is
+the MBIST arm as soon as it falls, without a ``tck`` edge. An arm that waits in a core reset is
 therefore dropped even while ``tck`` is stopped. A run that has already started completes, and its
-results stay in the core. The core, the cache and all other ports are unaffected. The TAP follows
+results stay in the core. MBIST_CTRL keeps its select, so it still names the macro whose result
+MBIST_RESULT shows. The core, the cache and all other ports are unaffected. The TAP follows
 ``tap_tms`` from the third rising edge of ``tck`` after the release, and it stays in
 Test-Logic-Reset on the two edges before.
 

@@ -216,7 +216,8 @@ IR    Register      Bits   Content
 0xF   BYPASS        1
 ====  ============  =====  ====================================================================
 
-MBIST_CTRL captures its contents. The address and data of a macro that passed are not defined.
+MBIST_CTRL captures its contents. From power-up its select is undefined until a write sets it. The
+address and data of a macro that passed are not defined.
 
 Macro numbers are ``4b + c`` for data column c of bank b (0 to 15), ``16 + b`` for the tag macro
 of bank b, 20 to 23 for ``u_fab_rxd0`` to ``u_fab_rxd3``, and 24 and 25 for ``u_ordq0`` and
@@ -226,7 +227,7 @@ To run MBIST, assert ``rst_n``, wait until MBIST_STATUS bit 5 reads 1, set MBIST
 least two ``tck`` cycles and release ``rst_n``. After an earlier release the run may not start, and
 then the arm stays set for the next release. The run starts after the release, sets busy, and ends
 with done. The cycle count is from the first cycle of the run to done. Setting arm while bit 5 reads
-0 sets refused and runs nothing. Armed clears when a run starts.
+0 sets refused, runs nothing and leaves the select as it was. Armed clears when a run starts.
 
 After a run, MBIST_CTRL selects the macro whose result MBIST_RESULT shows. Busy reads 1 from the
 select until that result has been gathered, which takes about 270 core cycles for a bank macro, so
@@ -378,9 +379,9 @@ Reset              During the reset                             First cycle afte
                    transfer taken. Core and other ports         captured and completed after wait states.
                    unaffected.                                  An IDLE is answered at once with OKAY.
 ``tap_trst_n``     TAP in Test-Logic-Reset, IR = IDCODE,        TMS is ignored on the first two tck edges,
-                   MBIST_CTRL cleared at once, also with tck    then followed.
-                   stopped. A started run ends normally. Core
-                   unaffected.
+                   MBIST arm cleared at once, also with tck     then followed.
+                   stopped, select kept. A started run ends
+                   normally. Core unaffected.
 All together       Each domain as above                         Each domain as above
 =================  ===========================================  =============================================
 

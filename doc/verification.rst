@@ -163,14 +163,18 @@ test=random                 Random line addresses and operations on both ports a
 test=atomic                 Isolated atomics of every kind and size, each on an idle block.
                             Prints atomic_latency_cycles.
 test=mbist                  Arm through the TAP while the core is out of reset (refused), then
-                            arm in reset and run with read faults in eight macros. Checks the
+                            arm in reset and run with read faults in nine macros. Checks the
                             fail flags, cycles and the result of every macro, then traffic with
                             correct results (DR-8), then a core reset without a run, which must
                             clear the fail flags and keep the last result gathered. Clean macros
-                            of one kind must read the same result in every bank. Last, a run
+                            of one kind must read the same result in every bank. Then a run
                             with macro 3 selected, and a select of macro 6 written about 40
                             cycles into the gather that follows. Busy must hold until macro 6's
-                            result is gathered. Prints mbist_cycles.
+                            result is gathered. Last, a select of macro 14, then an arm with
+                            macro 9 selected while the core runs, which is refused. MBIST_CTRL
+                            must still select macro 14 and MBIST_RESULT hold its result, and so
+                            after ``tap_trst_n`` with the select toggle at 0 and at 1. Prints
+                            mbist_cycles.
 test=ordering               Port 0 posts data to a missing line then a flag to a hitting line in
                             another bank, while the second agent snoops the flag and reads the
                             data (DR-4). Two-beat writes and reads behind posted writes on both
@@ -243,6 +247,7 @@ u_bank0.u_data1.u_macro        201      77   Set 50, the run's lines use sets 0 
 u_bank1.u_data2.u_macro        130      5    Set 32
 u_bank2.u_data3.u_macro        255      127  Set 63
 u_bank3.u_data1.u_macro        64       0    Set 16
+u_bank3.u_data2.u_macro        170      90   Set 42
 u_bank2.u_tag.u_macro          40       200  Set 40
 u_bank3.u_tag.u_macro          63       17   Set 63
 u_fab_rxd2.u_macro             63       40   Last beat slot, not reached by the run's fills

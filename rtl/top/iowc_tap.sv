@@ -172,16 +172,21 @@ module iowc_tap
 
   assign control_refused = data_shift[0] & ~core_in_reset_seen;
 
-  // A refused arm keeps the toggle still, so the core starts no result gather
+  // The core takes the select only when the toggle changes, so the select changes only with it. A refused arm
+  // leaves both as they were, and the core starts no result gather.
   always_ff @(posedge tck or negedge reset_n) begin
     if (!reset_n) begin
-      select <= 5'd0;
       select_toggle <= 1'b0;
-    end else if (control_update) begin
+    end else if (control_update & ~control_refused) begin
+      select_toggle <= ~select_toggle;
+    end
+  end
+
+  // The select has no reset, so tap_trst_n leaves it as it was. A reset that clears the toggle has the core gather
+  // the same macro again.
+  always_ff @(posedge tck) begin
+    if (control_update & ~control_refused) begin
       select <= data_shift[5:1];
-      if (!control_refused) begin
-        select_toggle <= ~select_toggle;
-      end
     end
   end
 

@@ -809,6 +809,7 @@ module iowc_tb;
       break;
     end
     check_select_in_gather(cycles);
+    check_refused_select();
   endtask
 
   // Run again with macro 3 selected and write another select early in the gather that follows the run.
@@ -868,6 +869,68 @@ module iowc_tb;
                      result[RESULT_BITS-1:0], SECOND, gathered[SECOND][RESULT_BITS-1:0]));
     wait_link(2000);
     quiet_after_reset = TAG_INIT_CYCLES;
+  endtask
+
+  // Wait until busy reads 0, then read MBIST_RESULT and MBIST_CTRL. The select must be the expected one, and the
+  // result that macro's from the first run. Reading MBIST_CTRL passes Update-DR, so it writes the expected select
+  // back with arm 0, and the core gathers that macro again.
+  task automatic check_select_and_result(input int expected, input string after);
+    logic [STATUS_BITS-1:0] status;
+    logic [299:0] control;
+    logic [299:0] result;
+    bit complete;
+    int polls;
+    int selected;
+    polls = 0;
+    do begin
+      tap_status(status, complete);
+      polls++;
+    end while (status[1] && polls < 100);
+    if (status[1]) fail($sformatf("MBIST_STATUS still busy 100 reads after %s", after));
+    u_tap.read_register(IR_MBIST_RESULT, RESULT_BITS, result, complete);
+    if (!complete) fail($sformatf("MBIST_RESULT read after %s cut short", after));
+    u_tap.load_instruction(IR_MBIST_CTRL, complete);
+    if (complete) u_tap.scan(0, CTRL_BITS, 300'({5'(expected), 1'b0}), control, complete);
+    if (!complete) fail($sformatf("MBIST_CTRL read after %s cut short", after));
+    selected = int'(control[5:1]);
+    $display("tb: after %s MBIST_CTRL selects macro %0d, MBIST_RESULT reads fail %b, address %0d", after, selected,
+             result[0], result[8:1]);
+    if (selected != expected) fail($sformatf("MBIST_CTRL selects macro %0d after %s, expected %0d", selected, after,
+                                             expected));
+    if (selected >= MACRO_COUNT || result !== gathered[selected])
+      fail($sformatf("MBIST_RESULT reads %h after %s, not the result %h of macro %0d that MBIST_CTRL selects",
+                     result[RESULT_BITS-1:0], after, gathered[selected % MACRO_COUNT][RESULT_BITS-1:0], selected));
+  endtask
+
+  // After a run, select macro 14, then arm with the core running, which is refused, with macro 9 selected.
+  // MBIST_CTRL must keep macro 14 and MBIST_RESULT its result, and so must tap_trst_n at either value of the
+  // select toggle. Macro 14 has a planted fault and macro 9 none, so their results differ.
+  task automatic check_refused_select();
+    localparam int KEPT = 14;
+    localparam int REFUSED = 9;
+    logic [STATUS_BITS-1:0] status;
+    bit complete;
+
+    if (gathered[KEPT] === gathered[REFUSED])
+      fail($sformatf("macros %0d and %0d read the same result, so the check cannot tell them apart", KEPT, REFUSED));
+    $display("tb: macro %0d selected, then an arm with macro %0d selected while the core runs", KEPT, REFUSED);
+    tap_select(KEPT);
+    tap_ctrl(1, REFUSED);
+    tap_status(status, complete);
+    if (status[0] || status[1] || !status[2] || !status[3] || status[5])
+      fail($sformatf("MBIST_STATUS %h after an arm with the core running, expected done and refused", status));
+    check_select_and_result(KEPT, "a refused arm");
+
+    // tap_trst_n clears the select toggle and each select flips it, so after a first reset, two selects leave it
+    // at 0 for the next reset, and one select at 1
+    for (int toggle = 0; toggle < 2; toggle++) begin
+      tap_reset();
+      u_tap.assume_reset();
+      repeat (2 - toggle) tap_select(KEPT);
+      tap_reset();
+      u_tap.assume_reset();
+      check_select_and_result(KEPT, $sformatf("tap_trst_n with the select toggle at %0d", toggle));
+    end
   endtask
 
   // Posted-write order seen by a snooping observer
