@@ -73,6 +73,8 @@ R62  top trial, R61's routed views   tree       -251.4 ps  -67,156 ps   +9.8 ps 
 R63  bank R61, threshold swaps       sign-off   +9.7 ps    0            +3.5 ps       0         0        51.63%, fails size: 72,109 cells
 R64  top on R63's views, by make     sign-off   -75.5 ps   -809.8 ps    -3.6 ps       0         not run  83,664 cells, IR 1.99%
 R65  bank, 37-bit tag, 200.448 um    route      +20.2 ps   0            -7.2 ps       0         not run  51.6%, detailed route stopped
+R66  bank, fill hold, by make        sign-off   +10.4 ps   0            +9.7 ps       0         0        52.12%, fails electrical: 5 pins
+R67  top R64, ECO placement trial    ECO        -60.8 ps   -171.1 ps    +11.0 ps      not run   not run  759 nets over 250 ps of slew
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the
@@ -128,7 +130,10 @@ the tree on views of R61's routed bank. R63 took R61's routed ECO through the th
 make at commit 650dff2, then fill, GDS and a whole recorded ``signoff run``, and R65 built the bank by
 make at commit 23eb05f through its route stage (runs/bank_repairs.rst). R64 built the top by make
 at commit 650dff2 on R63's views through detailed routing, filled it from its detailed route and
-ran a ``signoff run`` without DRC and the function group (runs/top_repaired.rst). From R19 on, the stages after placement ran one by one
+ran a ``signoff run`` without DRC and the function group (runs/top_repaired.rst). R66 built the
+bank by make at commit 0d114c1 from synthesis to GDS, then a whole recorded ``signoff run``
+(runs/bank_fill_hold.rst), and R67 ran the top's ECO stage on R64's routed database with the ECO
+script of that commit, up to the ECO's placement (runs/top_eco_trial.rst). From R19 on, the stages after placement ran one by one
 from the flow's scripts, each from the database of the run before it. Hold figures at the tree
 and at global route are after that stage's hold repair. Records:
 
@@ -157,3 +162,5 @@ and at global route are after that stage's hold repair. Records:
    top_bank_supply
    bank_repairs
    top_repaired
+   bank_fill_hold
+   top_eco_trial
