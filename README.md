@@ -10,59 +10,59 @@ TAP and MBIST control.
 
 ![Routed top with its four banks, R64](runs/figures/iowc_routed_r64.png)
 
-Neither level is signed off at the current commit. R63 is the bank on the repaired RTL (commits
-6b8a2fd to d6c2dad), through its ECO and the threshold swap stage by make at commit 650dff2. Its
-whole recorded `signoff run` passes every check but `size`: the synthesized bank has 72,109 cells
-against 72,000. Commit 128e874 carries only the used 37 bits of each way through the tag lookup,
-which brings the count to 69,549, and commit 23eb05f narrows the bank to 200.448 um so that it
-still comes to 52%. R65 lays the bank out on both, and has not reached its ECO
-(runs/bank_repairs.rst). R64 is the top on the repaired RTL, built by make at commit 650dff2 on
-R63's views through detailed routing and filled from its detailed route. Its ECO has not run, and
-its `signoff run` left out DRC and the function group (runs/top_repaired.rst). The bank figures
-below are R63's and the top's R64's unless a run is named, and the bench, mutant and coverage
-figures are from the current commit. Timing is at SS with OCV and uncertainty, hold at FF unless
-named (runs/index.rst).
+Neither level is signed off at the current commit. R66 is the bank on the current RTL, built by
+make at commit 0d114c1 from synthesis through its ECO, the threshold swap stage, fill and GDS. Its
+whole recorded `signoff run` passes 27 checks, `size` among them (70,252 cells against 72,000), and
+fails `electrical` on 5 pins of three nets over the slew limit, which the ECO's slew buffers left
+(runs/bank_fill_hold.rst). The top has not been built on the current RTL. R64 is the top on the RTL
+before the last two repairs, built by make at commit 650dff2 on R63's views through detailed routing
+and filled from it (runs/top_repaired.rst), and R67 ran the top's ECO on R64 up to its placement
+(runs/top_eco_trial.rst). The bank figures below are R66's and the top's R64's unless a run is
+named, and the bench, mutant and coverage figures are from the current commit. Timing is at SS with
+OCV and uncertainty, hold at FF unless named (runs/index.rst).
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| Core clock, bank, routed | WNS 0 | +9.65 ps in `func` and `mbist`, after 9 threshold swaps on the routed ECO (-6.6 ps before them, -20.2 ps before the ECO) | R63, `signoff run` |
-| Hold, bank, routed | 0 ps | +3.5 ps at FF and +16.2 ps at SS, in every mode | R63, `signoff run` |
-| Core clock, top, routed | WNS 0 | -75.5 ps in `func` and `mbist`, 21 endpoints, from port 0's address, opcode and size inputs over the wires across the bank column (the route stage met setup by 40.0 ps); one output, `fab_tx_addr[10]`, -5.2 ps; the top's ECO has not run | R64, `signoff run` |
+| Core clock, bank, routed | WNS 0 | +10.4 ps in `func` and `mbist`, after one threshold swap on the routed ECO (+0.3 ps before it, -37.8 ps before the ECO) | R66, `signoff run` |
+| Hold, bank, routed | 0 ps | +9.7 ps at FF and +22.6 ps at SS, in every mode | R66, `signoff run` |
+| Core clock, top, routed | WNS 0 | -75.5 ps in `func` and `mbist`, 21 endpoints, from port 0's address, opcode and size inputs over the wires across the bank column (the route stage met setup by 40.0 ps); one output, `fab_tx_addr[10]`, -5.2 ps; the top's ECO, run on R64 up to its placement, leaves -60.8 ps on the extracted wires | R64, `signoff run`; R67 |
 | Hold, top, routed | 0 ps | -3.6 ps at FF and -4.0 ps at SS in `func` (4 and 1 endpoints), -15.4 ps at SS in `shift` and `capture`; removal -27.1 ps from `tap_trst_n` into the TAP reset synchronizer in `shift` and `capture` | R64, `signoff run` |
-| Clock skew | 80 ps in a bank, 100 ps across levels | flat, each bank copy 91.4 ps and across the levels 149.4 ps at SS (62.0 and 97.1 ps at FF), the top's own registers 129.2 ps; the bank's port registers 40.5 ps by sign-off | R64 with R63's bank, `make check-flat-timing`; R63 |
-| SLVT share | at most 28% of cells | bank 5.57%, top 13.60%, in all 7.05%, filled | R63 and R64, `make check-cells` |
-| Bank utilization | 52% routed | 51.63% routed and filled on the 205.632 um outline; about 52% expected on the 200.448 um outline of the current commit | R63, `make check-utilization`; R65 route stage |
+| Clock skew | 80 ps in a bank, 100 ps across levels | flat, each bank copy 91.4 ps and across the levels 149.4 ps at SS (62.0 and 97.1 ps at FF), the top's own registers 129.2 ps, not yet measured with R66's bank; the bank's port registers 28.5 ps by sign-off | R64 with R63's bank, `make check-flat-timing`; R66 |
+| SLVT share | at most 28% of cells | bank 5.14%, top 13.60%, in all 6.73%, filled | R66 and R64, `make check-cells` |
+| Bank utilization | 52% routed | 52.12% routed and filled | R66, `make check-utilization` |
 | Top channels | at most 12 um | 5.184 um west and east, 8.64 um south, on R64 and on the floorplan of the current commit | R64, `make check-channels` |
-| Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.25% on VDD, 0.31% on VSS; top 1.99% and 1.76%, with the banks' own power (R54: 2.77% and 2.35%) | R63, R64, `signoff run` |
+| Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.25% on VDD, 0.26% on VSS; top 1.99% and 1.76%, with the banks' own power (R54: 2.77% and 2.35%) | R66, R64, `signoff run` |
 | IR drop of both levels added | 3% per rail at 1.25 times | workload 3.11% on VDD and 2.88% on VSS, MBIST on all 26 memories 1.01% and 0.90% (R54 with R57's bank: 4.22% and 3.76%) | R64 with R63's bank, `make check-ir-sum` |
-| DRC and LVS | clean | bank clean; top routed with no router violation and LVS passes; the top's DRC deck has not yet run to its end (R49, R52, not run on R54 or R64) | R63, R64 |
-| Scan | 32 chains within 5% | 32 chains of 2,367 to 2,370 bits, DLLx1 lockups at every bank entry and exit; shift simulation passes on the 32 chains of R64's final top with R63's banks and on the 8 chains of R63's final bank | R64, R63, `make scan-shift`, `make check-scan` |
+| DRC and LVS | clean | bank clean; top routed with no router violation and LVS passes; the top's DRC deck has not yet run to its end (R49, R52, not run on R54 or R64) | R66, R64 |
+| Scan | 32 chains within 5% | 32 chains of 2,367 to 2,370 bits, DLLx1 lockups at every bank entry and exit; shift simulation passes on the 32 chains of R64's final top with R63's banks and on the 8 chains of R66's final bank (1,854 and 1,855 bits) | R64, R66, `make scan-shift`, `make check-scan` |
 | MBIST, all 26 macros | under 20,000 cycles | 13,321 cycles through the TAP on RTL; the MBIST run through the TAP passes on R64's final top netlist with the banks as RTL (`gatesim`, 24 of 24 runs) | top bench `mbist`, R64 |
 | Bank line-write rate | at least 0.95 beats per cycle | 1.000 | bank bench `workload` |
 | Inbound write rate | at least 60 of 64 bytes per cycle | 64.00 (random lines 48.07, which has no goal) | top bench `workload`, `random` |
 | Atomic latency | at most 14 cycles | 11 | top bench `atomic` |
-| Bank cells | about 24,000 planned, 72,000 allowed by sign-off's count | 69,549 by sign-off's count and 75,311 synthesized at the current commit; R63's RTL 72,109 and 78,078 | current commit, R63 |
+| Bank cells | about 24,000 planned, 72,000 allowed by sign-off's count | 70,252 by sign-off's count and 75,998 synthesized | R66, `signoff run` |
 | Top cells | about 16,000 planned, 48,000 allowed | 60,560 synthesized; 55,812 by sign-off's count and 83,664 placed with buffers | R64 |
 
 ## Status
 
-What is closed: the specification, interface and review table in doc/, both Murphi models
-(`make model`, no error found), the reference model, the full RTL of both levels, a bench for each
-level, constraints for every mode, scan insertion, and both levels through placement, clock tree,
-detailed routing, fill and GDS by make. All runs of each bench pass on the current RTL, the
-mutants of both levels pass (bank 28 of 30 and 20 of 20 in control logic, top 28 of 30 and 16 of 20), coverage
-passes at both levels (bank 99.7% of lines and 98.8% of branches, top 99.3% and 96.8%), the
-four-state reset check and the event counter bench pass, and `signoff --early` passes at both
-levels. R63, the bank on the repaired RTL through its ECO and threshold swaps, passes 27 checks
-of a whole recorded `signoff run`, among them slack and electrical limits in every mode and
-corner, DRC, LVS, equivalence, `rtl`, crossings, gate-level runs, mutants, coverage, IR drop and
-clocks, and fails `size` alone (runs/bank_repairs.rst). Its scan shift simulation passes on its
-eight chains and its utilization is 51.63%. The top of R64, built by make on R63's views, routed
-with no violation, and its `signoff run` passes LVS, routing, equivalence, `rtl`, structure,
-crossings, placement, macros, grid, power, parasitics, corners, SDC, constraints and exceptions,
-its IR drop is within 2.0% for the first time, and its gate-level runs with MBIST through the TAP
-pass on its final netlist (24 of 24, runs/top_repaired.rst). Before the repairs, R57 gave the
-bank SIGNOFF PASS (runs/bank_eco.rst).
+What is closed: the specification, interface and review table in doc/, both Murphi models (`make
+model`, no error found), the reference model, the full RTL of both levels, a bench for each level,
+constraints for every mode, scan insertion, and both levels through placement, clock tree, detailed
+routing, fill and GDS by make. All runs of each bench pass on the current RTL, the bank's mutants
+pass (28 of 30, and 20 of 20 in control logic), and the top's passed at 28 of 30 and 16 of 20 with
+the TAP repair alone, before the bank's fill hold (the top's draw at the current commit had not
+finished when this was written). Coverage passes at both levels (bank 99.8% of lines and 99.0% of
+branches; the top's coverage run passed at the current commit, and its percentages were not read),
+the four-state reset check and the event counter bench pass, and `signoff --early` passes at both
+levels. R66, the bank on the current RTL through its ECO and threshold swap, passes 27 checks of a
+whole recorded `signoff run`, among them slack in every mode and corner, size, DRC, LVS,
+equivalence, `rtl`, crossings, gate-level runs, mutants, coverage, IR drop and clocks, and fails
+`electrical` alone (runs/bank_fill_hold.rst). Its scan shift simulation passes on its eight chains
+and its utilization is 52.12%. The top of R64, built by make on R63's views, routed with no
+violation, and its `signoff run` passes LVS, routing, equivalence, `rtl`, structure, crossings,
+placement, macros, grid, power, parasitics, corners, SDC, constraints and exceptions, its IR drop is
+within 2.0% for the first time, and its gate-level runs with MBIST through the TAP pass on its final
+netlist (24 of 24, runs/top_repaired.rst). Before the repairs, R57 gave the bank SIGNOFF PASS
+(runs/bank_eco.rst).
 
 The RTL is frozen at commit cb9c0f3. Any later RTL change must name its reason (a report, a
 review finding or a failing test), and CI runs coverage at both levels from the freeze on. Three
@@ -75,7 +75,7 @@ read its waiting beat from the data path's B3 register, which loads the same val
 clock, because synthesis that keeps every register apart for the `rtl` check came to 72,002
 cells against the limit of 72,000. The bank's bench, mutants and coverage pass on each.
 
-Nine repairs followed R57 and R54, each with a bench case that fails on the RTL before it and
+Eleven repairs followed R57 and R54, each with a bench case that fails on the RTL before it and
 passes after it:
 
 | Repair | Commit | Case that failed before |
@@ -89,6 +89,8 @@ passes after it:
 | `tap_trst_n` clears the TAP without a TCK edge | 9b7a9f3 | top `reset_tap`: with TCK stopped, MBIST ran at every core reset |
 | The MBIST result select is taken only with its toggle | 20b158d | top `mbist`: a select written during a gather was acknowledged without being gathered |
 | Event counters saturate | f218453 | `make test-registers`: a counter read 0x00000142 after passing 0xFFFFFFFF |
+| A filled way is left out of victim choice until the request that waits for it replays | 7b04d32 | bank `pointer`: six rounds with a fill latency of 3 cycles never ended, each new fill taken as another miss's victim (a livelock) |
+| The TAP's MBIST select changes only with its toggle, and `tap_trst_n` keeps it | 773b03c | top `mbist`: after a refused arm, and after `tap_trst_n`, MBIST_CTRL named another macro than MBIST_RESULT held |
 
 After R63, commit 128e874 carries only the 37 used bits of each way through the tag lookup,
 because R63's sign-off run found the synthesized bank 109 cells over the size limit. The bits
@@ -100,25 +102,26 @@ they are worked in the flow.
 
 What is open, each listed in `signoff/pending` with its figure or cause:
 
-- Both levels must be laid out again on the current RTL and signed off. The bank of R63 fails
-  `size` alone; the tag lookup of commit 128e874 mends it (69,549 cells), and commit 23eb05f
-  narrows the bank to 200.448 um and widens the spine to 96.768 um for it, for a die of
-  508.032 x 389.34 um. R65 takes the bank through the route stage on both (setup +20.2 ps, hold
-  -7.2 ps at FF before the ECO's hold repair, 19,532 um2 of cells and memories, about 51.6% of
-  the narrower core), and its detailed route was stopped for memory beside the top's sign-off run.
-  The ECO's routing loses 30 to 40 ps of setup against its estimates, so the flow now ends with a
-  threshold swap stage on the routed wires, which took R63 from -6.6 to +9.7 ps with 9 swaps.
-- Top: R64 is the first top on the repaired RTL, and it is filled from its detailed route, since
-  its ECO, which repairs setup and hold on the extracted wires in every mode, has not run. Setup
+- Both levels must be signed off on the current RTL. R66's bank fails `electrical` on 5 pins over
+  the slew limit (worst 294.7 ps against 250 ps): three nets whose drivers have no stronger size
+  drive a BUFx12f slew buffer that the ECO puts halfway to the loads, so the weak driver still has
+  half the wire and the buffer's large input. The ECO must place or size those buffers for their
+  drivers and route again. The top must then be built on the bank's final views.
+- Top: R64 is the first top on the repaired RTL, and it is filled from its detailed route. Setup
   misses by 75.5 ps on 21 endpoints, from port 0's address, opcode and size inputs over their
   wires across the west bank column (the route stage met setup by 40.0 ps), and by 5.2 ps at
   `fab_tx_addr[10]`. Hold misses by 3.6 ps at FF and 4.0 ps at SS in `func`, and by 15.4 ps at SS
   in `shift` and `capture`. Removal misses by 27.1 ps from `tap_trst_n` into the TAP reset
   synchronizer in `shift` and `capture`, where the port's input delay is referred to an earlier
-  branch of the TAP's tree than the synchronizer's. The port wires across the bank columns read
-  about 57 fF of M6, so 1,524 pins stay over 250 ps of slew whatever drives them. The top's IR
-  drop now passes (1.99% on VDD and 1.76% on VSS against 2.0%). Its cell count (TS-2) stands, and
-  its DRC deck has not yet run to its end.
+  branch of the TAP's tree than the synchronizer's; the tree stage now puts six delay stages ahead
+  of the synchronizer instead of three. The port wires across the bank columns read about 57 fF of
+  M6, so 1,524 pins stay over 250 ps of slew whatever drives them. R67 ran the top's ECO on R64
+  for the first time, up to its placement: on the extracted wires it met hold in every mode,
+  removal included, and left setup at -60.8 ps on the port paths and 759 nets over the slew limit,
+  473 of them driven by the channels' port buffers, which have no stronger size. Those paths need
+  a change to the port wires themselves. The ECO first stopped on a dont_touch port buffer, which
+  it now leaves alone. The top's IR drop passes (1.99% on VDD and 1.76% on VSS against 2.0%). Its
+  cell count (TS-2) stands, and its DRC deck has not yet run to its end.
 - Flat timing of R64 with R63's bank netlists: setup misses by 42.9 ps in `func` and `mbist` at
   SS, and hold by 40.3 ps in `func` and `mbist`, 60.5 ps in `shift` and 54.2 ps in `capture`.
   At FF setup is met and hold misses by up to 42.6 ps. Each bank copy has 91.4 ps of skew at SS
@@ -127,15 +130,17 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   VDD against 3% and 2.88% on VSS (R54 with R57's bank: 4.22% and 3.76%).
 - R64's clock pins: 15 over 60 ps of slew at TT, worst 103.5 ps at the MBIST controller's result
   register (R54: 30 pins, 107.5 ps). `levels` stays open while the bank's last whole run fails.
-- Weaknesses found while repairing, with no test that fails on them in the benches: with one set's
-  shape from the pointer case, a fill latency of 3 cycles and gaps of 0, 2, 0, 0, 5, 0 and 2 cycles,
-  port 0's pointer stayed put for 400,000 cycles in a bank bench run, because every new fill was
-  taken as a victim by another miss before its waiting request replayed (a livelock, present before
-  the repairs too). The fabric headers' side of the new age order has no directed case. The case of
-  `tap_trst_n` low from power-up with TCK never toggling is not in the bench (the bench arms, stops
-  TCK and pulses the reset). A refused arm still changes the TAP's select without a toggle, so
-  MBIST_CTRL can read a select that the core ignores. The TAP's flip-flops now reset asynchronously.
-  Their recovery against `tck` is met in R64's sign-off run, and their removal is not (above).
+- Weaknesses found while repairing, with no test that fails on them in the benches: the fabric
+  headers' side of the new age order has no directed case. The case of `tap_trst_n` low from
+  power-up with TCK never toggling is not in the bench (the bench arms, stops TCK and pulses the
+  reset). A `tap_trst_n` within a few core cycles after an MBIST_CTRL update can clear the select
+  toggle before the core has seen it change, and the TAP and the core then name different macros;
+  no bench case has that timing. Found by reading the RTL, not simulated: a core reset in the middle
+  of a result gather leaves MBIST_RESULT partly gathered, and busy reads 1 through a core reset
+  while the toggle is 1. A read of MBIST_CTRL passes Update-DR like any scan, so it writes what is
+  shifted in, and the interface does not say so. The TAP's flip-flops now reset asynchronously,
+  the MBIST select aside. Their recovery against `tck` is met in R64's sign-off run, and their
+  removal is not (above).
 - Eight mutants survive. In the bank's draw, the reset value of one pseudo-LRU tree bit, which every
   fill overwrites before a victim choice reads it, and bit 1 of the atomic size held at 0 in the
   8-byte compare, which changes only the reserved size 3. In the top's draw, two new ones in the
@@ -151,10 +156,10 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   latency, and a tracker tail term whose `waiting` bit is always set with `pred_valid`. Each of
   these four was reasoned to change nothing that the ports show, which is not proved.
 
-CI took 104 minutes on a clean clone of commit 23eb05f, the last commit that changes RTL, flow or
-configuration, with eight jobs beside the top's sign-off run and flat timing, against the aim of
-20, mostly for the mutants and coverage of the top (78 minutes), the top bench's Verilator build,
-and the bank's synthesis and placement.
+CI took 104 minutes on a clean clone of commit 23eb05f, with eight jobs beside the top's sign-off
+run and flat timing, against the aim of 20, mostly for the mutants and coverage of the top (78
+minutes), the top bench's Verilator build, and the bank's synthesis and placement. It has not been
+timed on a clean clone since the RTL, bench and flow changes of commits 7b04d32 to 773b03c.
 
 ## Layout of the repository
 
