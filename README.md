@@ -48,11 +48,9 @@ What is closed: the specification, interface and review table in doc/, both Murp
 model`, no error found), the reference model, the full RTL of both levels, a bench for each level,
 constraints for every mode, scan insertion, and both levels through placement, clock tree, detailed
 routing, fill and GDS by make. All runs of each bench pass on the current RTL, the bank's mutants
-pass (28 of 30, and 20 of 20 in control logic), and the top's passed at 28 of 30 and 16 of 20 with
-the TAP repair alone, before the bank's fill hold (the top's draw at the current commit had not
-finished when this was written). Coverage passes at both levels (bank 99.8% of lines and 99.0% of
-branches; the top's coverage run passed at the current commit, and its percentages were not read),
-the four-state reset check and the event counter bench pass, and `signoff --early` passes at both
+pass (28 of 30, and 20 of 20 in control logic), and so do the top's (29 of 30, and 16 of 20).
+Coverage passes at both levels (bank 99.8% of lines and 99.0% of branches, top 99.3% and 96.8%), the
+four-state reset check and the event counter bench pass, and `signoff --early` passes at both
 levels. R66, the bank on the current RTL through its ECO and threshold swap, passes 27 checks of a
 whole recorded `signoff run`, among them slack in every mode and corner, size, DRC, LVS,
 equivalence, `rtl`, crossings, gate-level runs, mutants, coverage, IR drop and clocks, and fails
@@ -90,7 +88,7 @@ passes after it:
 | The MBIST result select is taken only with its toggle | 20b158d | top `mbist`: a select written during a gather was acknowledged without being gathered |
 | Event counters saturate | f218453 | `make test-registers`: a counter read 0x00000142 after passing 0xFFFFFFFF |
 | A filled way is left out of victim choice until the request that waits for it replays | 7b04d32 | bank `pointer`: six rounds with a fill latency of 3 cycles never ended, each new fill taken as another miss's victim (a livelock) |
-| The TAP's MBIST select changes only with its toggle, and `tap_trst_n` keeps it | 773b03c | top `mbist`: after a refused arm, and after `tap_trst_n`, MBIST_CTRL named another macro than MBIST_RESULT held |
+| The TAP's MBIST select changes only with its toggle, and `tap_trst_n` keeps it | a76cb6b | top `mbist`: after a refused arm, and after `tap_trst_n`, MBIST_CTRL named another macro than MBIST_RESULT held |
 
 After R63, commit 128e874 carries only the 37 used bits of each way through the tag lookup,
 because R63's sign-off run found the synthesized bank 109 cells over the size limit. The bits
@@ -141,25 +139,24 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   shifted in, and the interface does not say so. The TAP's flip-flops now reset asynchronously,
   the MBIST select aside. Their recovery against `tck` is met in R64's sign-off run, and their
   removal is not (above).
-- Eight mutants survive. In the bank's draw, the reset value of one pseudo-LRU tree bit, which every
+- Seven mutants survive. In the bank's draw, the reset value of one pseudo-LRU tree bit, which every
   fill overwrites before a victim choice reads it, and bit 1 of the atomic size held at 0 in the
-  8-byte compare, which changes only the reserved size 3. In the top's draw, two new ones in the
-  bank's control logic: the pointer run's drop term inverted, which the bank bench's `pointer` run
-  catches and the top bench does not, and the term that makes a miss whose dirty victim got no read
-  slot retry (`victim_dirty & ~victim_grant`) held at 0. Without that retry such a request would
-  wait for a wake-up that may not come. The bank bench's `tables` run now has a case that fails on
-  that mutant (run on a copy of the RTL with the term at 0, since the bank's draw does not hold it),
-  and the top bench does not catch it. Then, as before, the owned-through pointer's first-one search
-  at an index that needs more outstanding port-0 requests than the banks can hold, the MBIST result
-  load one cycle after busy falls (the TAP reads results only after its synchronized busy reads 0),
-  the park compare of a snoop against a replayed write, which changes only the snoop's response
-  latency, and a tracker tail term whose `waiting` bit is always set with `pred_valid`. Each of
-  these four was reasoned to change nothing that the ports show, which is not proved.
+  8-byte compare, which changes only the reserved size 3. In the top's draw, the pointer run's drop
+  term inverted in the bank's control logic, which the bank bench's `pointer` run catches and the
+  top bench does not. Then, as before, the owned-through pointer's first-one search at an index that
+  needs more outstanding port-0 requests than the banks can hold, the MBIST result load one cycle
+  after busy falls (the TAP reads results only after its synchronized busy reads 0), the park
+  compare of a snoop against a replayed write, which changes only the snoop's response latency, and
+  a tracker tail term whose `waiting` bit is always set with `pred_valid`. Each of these four was
+  reasoned to change nothing that the ports show, which is not proved. The term that makes a miss
+  whose dirty victim got no read slot retry (`victim_dirty & ~victim_grant`), held at 0, survived
+  the top's draw before; at the current commit the top bench's `reset_tap` run catches it, and the
+  bank bench's `tables` run has a case that fails on it.
 
 CI took 104 minutes on a clean clone of commit 23eb05f, with eight jobs beside the top's sign-off
 run and flat timing, against the aim of 20, mostly for the mutants and coverage of the top (78
 minutes), the top bench's Verilator build, and the bank's synthesis and placement. It has not been
-timed on a clean clone since the RTL, bench and flow changes of commits 7b04d32 to 773b03c.
+timed on a clean clone since the RTL, bench and flow changes of commits 7b04d32 to a76cb6b.
 
 ## Layout of the repository
 
