@@ -217,9 +217,12 @@ for {set round 1} {$round <= 8} {incr round} {
 puts "eco: $resized drivers sized up"
 reload_parasitics $out_dir/eco/routed.spef
 
-# Buffer the loads of each net whose driver has no stronger size, halfway from the driver to the loads' centre
+# Buffer the loads of each net whose driver has no stronger size, beside the driver
 # On R53 an OAI21x1 and a BUFx24 at the end of a long wire kept nets over the limit. R55 buffered them at the
-# loads' centre, and one such net still read 250.07 ps once routed.
+# loads' centre, and one such net still read 250.07 ps once routed. R66 put the buffer halfway to the loads' centre,
+# and three weak drivers (AO21x2, OAI21x1) still read up to 294.7 ps at the buffer's input over 15 to 30 um of
+# rerouted wire, which the estimate had put under the limit. The buffer now stands at most 2 um from its driver
+# towards the loads, so that the weak driver sees a short wire and the buffer drives the long one.
 set slew_buffer_cell BUFx12f_ASAP7_75t_R
 set slew_buffers 0
 dict for {name inst} [slow_net_drivers $slew_target] {
@@ -239,8 +242,12 @@ dict for {name inst} [slow_net_drivers $slew_target] {
     if {![llength $loads]} continue
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [$output getAvgXY] found driver_x driver_y
-    set location [list [expr {($driver_x + $sum_x / double([llength $loads])) / 2 / $dbu}] \
-      [expr {($driver_y + $sum_y / double([llength $loads])) / 2 / $dbu}]]
+    set centre_x [expr {$sum_x / double([llength $loads])}]
+    set centre_y [expr {$sum_y / double([llength $loads])}]
+    set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+    set share [expr {$distance > 0 ? min(1.0, 2.0 * $dbu / $distance) : 0}]
+    set location [list [expr {($driver_x + $share * ($centre_x - $driver_x)) / $dbu}] \
+      [expr {($driver_y + $share * ($centre_y - $driver_y)) / $dbu}]]
     insert_buffer -buffer_cell $slew_buffer_cell -load_pins $loads -location $location \
       -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
     incr slew_buffers
