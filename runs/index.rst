@@ -75,6 +75,7 @@ R64  top on R63's views, by make     sign-off   -75.5 ps   -809.8 ps    -3.6 ps 
 R65  bank, 37-bit tag, 200.448 um    route      +20.2 ps   0            -7.2 ps       0         not run  51.6%, detailed route stopped
 R66  bank, fill hold, by make        sign-off   +10.4 ps   0            +9.7 ps       0         0        52.12%, fails electrical: 5 pins
 R67  top R64, ECO placement trial    ECO        -60.8 ps   -171.1 ps    +11.0 ps      not run   not run  759 nets over 250 ps of slew
+R68  bank R66, slew buffers          sign-off   +15.9 ps   0            +8.7 ps       0         0        52.12%, SIGNOFF PASS, 28 checks
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the
@@ -133,7 +134,9 @@ at commit 650dff2 on R63's views through detailed routing, filled it from its de
 ran a ``signoff run`` without DRC and the function group (runs/top_repaired.rst). R66 built the
 bank by make at commit 0d114c1 from synthesis to GDS, then a whole recorded ``signoff run``
 (runs/bank_fill_hold.rst), and R67 ran the top's ECO stage on R64's routed database with the ECO
-script of that commit, up to the ECO's placement (runs/top_eco_trial.rst). From R19 on, the stages after placement ran one by one
+script of that commit, up to the ECO's placement (runs/top_eco_trial.rst). R68 took R66's routed
+database through the ECO again by make at commit 2984efa, then the threshold swap stage, fill, GDS,
+views and a whole recorded ``signoff run`` (runs/bank_slew_buffers.rst). From R19 on, the stages after placement ran one by one
 from the flow's scripts, each from the database of the run before it. Hold figures at the tree
 and at global route are after that stage's hold repair. Records:
 
@@ -164,3 +167,4 @@ and at global route are after that stage's hold repair. Records:
    top_repaired
    bank_fill_hold
    top_eco_trial
+   bank_slew_buffers

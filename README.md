@@ -10,36 +10,36 @@ TAP and MBIST control.
 
 ![Routed top with its four banks, R64](runs/figures/iowc_routed_r64.png)
 
-Neither level is signed off at the current commit. R66 is the bank on the current RTL, built by
-make at commit 0d114c1 from synthesis through its ECO, the threshold swap stage, fill and GDS. Its
-whole recorded `signoff run` passes 27 checks, `size` among them (70,252 cells against 72,000), and
-fails `electrical` on 5 pins of three nets over the slew limit, which the ECO's slew buffers left
-(runs/bank_fill_hold.rst). The top has not been built on the current RTL. R64 is the top on the RTL
+The bank is signed off on the current RTL and the top is not, so the block is not signed off. R68
+is the bank built by make from synthesis at commit 0d114c1 (R66) and through its ECO, the threshold
+swap stage, fill and GDS again at commit 2984efa. Its whole recorded `signoff run` gives SIGNOFF
+PASS with 28 checks, `size` among them (70,252 cells against 72,000), and its scan shift simulation
+passes (runs/bank_slew_buffers.rst). The top has not been built on the current RTL. R64 is the top on the RTL
 before the last two repairs, built by make at commit 650dff2 on R63's views through detailed routing
 and filled from it (runs/top_repaired.rst), and R67 ran the top's ECO on R64 up to its placement
-(runs/top_eco_trial.rst). The bank figures below are R66's and the top's R64's unless a run is
+(runs/top_eco_trial.rst). The bank figures below are R68's and the top's R64's unless a run is
 named, and the bench, mutant and coverage figures are from the current commit. Timing is at SS with
 OCV and uncertainty, hold at FF unless named (runs/index.rst).
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| Core clock, bank, routed | WNS 0 | +10.4 ps in `func` and `mbist`, after one threshold swap on the routed ECO (+0.3 ps before it, -37.8 ps before the ECO) | R66, `signoff run` |
-| Hold, bank, routed | 0 ps | +9.7 ps at FF and +22.6 ps at SS, in every mode | R66, `signoff run` |
+| Core clock, bank, routed | WNS 0 | +15.9 ps in `func` and `mbist`, after one threshold swap on the routed ECO (+0.6 ps before it, -37.8 ps before the ECO) | R68, `signoff run` |
+| Hold, bank, routed | 0 ps | +8.7 ps at FF and +15.9 ps at SS, in every mode | R68, `signoff run` |
 | Core clock, top, routed | WNS 0 | -75.5 ps in `func` and `mbist`, 21 endpoints, from port 0's address, opcode and size inputs over the wires across the bank column (the route stage met setup by 40.0 ps); one output, `fab_tx_addr[10]`, -5.2 ps; the top's ECO, run on R64 up to its placement, leaves -60.8 ps on the extracted wires | R64, `signoff run`; R67 |
 | Hold, top, routed | 0 ps | -3.6 ps at FF and -4.0 ps at SS in `func` (4 and 1 endpoints), -15.4 ps at SS in `shift` and `capture`; removal -27.1 ps from `tap_trst_n` into the TAP reset synchronizer in `shift` and `capture` | R64, `signoff run` |
-| Clock skew | 80 ps in a bank, 100 ps across levels | flat, each bank copy 91.4 ps and across the levels 149.4 ps at SS (62.0 and 97.1 ps at FF), the top's own registers 129.2 ps, not yet measured with R66's bank; the bank's port registers 28.5 ps by sign-off | R64 with R63's bank, `make check-flat-timing`; R66 |
-| SLVT share | at most 28% of cells | bank 5.14%, top 13.60%, in all 6.73%, filled | R66 and R64, `make check-cells` |
-| Bank utilization | 52% routed | 52.12% routed and filled | R66, `make check-utilization` |
+| Clock skew | 80 ps in a bank, 100 ps across levels | flat, each bank copy 91.4 ps and across the levels 149.4 ps at SS (62.0 and 97.1 ps at FF), the top's own registers 129.2 ps, not yet measured with R68's bank; the bank's port registers 28.1 ps by sign-off | R64 with R63's bank, `make check-flat-timing`; R68 |
+| SLVT share | at most 28% of cells | bank 5.14%, top 13.60%, in all 6.73%, filled | R68 and R64, `make check-cells` |
+| Bank utilization | 52% routed | 52.12% routed and filled | R68, `make check-utilization` |
 | Top channels | at most 12 um | 5.184 um west and east, 8.64 um south, on R64 and on the floorplan of the current commit | R64, `make check-channels` |
-| Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.25% on VDD, 0.26% on VSS; top 1.99% and 1.76%, with the banks' own power (R54: 2.77% and 2.35%) | R66, R64, `signoff run` |
+| Static IR drop | 0.4% in the bank, 2.0% in the top at workload | bank 0.25% on VDD, 0.26% on VSS; top 1.99% and 1.76%, with the banks' own power (R54: 2.77% and 2.35%) | R68, R64, `signoff run` |
 | IR drop of both levels added | 3% per rail at 1.25 times | workload 3.11% on VDD and 2.88% on VSS, MBIST on all 26 memories 1.01% and 0.90% (R54 with R57's bank: 4.22% and 3.76%) | R64 with R63's bank, `make check-ir-sum` |
-| DRC and LVS | clean | bank clean; top routed with no router violation and LVS passes; the top's DRC deck has not yet run to its end (R49, R52, not run on R54 or R64) | R66, R64 |
-| Scan | 32 chains within 5% | 32 chains of 2,367 to 2,370 bits, DLLx1 lockups at every bank entry and exit; shift simulation passes on the 32 chains of R64's final top with R63's banks and on the 8 chains of R66's final bank (1,854 and 1,855 bits) | R64, R66, `make scan-shift`, `make check-scan` |
+| DRC and LVS | clean | bank clean; top routed with no router violation and LVS passes; the top's DRC deck has not yet run to its end (R49, R52, not run on R54 or R64) | R68, R64 |
+| Scan | 32 chains within 5% | 32 chains of 2,367 to 2,370 bits, DLLx1 lockups at every bank entry and exit; shift simulation passes on the 32 chains of R64's final top with R63's banks and on the 8 chains of R68's final bank (1,854 and 1,855 bits) | R64, R68, `make scan-shift`, `make check-scan` |
 | MBIST, all 26 macros | under 20,000 cycles | 13,321 cycles through the TAP on RTL; the MBIST run through the TAP passes on R64's final top netlist with the banks as RTL (`gatesim`, 24 of 24 runs) | top bench `mbist`, R64 |
 | Bank line-write rate | at least 0.95 beats per cycle | 1.000 | bank bench `workload` |
 | Inbound write rate | at least 60 of 64 bytes per cycle | 64.00 (random lines 48.07, which has no goal) | top bench `workload`, `random` |
 | Atomic latency | at most 14 cycles | 11 | top bench `atomic` |
-| Bank cells | about 24,000 planned, 72,000 allowed by sign-off's count | 70,252 by sign-off's count and 75,998 synthesized | R66, `signoff run` |
+| Bank cells | about 24,000 planned, 72,000 allowed by sign-off's count | 70,252 by sign-off's count and 75,998 synthesized | R68, `signoff run` |
 | Top cells | about 16,000 planned, 48,000 allowed | 60,560 synthesized; 55,812 by sign-off's count and 83,664 placed with buffers | R64 |
 
 ## Status
@@ -51,11 +51,9 @@ routing, fill and GDS by make. All runs of each bench pass on the current RTL, t
 pass (28 of 30, and 20 of 20 in control logic), and so do the top's (29 of 30, and 16 of 20).
 Coverage passes at both levels (bank 99.8% of lines and 99.0% of branches, top 99.3% and 96.8%), the
 four-state reset check and the event counter bench pass, and `signoff --early` passes at both
-levels. R66, the bank on the current RTL through its ECO and threshold swap, passes 27 checks of a
-whole recorded `signoff run`, among them slack in every mode and corner, size, DRC, LVS,
-equivalence, `rtl`, crossings, gate-level runs, mutants, coverage, IR drop and clocks, and fails
-`electrical` alone (runs/bank_fill_hold.rst). Its scan shift simulation passes on its eight chains
-and its utilization is 52.12%. The top of R64, built by make on R63's views, routed with no
+levels. R68, the bank on the current RTL through its ECO and threshold swap, gives SIGNOFF PASS in
+a whole recorded `signoff run` of 28 checks (runs/bank_slew_buffers.rst). Its scan shift simulation
+passes on its eight chains and its utilization is 52.12%. The top of R64, built by make on R63's views, routed with no
 violation, and its `signoff run` passes LVS, routing, equivalence, `rtl`, structure, crossings,
 placement, macros, grid, power, parasitics, corners, SDC, constraints and exceptions, its IR drop is
 within 2.0% for the first time, and its gate-level runs with MBIST through the TAP pass on its final
@@ -100,11 +98,8 @@ they are worked in the flow.
 
 What is open, each listed in `signoff/pending` with its figure or cause:
 
-- Both levels must be signed off on the current RTL. R66's bank fails `electrical` on 5 pins over
-  the slew limit (worst 294.7 ps against 250 ps): three nets whose drivers have no stronger size
-  drive a BUFx12f slew buffer that the ECO puts halfway to the loads, so the weak driver still has
-  half the wire and the buffer's large input. The ECO must place or size those buffers for their
-  drivers and route again. The top must then be built on the bank's final views.
+- The top must be signed off on the current RTL, built on R68's bank views. The bank is signed
+  off (R68).
 - Top: R64 is the first top on the repaired RTL, and it is filled from its detailed route. Setup
   misses by 75.5 ps on 21 endpoints, from port 0's address, opcode and size inputs over their
   wires across the west bank column (the route stage met setup by 40.0 ps), and by 5.2 ps at
@@ -127,7 +122,7 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   own registers (129.2 ps). Both levels' IR drop added at 1.25 times the workload reads 3.11% on
   VDD against 3% and 2.88% on VSS (R54 with R57's bank: 4.22% and 3.76%).
 - R64's clock pins: 15 over 60 ps of slew at TT, worst 103.5 ps at the MBIST controller's result
-  register (R54: 30 pins, 107.5 ps). `levels` stays open while the bank's last whole run fails.
+  register (R54: 30 pins, 107.5 ps). `levels` stays open until the top is built on R68's bank.
 - Weaknesses found while repairing, with no test that fails on them in the benches: the fabric
   headers' side of the new age order has no directed case. The case of `tap_trst_n` low from
   power-up with TCK never toggling is not in the bench (the bench arms, stops TCK and pulses the
