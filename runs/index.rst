@@ -76,6 +76,8 @@ R65  bank, 37-bit tag, 200.448 um    route      +20.2 ps   0            -7.2 ps 
 R66  bank, fill hold, by make        sign-off   +10.4 ps   0            +9.7 ps       0         0        52.12%, fails electrical: 5 pins
 R67  top R64, ECO placement trial    ECO        -60.8 ps   -171.1 ps    +11.0 ps      not run   not run  759 nets over 250 ps of slew
 R68  bank R66, slew buffers          sign-off   +15.9 ps   0            +8.7 ps       0         0        52.12%, SIGNOFF PASS, 28 checks
+R69  top, free band tracks blocked   tree       -205.3 ps  -54,018 ps   +9.6 ps       stopped   not run  7,778 hold buffers
+R70  top, strips blocked, by make    route      +40.5 ps   0            +2.9 ps       0         not run  hold -25.2 ps at SS
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the
@@ -136,7 +138,12 @@ bank by make at commit 0d114c1 from synthesis to GDS, then a whole recorded ``si
 (runs/bank_fill_hold.rst), and R67 ran the top's ECO stage on R64's routed database with the ECO
 script of that commit, up to the ECO's placement (runs/top_eco_trial.rst). R68 took R66's routed
 database through the ECO again by make at commit 2984efa, then the threshold swap stage, fill, GDS,
-views and a whole recorded ``signoff run`` (runs/bank_slew_buffers.rst). From R19 on, the stages after placement ran one by one
+views and a whole recorded ``signoff run`` (runs/bank_slew_buffers.rst). R69 ran the top's
+floorplan, placement, tree and route stages one by one at four threads on R68's views (the
+floorplan on R66's, whose LEF is the same), from the
+flow of commit 2984efa with its floorplan changed, and R70 built the top by make on the same views
+through its route stage, from the worktree of the commit that records it
+(runs/top_port_wire_tracks.rst). From R19 on, the stages after placement ran one by one
 from the flow's scripts, each from the database of the run before it. Hold figures at the tree
 and at global route are after that stage's hold repair. Records:
 
@@ -168,3 +175,4 @@ and at global route are after that stage's hold repair. Records:
    bank_fill_hold
    top_eco_trial
    bank_slew_buffers
+   top_port_wire_tracks

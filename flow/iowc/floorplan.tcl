@@ -116,5 +116,22 @@ source flow/iowc/pdn.tcl
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Keep signal wires out of the strips south and north of the bank columns
+# R64's router took 62 port wires through these strips on M2 and M4, about 210 um of thin metal each, whose
+# ends read up to 736 ps of slew at SS. One of them gave the top's worst setup path (req0_addr[18], -75.5 ps).
+# Port wires must cross a column in its M6 bands.
+set strips 0
+foreach {low high} [list $edge_channel $spine_west $spine_east [expr {$die_width - $edge_channel}]] {
+  foreach {bottom top} [list 0 $south_channel [expr {$south_channel + 2 * $bank_height}] $die_height] {
+    if {$top - $bottom < 0.01} continue
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {round($low * $dbu)}] \
+        [expr {round($bottom * $dbu)}] [expr {round($high * $dbu)}] [expr {round($top * $dbu)}]
+    }
+    incr strips
+  }
+}
+puts "floorplan: $strips strips beside the bank columns blocked on M1 to M6"
+
 write_db $out_dir/floorplan.odb
 report_design_area

@@ -14,7 +14,8 @@ The bank is signed off on the current RTL and the top is not, so the block is no
 is the bank built by make from synthesis at commit 0d114c1 (R66) and through its ECO, the threshold
 swap stage, fill and GDS again at commit 2984efa. Its whole recorded `signoff run` gives SIGNOFF
 PASS with 28 checks, `size` among them (70,252 cells against 72,000), and its scan shift simulation
-passes (runs/bank_slew_buffers.rst). The top has not been built on the current RTL. R64 is the top on the RTL
+passes (runs/bank_slew_buffers.rst). The top has been built on the current RTL and R68's views
+only through its route stage (R70, runs/top_port_wire_tracks.rst). R64 is the top on the RTL
 before the last two repairs, built by make at commit 650dff2 on R63's views through detailed routing
 and filled from it (runs/top_repaired.rst), and R67 ran the top's ECO on R64 up to its placement
 (runs/top_eco_trial.rst). The bank figures below are R68's and the top's R64's unless a run is
@@ -111,8 +112,16 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   M6, so 1,524 pins stay over 250 ps of slew whatever drives them. R67 ran the top's ECO on R64
   for the first time, up to its placement: on the extracted wires it met hold in every mode,
   removal included, and left setup at -60.8 ps on the port paths and 759 nets over the slew limit,
-  473 of them driven by the channels' port buffers, which have no stronger size. Those paths need
-  a change to the port wires themselves. The ECO first stopped on a dont_touch port buffer, which
+  473 of them driven by the channels' port buffers, which have no stronger size. Read for their
+  neighbours, every port wire of R64 with port wires on both adjacent M6 tracks is over the slew
+  limit, and so is a third of those with one such neighbour, while none with free tracks on both
+  sides is. A free track on both sides of every west wire needs 2,484 band tracks against 1,980, so
+  this miss is a limit of the specified floorplan (runs/top_port_wire_tracks.rst). R69 blocked the
+  free band tracks so that each wire kept its pin's track, and global routing did not converge.
+  The floorplan now blocks the strips south and north of the bank columns, through which R64's
+  router took 62 port wires on M2 and M4, the worst setup path among them. R70, the top on the
+  current RTL and R68's views, meets setup by 40.5 ps at its route stage with no overflow, and
+  leaves hold at -25.2 ps at SS from `fab_rx_data[2]` for the ECO. The ECO first stopped on a dont_touch port buffer, which
   it now leaves alone. The top's IR drop passes (1.99% on VDD and 1.76% on VSS against 2.0%). Its
   cell count (TS-2) stands, and its DRC deck has not yet run to its end.
 - Flat timing of R64 with R63's bank netlists: setup misses by 42.9 ps in `func` and `mbist` at
