@@ -216,8 +216,9 @@ IR    Register      Bits   Content
 0xF   BYPASS        1
 ====  ============  =====  ====================================================================
 
-MBIST_CTRL captures its contents. From power-up its select is undefined until a write sets it. The
-address and data of a macro that passed are not defined.
+MBIST_CTRL captures its contents. From power-up its select is undefined until a write sets it. A
+write takes effect on the falling edge of ``tck`` in Update-DR, and a ``tap_trst_n`` after that edge
+keeps it. The address and data of a macro that passed are not defined.
 
 Macro numbers are ``4b + c`` for data column c of bank b (0 to 15), ``16 + b`` for the tag macro
 of bank b, 20 to 23 for ``u_fab_rxd0`` to ``u_fab_rxd3``, and 24 and 25 for ``u_ordq0`` and

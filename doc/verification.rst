@@ -173,8 +173,12 @@ test=mbist                  Arm through the TAP while the core is out of reset (
                             result is gathered. Last, a select of macro 14, then an arm with
                             macro 9 selected while the core runs, which is refused. MBIST_CTRL
                             must still select macro 14 and MBIST_RESULT hold its result, and so
-                            after ``tap_trst_n`` with the select toggle at 0 and at 1. Prints
-                            mbist_cycles.
+                            after ``tap_trst_n`` with the select toggle at 0 and at 1. Then
+                            selects of macros 6, 9 and 14 about 175 core cycles apart, with
+                            ``tap_trst_n`` at its minimum length from 0.25 to 12 core cycles
+                            after the falling ``tck`` edge in the Update-DR of macro 14, each
+                            delay with the select toggle at 0 and at 1. MBIST_CTRL must select
+                            macro 14 and MBIST_RESULT hold its result. Prints mbist_cycles.
 test=ordering               Port 0 posts data to a missing line then a flag to a hitting line in
                             another bank, while the second agent snoops the flag and reads the
                             data (DR-4). Two-beat writes and reads behind posted writes on both

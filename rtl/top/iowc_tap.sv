@@ -172,19 +172,19 @@ module iowc_tap
 
   assign control_refused = data_shift[0] & ~core_in_reset_seen;
 
-  // The core takes the select only when the toggle changes, so the select changes only with it. A refused arm
-  // leaves both as they were, and the core starts no result gather.
-  always_ff @(posedge tck or negedge reset_n) begin
-    if (!reset_n) begin
-      select_toggle <= 1'b0;
-    end else if (control_update & ~control_refused) begin
+  // Latch the select and flip its toggle on the falling edge in Update-DR
+  // The core takes the select only when the toggle changes, and a refused arm leaves both as they were. Neither
+  // has a reset, so tap_trst_n keeps a written select and a toggle change that the core has not yet seen. The
+  // toggle is cleared only in Test-Logic-Reset while the core is held, which defines it after power-up.
+  always_ff @(negedge tck) begin
+    if (control_update & ~control_refused) begin
       select_toggle <= ~select_toggle;
+    end else if ((state == TEST_LOGIC_RESET) & core_in_reset_seen) begin
+      select_toggle <= 1'b0;
     end
   end
 
-  // The select has no reset, so tap_trst_n leaves it as it was. A reset that clears the toggle has the core gather
-  // the same macro again.
-  always_ff @(posedge tck) begin
+  always_ff @(negedge tck) begin
     if (control_update & ~control_refused) begin
       select <= data_shift[5:1];
     end

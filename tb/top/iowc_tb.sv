@@ -810,6 +810,7 @@ module iowc_tb;
     end
     check_select_in_gather(cycles);
     check_refused_select();
+    check_trst_after_select();
   endtask
 
   // Run again with macro 3 selected and write another select early in the gather that follows the run.
@@ -921,15 +922,57 @@ module iowc_tb;
       fail($sformatf("MBIST_STATUS %h after an arm with the core running, expected done and refused", status));
     check_select_and_result(KEPT, "a refused arm");
 
-    // tap_trst_n clears the select toggle and each select flips it, so after a first reset, two selects leave it
-    // at 0 for the next reset, and one select at 1
+    // Each select and each read of MBIST_CTRL flips the select toggle, and tap_trst_n keeps it, so one select and
+    // then two put the next reset at each value of the toggle
     for (int toggle = 0; toggle < 2; toggle++) begin
       tap_reset();
       u_tap.assume_reset();
-      repeat (2 - toggle) tap_select(KEPT);
+      repeat (1 + toggle) tap_select(KEPT);
       tap_reset();
       u_tap.assume_reset();
       check_select_and_result(KEPT, $sformatf("tap_trst_n with the select toggle at %0d", toggle));
+    end
+  endtask
+
+  // Write three selects back to back, each about 175 core cycles after the last, so that the second comes while the
+  // first is gathered and the third once the second's gather has begun. Pulse tap_trst_n for its minimum length at
+  // a time after the falling edge of TCK in the third's Update-DR. MBIST_CTRL must then select the third macro and
+  // MBIST_RESULT show its result. Each delay runs twice, with the select toggle at each value before the third write.
+  task automatic check_trst_after_select();
+    localparam int FIRST = 6;
+    localparam int SECOND = 9;
+    localparam int THIRD = 14;
+    localparam real DELAYS [5] = '{0.25, 4.0, 7.75, 8.5, 12.0};
+    logic [299:0] ignored;
+    bit complete;
+
+    if (gathered[SECOND] === gathered[THIRD])
+      fail($sformatf("macros %0d and %0d read the same result, so the check cannot tell them apart", SECOND, THIRD));
+    for (int trial = 0; trial < 2 * $size(DELAYS); trial++) begin
+      real delay;
+      delay = DELAYS[trial / 2];
+      if (trial % 2 == 1) tap_select(FIRST);
+      $display("tb: tap_trst_n %0.2f core cycles after the falling TCK edge in the Update-DR of select %0d, trial %0d",
+               delay, THIRD, trial);
+      u_tap.load_instruction(IR_MBIST_CTRL, complete);
+      if (complete) u_tap.scan(0, CTRL_BITS, 300'({5'(FIRST), 1'b0}), ignored, complete);
+      if (complete) u_tap.scan(0, CTRL_BITS, 300'({5'(SECOND), 1'b0}), ignored, complete);
+      if (!complete) fail("MBIST_CTRL writes before the reset cut short");
+
+      // The scan's last step begins at the falling edge in Update-DR, its eleventh
+      fork
+        u_tap.scan(0, CTRL_BITS, 300'({5'(THIRD), 1'b0}), ignored, complete);
+        begin
+          repeat (11) @(negedge tck);
+          #(clk_period * delay);
+          tap_trst_n = 0;
+          repeat (TAP_RESET_CYCLES) @(posedge tck);
+          #(0.5 + 0.1 * random_below(180));
+          tap_trst_n = 1;
+        end
+      join
+      u_tap.assume_reset();
+      check_select_and_result(THIRD, $sformatf("tap_trst_n %0.2f core cycles into Update-DR", delay));
     end
   endtask
 
@@ -1967,7 +2010,7 @@ module iowc_tb;
     case (test)
       "workload", "atomic", "registers", "reset_all": limit_us = 40.0;
       "reset_tap": limit_us = 300.0;
-      "mbist": limit_us = 450.0;
+      "mbist": limit_us = 600.0;
       default: limit_us = 90.0;
     endcase
     if ($value$plusargs("limit_us=%f", limit_us)) ;

@@ -135,13 +135,14 @@ What is open, each listed in `signoff/pending` with its figure or cause:
 - Weaknesses found while repairing, with no test that fails on them in the benches: the fabric
   headers' side of the new age order has no directed case. The case of `tap_trst_n` low from
   power-up with TCK never toggling is not in the bench (the bench arms, stops TCK and pulses the
-  reset). A `tap_trst_n` within a few core cycles after an MBIST_CTRL update can clear the select
-  toggle before the core has seen it change, and the TAP and the core then name different macros;
-  no bench case has that timing. Found by reading the RTL, not simulated: a core reset in the middle
+  reset). The MBIST select toggle has no reset and takes a value only from `tck` edges in
+  Test-Logic-Reset while the core is held, as at power-up in the benches. A toggle that powers up
+  unequal to the core's acknowledge makes busy read 1 until the core's first idle cycle, and no bench
+  case starts that way. Found by reading the RTL, not simulated: a core reset in the middle
   of a result gather leaves MBIST_RESULT partly gathered, and busy reads 1 through a core reset
   while the toggle is 1. A read of MBIST_CTRL passes Update-DR like any scan, so it writes what is
   shifted in, and the interface does not say so. The TAP's flip-flops now reset asynchronously,
-  the MBIST select aside. Their recovery against `tck` is met in R64's sign-off run, and their
+  the MBIST select and its toggle aside. Their recovery against `tck` is met in R64's sign-off run, and their
   removal is not (above).
 - Seven mutants survive. In the bank's draw, the reset value of one pseudo-LRU tree bit, which every
   fill overwrites before a victim choice reads it, and bit 1 of the atomic size held at 0 in the
