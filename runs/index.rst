@@ -77,7 +77,7 @@ R66  bank, fill hold, by make        sign-off   +10.4 ps   0            +9.7 ps 
 R67  top R64, ECO placement trial    ECO        -60.8 ps   -171.1 ps    +11.0 ps      not run   not run  759 nets over 250 ps of slew
 R68  bank R66, slew buffers          sign-off   +15.9 ps   0            +8.7 ps       0         0        52.12%, SIGNOFF PASS, 28 checks
 R69  top, free band tracks blocked   tree       -205.3 ps  -54,018 ps   +9.6 ps       stopped   not run  7,778 hold buffers
-R70  top, strips blocked, by make    route      +40.5 ps   0            +2.9 ps       0         not run  hold -25.2 ps at SS
+R70  top, strips blocked, by make    route      +40.5 ps   0            +2.9 ps       0         not run  detailed route stopped
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the
@@ -142,8 +142,8 @@ views and a whole recorded ``signoff run`` (runs/bank_slew_buffers.rst). R69 ran
 floorplan, placement, tree and route stages one by one at four threads on R68's views (the
 floorplan on R66's, whose LEF is the same), from the
 flow of commit 2984efa with its floorplan changed, and R70 built the top by make on the same views
-through its route stage, from the worktree of the commit that records it
-(runs/top_port_wire_tracks.rst). From R19 on, the stages after placement ran one by one
+through its route stage and into detailed routing, which was stopped, from the worktree of the
+commit that records it (runs/top_port_wire_tracks.rst). From R19 on, the stages after placement ran one by one
 from the flow's scripts, each from the database of the run before it. Hold figures at the tree
 and at global route are after that stage's hold repair. Records:
 

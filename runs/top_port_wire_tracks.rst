@@ -53,7 +53,8 @@ R70: strips beside the columns blocked
 --------------------------------------
 
 R70 builds the top by make with only the strip blockage of R69, at eight threads on R68's views,
-through the route stage, from the worktree of the commit that records it. The pins stand as on R64.
+through the route stage, from the worktree of the commit that records it, on the RTL before the TAP
+repair of commit 20d75d0. The pins stand as on R64.
 Global routing ended with no overflow after 9 extra iterations, as on R64, with 7% less wire.
 
 =====================  ==============  ==============
@@ -70,6 +71,10 @@ global route wire      1,896,090 um    1,761,757 um
 
 The route stage's hold repair ran 40 minutes and inserted 6 buffers (R64 505), and left -25.2 ps at
 SS from ``fab_rx_data[2]`` into ``u_fabric_receive.input_data[2]``. The top's ECO met hold on R64's
-extracted wires in every mode (R67), and it is the stage that must meet this path. Whether the strip
-blockage removes the slew and setup misses of R64's detoured wires can be read only on the
-detailed route.
+extracted wires in every mode (R67), and it is the stage that must meet this path.
+
+Detailed routing then ran beside the top's function checks. Its first pass left 42,687 violations
+and its first optimization iteration 10,925 (R64: 40,439 and 10,330), with a peak of 40.9 GB, and it
+was stopped in its second iteration after about two hours, so R70 has no detailed route. Whether
+the strip blockage removes the slew and setup misses of R64's detoured wires can be read only on a
+detailed route, and R70's netlist is of the RTL before commit 20d75d0 in any case.

@@ -14,9 +14,9 @@ The bank is signed off on the current RTL and the top is not, so the block is no
 is the bank built by make from synthesis at commit 0d114c1 (R66) and through its ECO, the threshold
 swap stage, fill and GDS again at commit 2984efa. Its whole recorded `signoff run` gives SIGNOFF
 PASS with 28 checks, `size` among them (70,252 cells against 72,000), and its scan shift simulation
-passes (runs/bank_slew_buffers.rst). The top has been built on the current RTL and R68's views
-only through its route stage (R70, runs/top_port_wire_tracks.rst). R64 is the top on the RTL
-before the last two repairs, built by make at commit 650dff2 on R63's views through detailed routing
+passes (runs/bank_slew_buffers.rst). The top has been built on R68's views only through its route
+stage, on the RTL before the TAP repair of commit 20d75d0 (R70, runs/top_port_wire_tracks.rst). R64
+is the top on the RTL before the last three repairs, built by make at commit 650dff2 on R63's views through detailed routing
 and filled from it (runs/top_repaired.rst), and R67 ran the top's ECO on R64 up to its placement
 (runs/top_eco_trial.rst). The bank figures below are R68's and the top's R64's unless a run is
 named, and the bench, mutant and coverage figures are from the current commit. Timing is at SS with
@@ -48,10 +48,10 @@ OCV and uncertainty, hold at FF unless named (runs/index.rst).
 What is closed: the specification, interface and review table in doc/, both Murphi models (`make
 model`, no error found), the reference model, the full RTL of both levels, a bench for each level,
 constraints for every mode, scan insertion, and both levels through placement, clock tree, detailed
-routing, fill and GDS by make. All runs of each bench pass on the current RTL, the bank's mutants
-pass (28 of 30, and 20 of 20 in control logic), and so do the top's (29 of 30, and 16 of 20).
-Coverage passes at both levels (bank 99.8% of lines and 99.0% of branches, top 99.3% and 96.8%), the
-four-state reset check and the event counter bench pass, and `signoff --early` passes at both
+routing, fill and GDS by make. All runs of each bench pass on the current RTL, and the bank's
+mutants pass (28 of 30, and 20 of 20 in control logic). The top's mutants passed (29 of 30, and 16 of
+20) on the RTL before the TAP repair of commit 20d75d0, and CI runs them on it. Coverage passes at both levels (bank 99.8% of lines and 99.0% of branches, top 99.3%
+and 96.8% before that repair, and passing on it), the four-state reset check and the event counter bench pass, and `signoff --early` passes at both
 levels. R68, the bank on the current RTL through its ECO and threshold swap, gives SIGNOFF PASS in
 a whole recorded `signoff run` of 28 checks (runs/bank_slew_buffers.rst). Its scan shift simulation
 passes on its eight chains and its utilization is 52.12%. The top of R64, built by make on R63's views, routed with no
@@ -72,7 +72,7 @@ read its waiting beat from the data path's B3 register, which loads the same val
 clock, because synthesis that keeps every register apart for the `rtl` check came to 72,002
 cells against the limit of 72,000. The bank's bench, mutants and coverage pass on each.
 
-Eleven repairs followed R57 and R54, each with a bench case that fails on the RTL before it and
+Twelve repairs followed R57 and R54, each with a bench case that fails on the RTL before it and
 passes after it:
 
 | Repair | Commit | Case that failed before |
@@ -88,6 +88,7 @@ passes after it:
 | Event counters saturate | f218453 | `make test-registers`: a counter read 0x00000142 after passing 0xFFFFFFFF |
 | A filled way is left out of victim choice until the request that waits for it replays | 7b04d32 | bank `pointer`: six rounds with a fill latency of 3 cycles never ended, each new fill taken as another miss's victim (a livelock) |
 | The TAP's MBIST select changes only with its toggle, and `tap_trst_n` keeps it | a76cb6b | top `mbist`: after a refused arm, and after `tap_trst_n`, MBIST_CTRL named another macro than MBIST_RESULT held |
+| The TAP latches MBIST_CTRL on the falling `tck` edge in Update-DR, and `tap_trst_n` keeps the select toggle | 20d75d0 | top `mbist`: a `tap_trst_n` just after the Update-DR of a select lost it, or left it ungathered while MBIST_CTRL named it |
 
 After R63, commit 128e874 carries only the 37 used bits of each way through the tag lookup,
 because R63's sign-off run found the synthesized bank 109 cells over the size limit. The bits
@@ -120,8 +121,9 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   free band tracks so that each wire kept its pin's track, and global routing did not converge.
   The floorplan now blocks the strips south and north of the bank columns, through which R64's
   router took 62 port wires on M2 and M4, the worst setup path among them. R70, the top on the
-  current RTL and R68's views, meets setup by 40.5 ps at its route stage with no overflow, and
-  leaves hold at -25.2 ps at SS from `fab_rx_data[2]` for the ECO. The ECO first stopped on a dont_touch port buffer, which
+  RTL before the TAP repair and R68's views, meets setup by 40.5 ps at its route stage with no
+  overflow, and leaves hold at -25.2 ps at SS from `fab_rx_data[2]` for the ECO. Its detailed
+  routing was stopped in its second iteration. The ECO first stopped on a dont_touch port buffer, which
   it now leaves alone. The top's IR drop passes (1.99% on VDD and 1.76% on VSS against 2.0%). Its
   cell count (TS-2) stands, and its DRC deck has not yet run to its end.
 - Flat timing of R64 with R63's bank netlists: setup misses by 42.9 ps in `func` and `mbist` at
