@@ -78,6 +78,8 @@ R67  top R64, ECO placement trial    ECO        -60.8 ps   -171.1 ps    +11.0 ps
 R68  bank R66, slew buffers          sign-off   +15.9 ps   0            +8.7 ps       0         0        52.12%, SIGNOFF PASS, 28 checks
 R69  top, free band tracks blocked   tree       -205.3 ps  -54,018 ps   +9.6 ps       stopped   not run  7,778 hold buffers
 R70  top, strips blocked, by make    route      +40.5 ps   0            +2.9 ps       0         not run  detailed route stopped
+R71  bank, empty build, by make      sign-off   +15.9 ps   0            +8.7 ps       0         0        52.12%, SIGNOFF PASS, 29 checks
+R72  top on R71's views, by make     route      +39.5 ps   0            +8.8 ps       0         not run  7,597 and 487 hold buffers
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the
@@ -143,7 +145,8 @@ floorplan, placement, tree and route stages one by one at four threads on R68's 
 floorplan on R66's, whose LEF is the same), from the
 flow of commit 2984efa with its floorplan changed, and R70 built the top by make on the same views
 through its route stage and into detailed routing, which was stopped, from the worktree of the
-commit that records it (runs/top_port_wire_tracks.rst). From R19 on, the stages after placement ran one by one
+commit that records it (runs/top_port_wire_tracks.rst). R71 built the bank by make from an empty build
+folder at commit 1eec974, and R72 the top on its views (runs/clean_rebuild.rst). From R19 on, the stages after placement ran one by one
 from the flow's scripts, each from the database of the run before it. Hold figures at the tree
 and at global route are after that stage's hold repair. Records:
 
@@ -176,3 +179,4 @@ and at global route are after that stage's hold repair. Records:
    top_eco_trial
    bank_slew_buffers
    top_port_wire_tracks
+   clean_rebuild

@@ -10,17 +10,19 @@ TAP and MBIST control.
 
 ![Routed top with its four banks, R64](runs/figures/iowc_routed_r64.png)
 
-The bank is signed off on the current RTL and the top is not, so the block is not signed off. R68
-is the bank built by make from synthesis at commit 0d114c1 (R66) and through its ECO, the threshold
-swap stage, fill and GDS again at commit 2984efa. Its whole recorded `signoff run` gives SIGNOFF
-PASS with 28 checks, `size` among them (70,252 cells against 72,000), and its scan shift simulation
-passes (runs/bank_slew_buffers.rst). The top has been built on R68's views only through its route
-stage, on the RTL before the TAP repair of commit 20d75d0 (R70, runs/top_port_wire_tracks.rst). R64
-is the top on the RTL before the last three repairs, built by make at commit 650dff2 on R63's views through detailed routing
-and filled from it (runs/top_repaired.rst), and R67 ran the top's ECO on R64 up to its placement
-(runs/top_eco_trial.rst). The bank figures below are R68's and the top's R64's unless a run is
-named, and the bench, mutant and coverage figures are from the current commit. Timing is at SS with
-OCV and uncertainty, hold at FF unless named (runs/index.rst).
+The bank is signed off on the current RTL and the top is not, so the block is not signed off. R71
+is the bank built by make from an empty build folder at commit 1eec974, which holds every repair in
+the table below. Each of its reports equals R68's, and its whole `signoff run` gives SIGNOFF PASS
+with 29 checks, `size` (70,252 cells against 72,000) and `record` among them. Its scan shift
+simulation passes (runs/clean_rebuild.rst). R72, the top by make on R71's views at the same
+commit, meets setup and hold at its route stage and went no further than detailed routing, so it
+has no ECO, fill, GDS or sign-off. The last finished top is R64, built by make at commit 650dff2 on
+R63's views through detailed routing and filled from it (runs/top_repaired.rst). It does not hold
+the TAP repairs of commits a76cb6b and 20d75d0, nor the bank's repairs of commits 7b04d32 and
+128e874, and R67 ran the top's ECO on it up to its placement (runs/top_eco_trial.rst). The bank
+figures below are R68's, which R71 repeats, and the top's are R64's unless a run is named. The
+bench, mutant and coverage figures are from the current commit. Timing is at SS with OCV and
+uncertainty, hold at FF unless named (runs/index.rst).
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
@@ -49,9 +51,9 @@ What is closed: the specification, interface and review table in doc/, both Murp
 model`, no error found), the reference model, the full RTL of both levels, a bench for each level,
 constraints for every mode, scan insertion, and both levels through placement, clock tree, detailed
 routing, fill and GDS by make. All runs of each bench pass on the current RTL, and the bank's
-mutants pass (28 of 30, and 20 of 20 in control logic). The top's mutants passed (29 of 30, and 16 of
-20) on the RTL before the TAP repair of commit 20d75d0, and CI runs them on it. Coverage passes at both levels (bank 99.8% of lines and 99.0% of branches, top 99.3%
-and 96.8% before that repair, and passing on it), the four-state reset check and the event counter bench pass, and `signoff --early` passes at both
+mutants pass (28 of 30, and 20 of 20 in control logic), and so do the top's (29 of 30, and 16 of
+20). Coverage passes at both levels (bank 99.8% of lines and 99.0% of branches, top 99.3% and
+96.8%), the four-state reset check and the event counter bench pass, and `signoff --early` passes at both
 levels. R68, the bank on the current RTL through its ECO and threshold swap, gives SIGNOFF PASS in
 a whole recorded `signoff run` of 28 checks (runs/bank_slew_buffers.rst). Its scan shift simulation
 passes on its eight chains and its utilization is 52.12%. The top of R64, built by make on R63's views, routed with no
@@ -100,8 +102,12 @@ they are worked in the flow.
 
 What is open, each listed in `signoff/pending` with its figure or cause:
 
-- The top must be signed off on the current RTL, built on R68's bank views. The bank is signed
-  off (R68).
+- The top must be laid out and signed off on the current RTL, on the bank's views. The bank is
+  signed off (R68, repeated from an empty build by R71). By make at eight threads, the bank took
+  3 h 2 min from synthesis to GDS in R71 and its sign-off run 25 minutes, and the top took 54
+  minutes from its floorplan to the end of its route stage in R72. The top's two detailed routes
+  (before and after its ECO) took 1 h 40 min to 1 h 53 min each on earlier runs, and its sign-off
+  run 1 h 42 min on R49, so both levels from an empty build take about ten hours.
 - Top: R64 is the first top on the repaired RTL, and it is filled from its detailed route. Setup
   misses by 75.5 ps on 21 endpoints, from port 0's address, opcode and size inputs over their
   wires across the west bank column (the route stage met setup by 40.0 ps), and by 5.2 ps at
@@ -121,9 +127,10 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   free band tracks so that each wire kept its pin's track, and global routing did not converge.
   The floorplan now blocks the strips south and north of the bank columns, through which R64's
   router took 62 port wires on M2 and M4, the worst setup path among them. R70, the top on the
-  RTL before the TAP repair and R68's views, meets setup by 40.5 ps at its route stage with no
-  overflow, and leaves hold at -25.2 ps at SS from `fab_rx_data[2]` for the ECO. Its detailed
-  routing was stopped in its second iteration. The ECO first stopped on a dont_touch port buffer, which
+  RTL before the TAP repair and R68's views, met setup by 40.5 ps at its route stage with no
+  overflow and left hold at -25.2 ps at SS from `fab_rx_data[2]`. R72, on the current RTL and
+  R71's views, meets setup by 39.5 ps and hold by 10.0 ps at SS and 8.8 ps at FF at its route
+  stage, with no overflow. Neither has a finished detailed route. The ECO first stopped on a dont_touch port buffer, which
   it now leaves alone. The top's IR drop passes (1.99% on VDD and 1.76% on VSS against 2.0%). Its
   cell count (TS-2) stands, and its DRC deck has not yet run to its end.
 - Flat timing of R64 with R63's bank netlists: setup misses by 42.9 ps in `func` and `mbist` at
@@ -133,7 +140,7 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   own registers (129.2 ps). Both levels' IR drop added at 1.25 times the workload reads 3.11% on
   VDD against 3% and 2.88% on VSS (R54 with R57's bank: 4.22% and 3.76%).
 - R64's clock pins: 15 over 60 ps of slew at TT, worst 103.5 ps at the MBIST controller's result
-  register (R54: 30 pins, 107.5 ps). `levels` stays open until the top is built on R68's bank.
+  register (R54: 30 pins, 107.5 ps). `levels` stays open until the top is built and signed off on the bank's current views.
 - Weaknesses found while repairing, with no test that fails on them in the benches: the fabric
   headers' side of the new age order has no directed case. The case of `tap_trst_n` low from
   power-up with TCK never toggling is not in the bench (the bench arms, stops TCK and pulses the
