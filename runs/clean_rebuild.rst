@@ -62,6 +62,15 @@ global route wire      1,761,757 um    1,933,698 um
 At global route the worst paths run from ``cpl0_ready`` and ``cpl1_ready`` into the completion
 ports' data registers, and after the route stage's repair every path has at least 39.5 ps.
 
-Detailed routing of R72 started at 11:53 and the layout was left there, before the ECO, fill,
-GDS and the top's sign-off. A build of both levels with both sign-off runs takes longer than the
-machine kept this build folder, so R72 is the top's furthest point on the current RTL.
+Detailed routing of R72 ended with no violation after eight optimization iterations, in 1 h 46 min
+(peak 41.9 GB). On its extracted wires setup misses by 34.5 ps at SS on 11 endpoints (157.0 ps in
+all), from the core reset synchronizer into the banks' credit registers and the crossbar's
+owned-through pointers, and hold by 19.0 ps at SS and 5.5 ps at FF, all for the top's ECO::
+
+     slack ps  ends levels cells  start -> end
+        -34.5     1      2    21  u_core_reset_sync.stage2 -> g_bank[*].u_interface.in_credit_freq
+        -24.9    10      3    18  u_core_reset_sync.stage2 -> u_request_crossbar.in_optr0[*]
+
+The layout was left there, before the ECO, fill, GDS and the top's sign-off. A build of both
+levels with both sign-off runs takes longer than the machine kept this build folder, so R72's
+detailed route is the top's furthest point on the current RTL.

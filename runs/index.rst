@@ -79,7 +79,7 @@ R68  bank R66, slew buffers          sign-off   +15.9 ps   0            +8.7 ps 
 R69  top, free band tracks blocked   tree       -205.3 ps  -54,018 ps   +9.6 ps       stopped   not run  7,778 hold buffers
 R70  top, strips blocked, by make    route      +40.5 ps   0            +2.9 ps       0         not run  detailed route stopped
 R71  bank, empty build, by make      sign-off   +15.9 ps   0            +8.7 ps       0         0        52.12%, SIGNOFF PASS, 29 checks
-R72  top on R71's views, by make     route      +39.5 ps   0            +8.8 ps       0         not run  7,597 and 487 hold buffers
+R72  top on R71's views, by make     detail     -34.5 ps   -157.0 ps    -5.5 ps       0         0        7,597 and 487 hold buffers
 ===  ==============================  =========  =========  ===========  ============  ========  =======  ==============================
 
 R1 to R4 ran on RTL before its first commit. R5 ran the CI flow on commit 9710481, and R6 is the

@@ -15,8 +15,8 @@ is the bank built by make from an empty build folder at commit 1eec974, which ho
 the table below. Each of its reports equals R68's, and its whole `signoff run` gives SIGNOFF PASS
 with 29 checks, `size` (70,252 cells against 72,000) and `record` among them. Its scan shift
 simulation passes (runs/clean_rebuild.rst). R72, the top by make on R71's views at the same
-commit, meets setup and hold at its route stage and went no further than detailed routing, so it
-has no ECO, fill, GDS or sign-off. The last finished top is R64, built by make at commit 650dff2 on
+commit, meets setup and hold at its route stage and is routed in detail with no violation, and
+it has no ECO, fill, GDS or sign-off. The last finished top is R64, built by make at commit 650dff2 on
 R63's views through detailed routing and filled from it (runs/top_repaired.rst). It does not hold
 the TAP repairs of commits a76cb6b and 20d75d0, nor the bank's repairs of commits 7b04d32 and
 128e874, and R67 ran the top's ECO on it up to its placement (runs/top_eco_trial.rst). The bank
@@ -130,7 +130,9 @@ What is open, each listed in `signoff/pending` with its figure or cause:
   RTL before the TAP repair and R68's views, met setup by 40.5 ps at its route stage with no
   overflow and left hold at -25.2 ps at SS from `fab_rx_data[2]`. R72, on the current RTL and
   R71's views, meets setup by 39.5 ps and hold by 10.0 ps at SS and 8.8 ps at FF at its route
-  stage, with no overflow. Neither has a finished detailed route. The ECO first stopped on a dont_touch port buffer, which
+  stage, with no overflow. Its detailed route has no violation and, before the ECO, misses setup
+  by 34.5 ps on 11 endpoints from the core reset synchronizer and hold by 19.0 ps at SS and 5.5 ps
+  at FF (runs/clean_rebuild.rst). The ECO first stopped on a dont_touch port buffer, which
   it now leaves alone. The top's IR drop passes (1.99% on VDD and 1.76% on VSS against 2.0%). Its
   cell count (TS-2) stands, and its DRC deck has not yet run to its end.
 - Flat timing of R64 with R63's bank netlists: setup misses by 42.9 ps in `func` and `mbist` at
